@@ -1,0 +1,279 @@
+Bowbells-SCE slice plan
+=======================
+
+``sce_slice`` runs the address rounds of the prover's lookup sumcheck for the zkVM's structured
+instruction tables. One pass takes up to 1,024 trace records, each a 128-bit lookup index (two
+interleaved 64-bit operands) and a QM31 weight, and proves the weighted sum of the table values over
+all records. The index binds from the most significant bit down, in up to 16 phases of 8 rounds. Every
+round emits the round polynomial at 0 and 2 to the cross-slice reduction tree and waits for the
+challenge that the transcript hash returns. The chip carries 32 slices.
+
+The block is implemented flat in ASAP7 and closes at 1.067 GHz at SS, 0.63 V, 100 C. After the A0
+revision is signed off, a scripted ECO on its routed database takes the B0 stepping's tighter hold and
+transition limits.
+
+The specification is this plan together with two further documents: Sumcheck algorithm (every formula
+of a pass, the beats and the treatment of non-canonical values) and Interface (ports, registers,
+resets and the outcome of every contention case).
+
+Units
+-----
+
+================== ====================== ==============================================================
+unit               module                 function
+================== ====================== ==============================================================
+record ingest      sce_ingest             valid/ready stream into the cycle store, one record a clock
+cycle store        sce_cycle_store        four index and four weight macros, record j in macro j mod 4
+suffix builder     sce_suffix_builder     weight update, suffix terms, read-add-write into the build bank
+suffix store       sce_suffix_store       eight macros, banks A and B, one macro per suffix term
+prefix checkpoints sce_prefix             challenge capture, checkpoint registers and their update
+multiplier array   sce_mul_array          NUM_MUL lanes of sce_mul31, fixed-priority job issue
+round accumulator  sce_round_acc          fused bind and sum, round products, expanding table, beats
+sequencer          sce_sequencer          pass, phase and round control, per-pass contexts, bank swap
+APB                sce_apb_regs           registers in the clk domain
+APB bridge         sce_apb_bridge         APB4 slave on pclk, request and acknowledge crossing
+wrappers           sce_sram_256x128,      macro, clock gate, two-flop synchronizer, reset synchronizer
+                   sce_clock_gate,
+                   sce_sync,
+                   sce_reset_sync
+================== ====================== ==============================================================
+
+Data flow of a pass
+-------------------
+
+- Records are written to the cycle store at one a clock. Record j sits at address j/4 of index macro
+  I(j mod 4) and weight macro W(j mod 4).
+- Each phase starts with a build. For every record the builder reads the index and the running weight
+  u_j, multiplies the weight by the previous phase's eq-table entry (from phase 1 on), writes it back,
+  forms the four suffix terms from the unbound index bits and adds weight times each term into the
+  four arrays of the build bank.
+- The banks swap and the round accumulator runs the eight rounds of the phase on the active bank. It
+  sums the arrays for round 0, and for each later round binds them with the last challenge while
+  accumulating the next round's sums. It multiplies the sums by the prefix values and emits the beat.
+- The prefix unit captures each challenge and updates the checkpoints. After the phase's last
+  challenge the round accumulator expands the phase's eq table into the freed entries of arrays 0
+  and 1 of the active bank, where the next build reads it.
+- The last phase ends with the eighth bind and the claim beat.
+
+The suffix accumulate takes an update to each array every two clocks in phase 0, and consecutive
+records can hit the same entry. The QM31 modular add and the forwarding mux therefore close in one
+cycle.
+
+Memories
+--------
+
+Sixteen ``fakeram_256x128`` macros (16.72 x 84 um, single port, all signal pins on M4 along the west
+long edge) stand behind ``sce_sram_256x128``. Every macro input is driven from a flip-flop in the
+macro's channel and every read word is captured in a flip-flop, so a request made in cycle c returns
+registered data in cycle c + 3.
+
+- Cycle store: index macros I0 to I3 and weight macros W0 to W3, 256 words each, so a pass holds 1,024
+  records.
+- Suffix store: A0 to A3 and B0 to B3. Macro k of a bank holds suffix array k. One bank is active and
+  is read and bound by the round accumulator, the other is the build bank.
+- Each bind reads two words and writes one, and the binds rotate among the arrays that the table
+  needs, so no macro needs a second port.
+- The eq table E_p of phase p is stored in arrays 0 and 1 of the bank that held phase p: entry c in
+  array (c mod 2) at address 128 + c/2. The next build reads it there while it writes the other bank.
+- The kit's simulation model ORs a write into the old word. Our testbench uses its own model with plain
+  writes and X on an idle read.
+- The Liberty view is typical only, so timing derates it by 10%. That gives about 240 ps from clock to
+  read data at SS and 50 ps of input hold at every corner.
+
+Multiplier array
+----------------
+
+``sce_mul_array`` holds NUM_MUL lanes (planned 4, accepted 3 to 6; the ID register gives the value).
+Each lane is a three-stage 31-bit Mersenne multiplier (partial products, compression, final add and
+fold). A job is an extension-by-base product (4 base products) or an extension-by-extension product
+(12 base products, Karatsuba at the QM31 level). A job is issued over ceil(4/NUM_MUL) or
+ceil(12/NUM_MUL) clocks on all lanes, and its result follows after a fixed latency, in issue order.
+Clients in priority order are checkpoint update, bind, round products, expanding table and build.
+A job in issue is not preempted. At NUM_MUL = 4 the array completes one extension-by-base product per
+clock or one extension-by-extension product every three clocks.
+
+Schedule and throughput
+-----------------------
+
+The figure is ``pass_cycles``, the clk cycles between the claim beats of two back-to-back passes of
+1,024 records and 16 phases, with each challenge returned 16 cycles after its round beat is taken.
+The goal is pass_cycles x NUM_MUL / 4 at most 160,000. The table gives the work of one pass in clocks
+for a bitwise table, as planned before the first measurement.
+
+================================================ ======== ======== ======== ========
+work                                             3        4        5        6
+================================================ ======== ======== ======== ========
+phase-0 build, one update per array every 2 clocks 2,048    2,048    2,048    2,048
+phases 1 to 15 build, 1 ext-by-ext + 1 ext-by-base 92,160   61,440   61,440   46,080
+binds of two arrays, 8,130 ext-by-ext            32,520   24,390   24,390   16,260
+expanding tables, 3,825 ext-by-ext               15,300   11,475   11,475   7,650
+round products, at most 8 ext-by-ext a round     4,096    3,072    3,072    2,048
+round-0 sum passes                               4,096    4,096    4,096    4,096
+challenge turnaround and pipeline, 128 x 50      6,400    6,400    6,400    6,400
+pass_cycles                                      156,620  112,921  112,921  84,582
+pass_cycles x NUM_MUL / 4                        117,465  112,921  141,151  126,873
+================================================ ======== ======== ======== ========
+
+- Each table uses two of the four arrays (the bitwise tables arrays 0 and 1, LTU 0 and 2, EQ 0 and 3),
+  and only those are bound. Array 0 is always bound because the claim beat carries it.
+- Only the bitwise tables need the extension-by-base product of the build. LTU and EQ build at one
+  extension-by-extension product a record.
+- The next pass's records and phase-0 build run while the current pass finishes its last phase.
+- At NUM_MUL 5 a job cannot use every lane, so 5 lanes buy nothing over 4 for the build. The count is
+  set after the first synthesis, nearest 50,000 placed cells.
+
+Challenge to checkpoints
+------------------------
+
+The top's transcript schedule allows 21 clk cycles without contention from a challenge's arrival to
+updated checkpoints. After an x challenge the unit keeps r_x and PX = EQ_c r_x. After the y challenge
+at most two extension-by-extension products remain (Sumcheck algorithm, Prefix checkpoints).
+
+============================================== ====== ====== ======
+step                                           3      4      6
+============================================== ====== ====== ======
+input flop, transport register, operand register 3      3      3
+issue of two ext-by-ext products               8      6      4
+multiply and QM31 combine                      5      5      5
+update and fan-out register                    2      2      2
+total                                          18     16     14
+============================================== ====== ====== ======
+
+A job already in issue can delay a checkpoint job by ceil(12/NUM_MUL) - 1 clocks, at most 3, so even
+with contention the bound holds at every NUM_MUL. An assertion in ``sce_prefix`` checks it in every
+simulation, and our own script runs the testbench at NUM_MUL 3 and 6 as well.
+
+Clocks, resets and modes
+------------------------
+
+================ ======= ============ ==================================================
+clock            port    period       domain
+================ ======= ============ ==================================================
+clk              clk     0.937 ns     everything but the APB side of the bridge
+pclk             pclk    10 ns        APB side of the bridge, asynchronous to clk
+================ ======= ============ ==================================================
+
+- ``rst_n`` and ``presetn`` are active low. Both their assertion and their release pass through two
+  flip-flops in their own domain, so every flip-flop resets synchronously. ASAP7 scan flip-flops have
+  no asynchronous reset in any case.
+- The handshake outputs (``rec_ready``, ``rnd_valid``, ``apb_pready``) are flip-flops that fall one
+  edge before the logic behind them is reset. A neighbour therefore never sees a handshake output
+  change between clock edges, and a transfer that completes before the reset acts is complete on both
+  sides. An asynchronous gate on these outputs was rejected, because it could drop ``rec_ready`` inside
+  the 470 ps that the fabric's flops rely on.
+- Every clock gate's enable is forced on while its domain's reset is asserted, so synchronous resets
+  reach gated flip-flops. The challenge input flip-flops are on the free-running clock, since a
+  valid-only challenge is never resent.
+- A reset must be held for 3 pclk cycles and 8 clk cycles (30 ns at the functional periods). In the
+  clk domain that covers the two synchronizer stages, the edge that drops the handshake outputs, one
+  edge of synchronous reset with every gate open, and margin. The bridge's request and acknowledge each
+  cross two flip-flops in the other domain, so one full handshake needs 2 pclk and 2 clk cycles after the
+  reset edge, which 3 pclk cycles cover.
+- The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, ``scan_en`` = 1 and
+  ``test_mode`` = 1, which bypasses the reset synchronizers.
+- Full scan in eight chains: chains 0 to 6 on clk and chain 7 on pclk. ASAP7 scan flip-flops have only
+  an inverted output, so chains invert. No chain ends on a synchronizer's first stage.
+- Clock gates (``sce_clock_gate``, ICGx1 with its test enable on ``scan_en``) sit on the builder, the
+  round accumulator, the prefix checkpoints, idle multiplier lanes and the ingest staging.
+- The macros' clock pins hang on their own branch of the tree, about 40 ps ahead of their channel
+  flip-flops at FF. Their 50 ps input hold is then met without hold cells, and read paths gain the same
+  time.
+
+Timing budgets
+--------------
+
+All figures are at SS 0.63 V 100 C with 5% OCV on cells and nets, 10% on the macros, 30 ps setup and
+5 ps hold uncertainty. Hold is also checked at FF.
+
+============== ============= =============== ===============================================
+interface      input delay   output delay    note
+============== ============= =============== ===============================================
+ingest         470 ps        470 ps          west edge, first flop within a short reach
+challenge      330 ps                        notch edges, adjacent neighbour
+round output   470 ps        470 ps          south edge
+APB            4 ns          4 ns            on pclk
+============== ============= =============== ===============================================
+
+- Port delays count from the mean clock arrival at the registers. Every input is driven by
+  BUFx4_ASAP7_75t_R and every output loads 5 fF.
+- A 937 ps cycle less 30 ps uncertainty and 5% derate leaves about 860 ps for a flop-to-flop path.
+  An input at 470 ps leaves about 390 ps, so inputs land in a flop near their pins and outputs leave
+  from flops.
+- A macro read leaves about 620 ps from clock to the channel flop, which holds only routing.
+- Data transition is at most 160 ps for A0. Nets whose drivers B0 freezes (flops, macros, clock gates,
+  tree) are repaired to 120 ps already in A0, because B0 cannot resize them.
+
+Floorplan
+---------
+
+The outline is a W x H box with its northeast corner cut away, W/3 wide and 2H/5 tall, for the
+transcript-hash block that two slices share. Its area is 13/15 of W x H. Utilization is standard cell,
+tap and macro area over that L-shaped core, and starts at 53%.
+
+- With 22,471 um2 of macros and about 8,000 um2 of cells the core is about 57,500 um2, so W x H is about
+  66,300 um2, near 295 x 225 um. The flow computes the outline from the synthesized area.
+- The cycle store stands in one row along the north edge of the west arm, in four facing pairs (I_k in
+  MY, W_k in R0) whose 12 um pin channels open south, with 10 um kept between the row and the notch.
+  The row needs about 197 um, so W is at least 295 um and 2H/5 at least 88 um.
+- The suffix store stands in one row about 12 um above the south edge, in four facing pairs (A_k in MX,
+  B_k in R180). Address and control flip-flops sit at the south end of each channel.
+- The logic band between the rows holds, west to east, the ingest staging, the builder, the multiplier
+  array with the checkpoint registers, and the round accumulator. The array sits near the middle of
+  the band, where the channels of both rows meet, and not at the notch's inside corner.
+- The challenge input flip-flops sit at the notch's inside corner beside the challenge pins and reach
+  the checkpoint logic through one register stage.
+- The region under the notch holds the sequencer, the APB bridge, the round output staging and the
+  south pins. Ingest pins are on the west edge, challenge pins on the notch's two inner edges, and round
+  output, APB, scan, clocks and resets on the south edge.
+- Signals route on M2 to M7.
+
+Power
+-----
+
+M1 and M2 rails, M5 and M6 straps (over the macros too, joining their M4 supply stripes), M7 straps
+sparse enough to leave signal tracks, and M8 and M9 straps that carry the block's supply pins. The
+macro rows draw the most: a facing pair takes 8 mW (4 mW a macro at SS) over 3,817 um2 with its channel,
+about 2.3 W/mm2, or 3.7 uA/um2 at 0.63 V.
+
+The static drop of a mesh fed at points on a square pitch a grows with J rho a^2, where J is the
+current density and rho the effective sheet resistance of the top straps. With bumps 40 um apart, M8 and
+M9 straps of 1.6 um at a 20 um pitch (about 5 ohm a square effective) and the macro rows' density, the
+top mesh drops about J rho a^2 ln(a / r) / (2 pi), with r about 8 um for a bump's footprint:
+3.7e-6 A/um2 x 5 ohm x 1,600 um2 x 1.6 / 6.3, or 7.6 mV. The straps and rails below add about as much
+again, so we estimate 15 mV, 2.4% of 630 mV, under the 3% limit. This is an estimate. The sign-off drop analysis at SS, with each rail fed at bump points on a
+40 um pitch and 4 mW for each macro, decides, and the macro rows get denser straps if it is close.
+
+Size
+----
+
+============================================ ========
+part at NUM_MUL = 4                          cells
+============================================ ========
+multiplier array with Karatsuba combine      16,000
+round accumulator                            9,000
+macro channels (16 wrappers, registers)      8,000
+suffix builder                               6,000
+prefix checkpoints                           3,000
+ingest and output staging                    2,500
+sequencer, APB, synchronizers                2,000
+tree, repair and hold cells                  5,000
+total as placed                              about 51,500
+============================================ ========
+
+A lane is about 3,500 cells. NUM_MUL is set after the first synthesis to come nearest 50,000 placed
+cells.
+
+Sign-off and the B0 ECO
+-----------------------
+
+A0 is signed off with ``signoff`` on the base limits. B0 is a script on A0's routed database with
+hold uncertainty 10 ps at both corners and data transition at most 120 ps, setup uncertainty
+unchanged. The clock tree, macros and flip-flops are frozen. B0 adds at most 3% more instances (about
+1,600) and moves no cell by more than 2 um. B0 mends hold first by resizing delay cells in place and only
+then with new ones, and A0 leaves whitespace near hold-critical endpoints. Before A0 is released, the
+B0 checks run on A0's database and the cells that B0 will need are counted against the cap.
+
+Status
+------
+
+The RTL is not frozen yet.
