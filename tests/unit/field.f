@@ -1,0 +1,2 @@
+rtl/sce_pkg.sv
+tests/unit/field_tb.sv

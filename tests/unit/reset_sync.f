@@ -1,0 +1,3 @@
+rtl/sce_sync.sv
+rtl/sce_reset_sync.sv
+tests/unit/reset_sync_tb.sv
