@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+# SOURCES
+if [ -f design.json ]; then
+  rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+else
+  rtl_files="rtl/sce_pkg.sv $(ls rtl/*.sv | grep -v sce_pkg.sv | tr '\n' ' ')"
+  runs=()
+  for test in workload tables same_chunk counts backpressure challenge_timing config noncanonical \
+              reset_core reset_apb edge idle_reset; do
+    runs+=("+test=$test")
+  done
+fi
+cells=${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+period_ns=${PERIOD_NS:-0.937}
+
+# BUILD AND RUN
+# The sign-off bench cannot override parameters, so each lane count gets its own copy with NUM_MUL set on dut.
+status=0
+for num_mul in ${NUM_MUL_VALUES:-3 6}; do
+  out=build/bench/num_mul_$num_mul
+  mkdir -p "$out"
+  sed "s/^  sce_slice dut (/  sce_slice #(.NUM_MUL($num_mul)) dut (/" tb/sce_slice_tb.sv > "$out/sce_slice_tb.sv"
+  grep -q "NUM_MUL($num_mul)" "$out/sce_slice_tb.sv"
+  bench_files="tb/sce_tb_pkg.sv tb/fakeram_256x128.sv $out/sce_slice_tb.sv"
+
+  verilator --binary --timing -Wno-fatal --build-jobs 4 --threads 1 --top-module sce_slice_tb \
+    -Mdir "$out/obj" $rtl_files "$cells" $bench_files > "$out/build.log" 2>&1
+
+  for args in "${runs[@]}"; do
+    name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+    log="$out/$name.log"
+    start=$(date +%s%N)
+    "$out/obj/Vsce_slice_tb" $args "+period_ns=$period_ns" > "$log" 2>&1 || true
+    milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+    verdict=FAIL
+    if grep -v '^- ' "$log" | tail -1 | grep -qx 'BENCH PASS' \
+       && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
+      verdict=PASS
+    fi
+    [ "$verdict" = PASS ] || status=1
+    printf 'NUM_MUL %s  %-40s %s  %6d ms  %s\n' "$num_mul" "$name" "$verdict" "$milliseconds" \
+      "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+  done
+done
+exit $status
