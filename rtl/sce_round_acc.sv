@@ -1,0 +1,1268 @@
+// Round side of a pass: binds, round sums, expanding table, round and claim beats.
+module sce_round_acc
+  import sce_pkg::*;
+#(
+  parameter int NUM_MUL = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    rst_early,
+  input  logic                    scan_en,
+
+  // PHASE CONTROL
+  input  logic                    phase_start,
+  input  logic [2:0]              phase_table,
+  input  logic [3:0]              phase_index,
+  input  logic                    phase_last,
+  input  logic                    phase_bank,
+  output logic                    phase_done,
+  output logic                    claim_taken,
+
+  // SUFFIX STORE
+  output logic                    store_bank,
+  output logic [3:0]              store_req,
+  output logic [3:0]              store_we,
+  output logic [3:0][7:0]         store_addr,
+  output logic [3:0][127:0]       store_wdata,
+  input  logic [3:0][127:0]       store_rdata,
+
+  // CHECKPOINTS
+  input  logic                    chal_accept,
+  input  qm31_t                   chal_value,
+  input  logic                    ck_busy,
+  input  qm31_t                   ck_bl,
+  input  qm31_t                   ck_eq,
+  input  qm31_t                   ck_xr,
+  output logic                    ck_clear,
+  output logic                    ck_y,
+  output logic [5:0]              ck_pair,
+  output logic                    beat_taken,     // a round beat was taken at the last edge
+
+  // MULTIPLIER ARRAY
+  output logic                    bind_valid,
+  output logic                    table_valid,
+  output qm31_t                   job_a,
+  output qm31_t                   job_b,
+  input  logic                    bind_ready,
+  input  logic                    table_ready,
+  output logic                    term_valid,
+  output qm31_t                   term_a,
+  output qm31_t                   term_b,
+  output logic                    term_tag,
+  input  logic                    term_ready,
+  input  logic                    res_valid,
+  input  logic [MUL_CLIENT_W-1:0] res_client,
+  input  logic                    res_tag,        // g(0) or g(2) for a round product
+  input  qm31_t                   res_data,
+
+  // ROUND OUTPUT
+  output logic                    rnd_valid,
+  output logic [255:0]            rnd_data,
+  input  logic                    rnd_ready
+);
+
+  localparam int SLOTS = 4;                 // bind and table jobs from first read to result
+  localparam int QUEUE = 3;                 // bind and table jobs from first read to acceptance
+  localparam qm31_t ONE = 128'd1;
+  localparam int RELEASE = mul_job_clocks(NUM_MUL, 1'b1) - 5;  // acceptance to slot release, less one
+
+  function automatic qm31_t qm31_rot(input qm31_t a, input logic [4:0] k);
+    qm31_t result;
+    for (int c = 0; c < 4; c++) begin
+      result[32*c +: 32] = fp_mul_pow2(a[32*c +: 32], k);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] table_base(input logic [3:0] generation);  // first address of an E generation
+    if (generation <= 4'd4) begin
+      return 8'd0 - (8'd1 << generation);
+    end
+    return 8'd1 << (generation - 4'd1);
+  endfunction
+
+  // STATE
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_SUM,
+    S_TERMS,
+    S_BEAT,
+    S_WAIT,
+    S_BIND,
+    S_TABLE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    M_SUM,
+    M_BIND,
+    M_TABLE
+  } mode_t;
+
+  state_t      state;
+  logic [2:0]  table_code;
+  logic [3:0]  phase;
+  logic        last;
+  logic        bank;
+  logic [3:0]  round;                       // 0 to 7, and 8 for the claim
+  logic        chal_pending;
+
+  logic        bitwise;
+  logic        is_eq;
+  logic        is_ltu;
+  logic [1:0]  second_array;                // array bound beside A_0
+  logic [1:0]  sum_array [0:1];             // free arrays that keep the round sums of lanes 0 and 1
+  logic        sum_both;
+  logic        bind_both;
+
+  assign bitwise = table_code < 3'd3;
+  assign is_eq = table_code == 3'd3;
+  assign is_ltu = table_code == 3'd4;
+  assign second_array = bitwise ? 2'd1 : (is_ltu ? 2'd2 : 2'd3);
+  assign sum_array[0] = is_ltu ? 2'd3 : 2'd2;
+  assign sum_array[1] = bitwise ? 2'd3 : 2'd1;
+  assign sum_both = !is_eq;
+  assign bind_both = !is_eq || last;
+
+  // Pair of the round and rotation amounts
+  logic [5:0]  pair;
+  logic [5:0]  low_pair;
+  logic [4:0]  pair_shift;
+  logic [4:0]  low_shift;
+
+  assign pair = 6'd63 - {phase, 2'b00} - {4'd0, round[2:1]};
+  assign low_pair = 6'd60 - {phase, 2'b00};
+  assign pair_shift = (pair >= 6'd62) ? 5'(pair - 6'd62) : (pair >= 6'd31) ? 5'(pair - 6'd31) : pair[4:0];
+  assign low_shift = (low_pair >= 6'd31) ? 5'(low_pair - 6'd31) : low_pair[4:0];
+
+  assign ck_y = round[0];
+  assign ck_pair = pair;
+  assign store_bank = bank;
+
+  // DATAPATH CLOCK
+  logic active;
+  logic data_clk;
+
+  assign active = rst || phase_start || (state != S_IDLE);
+
+  sce_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  // JOB ENGINE
+  // One engine reads the store for the round-0 sums, the binds and the expanding table.
+  // Bind and table jobs pass through the multiplier, so their first operand waits in a ring
+  // slot and their multiplier operand in a short queue. Results return in job order, so
+  // a job's number gives its slot and its address. The result comes a fixed time after
+  // acceptance, so a slot is released four clocks before it, and a job reading then writes
+  // the slot only after the result has used it.
+  logic        eng_busy;
+  mode_t       eng_mode;
+  logic [2:0]  eng_round;                   // round of a bind, source generation of a table step
+  logic [9:0]  eng_jobs;
+  logic        eng_both;
+  logic        eng_start;
+  mode_t       eng_start_mode;
+  logic        eng_drained;
+  logic        eng_finished;
+
+  logic [9:0]  rd_job;
+  logic        rd_hi;
+  logic [2:0]  inflight;
+  logic [RELEASE:0] release_pipe;
+  logic [1:0]  pre_count;
+  logic [9:0]  wr_job;
+
+  logic [1:0]  rd_k;
+  logic [7:0]  rd_e;
+  logic [7:0]  rd_addr;
+  logic [1:0]  rd_lane;
+  logic        rd_store;
+  logic        rd_new_job;
+  logic        rd_go;
+  logic [3:0]  write_lanes;
+
+  assign rd_k = eng_both ? (rd_job[0] ? second_array : 2'd0) : second_array;
+  assign rd_e = eng_both ? rd_job[8:1] : rd_job[7:0];
+  assign rd_new_job = (eng_mode != M_SUM) && !rd_hi;
+
+  always_comb begin
+    rd_addr = rd_e;
+    rd_lane = rd_k;
+    rd_store = 1'b1;
+    if (eng_mode == M_BIND && rd_hi) begin
+      rd_addr = rd_e + (8'd128 >> eng_round);
+    end
+    if (eng_mode == M_TABLE) begin
+      rd_addr = table_base({1'b0, eng_round}) + {1'b0, rd_e[7:1]};
+      rd_lane = {1'b0, rd_e[0]};
+      rd_store = eng_round != 3'd0;
+    end
+  end
+
+  assign rd_go = eng_busy
+      && (rd_job != eng_jobs)
+      && (!rd_new_job || ((inflight < 3'(SLOTS)) && (pre_count < 2'(QUEUE))))
+      && !write_lanes[rd_lane];
+
+  // Read pipeline, aligned with the store's registered read data
+  typedef enum logic [2:0] {
+    R_SUM,
+    R_LOW,
+    R_HIGH,
+    R_TABLE,
+    R_TERM
+  } read_kind_t;
+
+  logic             term_read;
+  logic [1:0]       term_read_lane;
+  logic [7:0]       term_read_addr;
+  logic             read_any;
+  read_kind_t       rd_kind;
+  logic [2:0]       rp_valid;
+  read_kind_t       rp_kind [0:2];
+  logic             rp_one [0:2];
+  logic [1:0]       rp_lane [0:2];
+  logic [1:0]       rp_k [0:2];
+  logic [7:0]       rp_e [0:2];
+  logic [1:0]       rp_tag [0:2];
+
+  assign read_any = rd_go || term_read;
+
+  always_comb begin
+    if (term_read) begin
+      rd_kind = R_TERM;
+    end else begin
+      case (eng_mode)
+        M_SUM:   rd_kind = R_SUM;
+        M_BIND:  rd_kind = rd_hi ? R_HIGH : R_LOW;
+        default: rd_kind = R_TABLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rp_valid <= '0;
+    end else begin
+      rp_valid <= {rp_valid[1:0], read_any};
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    rp_kind[0] <= rd_kind;
+    rp_one[0] <= !rd_store && !term_read;
+    rp_lane[0] <= term_read ? term_read_lane : rd_lane;
+    rp_k[0] <= rd_k;
+    rp_e[0] <= rd_e;
+    rp_tag[0] <= rd_job[1:0];
+    for (int s = 1; s < 3; s++) begin
+      rp_kind[s] <= rp_kind[s-1];
+      rp_one[s] <= rp_one[s-1];
+      rp_lane[s] <= rp_lane[s-1];
+      rp_k[s] <= rp_k[s-1];
+      rp_e[s] <= rp_e[s-1];
+      rp_tag[s] <= rp_tag[s-1];
+    end
+  end
+
+  // Read value stage
+  logic        rv_valid;
+  read_kind_t  rv_kind;
+  logic [1:0]  rv_tag;
+  qm31_t       rv_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rv_valid <= 1'b0;
+    end else begin
+      rv_valid <= rp_valid[2];
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    rv_kind <= rp_kind[2];
+    rv_tag <= rp_tag[2];
+    rv_data <= rp_one[2] ? ONE : store_rdata[rp_lane[2]];
+  end
+
+  // Ring of first operands, one clock gate for each slot
+  qm31_t       ring [0:SLOTS-1];
+  logic        ring_load;
+
+  assign ring_load = rv_valid && (rv_kind == R_LOW || rv_kind == R_TABLE);
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_ring
+    logic  slot_clk;
+    qm31_t value;
+    sce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || (ring_load && rv_tag == 2'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+    always_ff @(posedge slot_clk) begin
+      value <= rv_data;
+    end
+    assign ring[s] = value;
+  end
+
+  // Queue toward the multiplier: the bind difference A[e + h] - A[e], or the table entry
+  qm31_t       fold_value;
+  logic        fold_diff_out;               // the folded value is a bind difference
+  logic        fold_mode_lane_out;          // the folded value belongs to lane 1
+  qm31_t       queue [0:QUEUE-1];           // entry 0 is the head
+  logic [1:0]  queue_count;
+  logic        queue_push;
+  logic        queue_pop;
+  logic [1:0]  queue_slot;                  // entry that takes a pushed value
+  qm31_t       queue_in;
+
+  assign queue_push = (rv_valid && rv_kind == R_TABLE) || fold_diff_out;
+  assign queue_in = (eng_mode == M_TABLE) ? rv_data : fold_value;
+  assign queue_slot = queue_count - 2'(queue_pop);
+
+  for (genvar q = 0; q < QUEUE; q++) begin : g_queue
+    logic  entry_clk;
+    logic  take;
+    qm31_t value;
+
+    assign take = queue_push && queue_slot == 2'(q);
+
+    sce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || take || (queue_pop && 2'(q) < queue_count)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (q == QUEUE - 1) begin : g_last
+      always_ff @(posedge entry_clk) begin
+        value <= queue_in;
+      end
+    end else begin : g_inner
+      always_ff @(posedge entry_clk) begin
+        value <= take ? queue_in : queue[q+1];
+      end
+    end
+
+    assign queue[q] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+    end
+  end
+
+  assign bind_valid = (queue_count != 2'd0) && (eng_mode == M_BIND);
+  assign table_valid = (queue_count != 2'd0) && (eng_mode == M_TABLE);
+  assign job_a = (eng_mode == M_BIND) ? chal_value : queue[0];
+  assign job_b = (eng_mode == M_BIND) ? queue[0] : chal_value;
+  assign queue_pop = (bind_valid && bind_ready) || (table_valid && table_ready);
+
+  // ENTRY WEIGHTS
+  // Where a value of round t adds: its half and group b, lane 0 or not, and the lane-1 weight.
+  // They are found one stage ahead of the sums, beside the read data and the bound values.
+  typedef struct packed {
+    logic [1:0] target;                     // {half, group}
+    logic       lane0;
+    logic [2:0] weight;                     // lane-1 multiple of the value
+    logic       shifted;                    // lane-1 term rotated by the low pair
+  } weights_t;
+
+  function automatic weights_t entry_weights(input logic [2:0] table_sel, input logic [1:0] k,
+                                             input logic [7:0] e, input logic [3:0] t);
+    weights_t   w;
+    logic [1:0] pairs;
+    logic [2:0] x;
+    logic [2:0] y;
+    logic [2:0] present;
+    logic [2:0] op;
+    logic       eq;
+    logic       lt;
+    w = '0;
+    pairs = 2'd0;
+    if (t < 4'd8) begin
+      w.target[1] = e[3'd7 - t[2:0]];
+      w.target[0] = !t[0] && e[3'd6 - t[2:0]];
+      pairs = 2'((4'd7 - t) >> 1);
+    end
+    for (int i = 0; i < 3; i++) begin
+      x[i] = e[2*i+1];
+      y[i] = e[2*i];
+      present[i] = 2'(i) < pairs;
+    end
+    case (table_sel)
+      3'd0:    op = x & y & present;
+      3'd1:    op = (x | y) & present;
+      default: op = (x ^ y) & present;
+    endcase
+    eq = &(~present | ~(x ^ y));
+    lt = (present[2] && !x[2] && y[2])
+        || ((!present[2] || x[2] == y[2]) && present[1] && !x[1] && y[1])
+        || ((!present[2] || x[2] == y[2]) && (!present[1] || x[1] == y[1]) && present[0] && !x[0] && y[0]);
+    if (table_sel < 3'd3) begin
+      w.lane0 = k == 2'd0;
+      w.weight = (k == 2'd0) ? op : 3'd1;
+      w.shifted = k == 2'd0;
+    end else if (table_sel == 3'd4) begin
+      w.lane0 = k == 2'd0;
+      w.weight = {2'd0, (k == 2'd0) ? lt : eq};
+    end else begin
+      // EQ: lane 1 keeps A_0 for the claim beat
+      w.lane0 = (k == 2'd3) && eq;
+      w.weight = {2'd0, k == 2'd0};
+    end
+    return w;
+  endfunction
+
+  weights_t    rv_weights;
+  weights_t    wr_weights;
+
+  always_ff @(posedge data_clk) begin
+    rv_weights <= entry_weights(table_code, rp_k[2], rp_e[2], 4'd0);
+  end
+
+  // RESULTS
+  // One adder serves every result: a bound value A[e] + r d, a table pair E (1 - r) = E - E r,
+  // a round product into g, or a round sum added to g directly. It also adds each value into
+  // the lane-0 sum, in the clock after a result, because bind results are at least two clocks
+  // apart and the round-0 pass has no results.
+  logic        res_job;
+  logic        res_table;
+  logic        res_term;
+  logic        direct_fire;
+  logic [1:0]  res_k;
+  logic [7:0]  res_e;
+  qm31_t       lane0_operand;
+  logic        acc_valid;
+  qm31_t       g_low;
+  qm31_t       g_high;
+  logic        g_dest;
+  qm31_t       result_a;
+  qm31_t       result_b;
+  qm31_t       result_sum;
+  qm31_t       sum_reg;
+  logic        term_at2;
+
+  assign res_job = res_valid && (res_client == MUL_CLIENT_W'(MUL_CLIENT_BIND) || res_client == MUL_CLIENT_W'(MUL_CLIENT_TABLE));
+  assign res_table = res_valid && res_client == MUL_CLIENT_W'(MUL_CLIENT_TABLE);
+  assign res_term = res_valid && res_client == MUL_CLIENT_W'(MUL_CLIENT_ROUND);
+  assign res_k = eng_both ? (wr_job[0] ? second_array : 2'd0) : second_array;
+  assign res_e = eng_both ? wr_job[8:1] : wr_job[7:0];
+  assign g_dest = res_term ? res_tag : term_at2;
+
+  // The operand choice follows registered state, not the arriving result, to keep it off the
+  // adder's path
+  always_comb begin
+    if (acc_valid) begin
+      result_a = lane_sum[0];
+      result_b = lane0_operand;
+    end else if (state != S_TERMS) begin
+      result_a = ring[wr_job[1:0]];
+      result_b = res_data;
+      if (eng_mode == M_TABLE) begin
+        for (int c = 0; c < 4; c++) begin
+          result_b[32*c +: 32] = {1'b0, ~res_data[32*c +: 31]};
+        end
+      end
+    end else begin
+      result_a = g_dest ? g_high : g_low;
+      result_b = res_term ? res_data : sum_reg;
+    end
+    for (int c = 0; c < 4; c++) begin
+      result_sum[32*c +: 32] = fp_add_wide(result_a[32*c +: 31], result_b[32*c +: 31]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && acc_valid) begin
+      assert (!res_job)
+        else $error("a bind result met a lane-0 sum in the result adder");
+    end
+  end
+
+  // Writes: a bound value to its array, or a table pair to arrays 0 and 1 of one address.
+  // The odd entry E r goes straight from the result, the even one a clock later. The same
+  // register stage carries every value into the round sums, read values of the round-0 pass
+  // included, so the sums have a single source and each value's run is known on arrival.
+  logic        wr_valid;
+  logic [1:0]  wr_lane;
+  logic [7:0]  wr_addr;
+  qm31_t       wr_data;
+  logic        wr_restart;                  // the value starts a new run
+  logic [7:0]  res_table_addr;
+  logic        sum_value;
+  logic        stage_load;
+  weights_t    stage_weights;
+  logic        stage_any;
+  logic [1:0]  stage_target;
+  logic        wr_clk;
+
+  assign res_table_addr = table_base({1'b0, eng_round} + 4'd1) + res_e;
+  assign sum_value = rv_valid && rv_kind == R_SUM;
+  assign stage_load = res_job || sum_value;
+  assign stage_weights = sum_value ? rv_weights : entry_weights(table_code, res_k, res_e, {1'b0, eng_round} + 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_valid <= 1'b0;
+      acc_valid <= 1'b0;
+      stage_any <= 1'b0;
+      stage_target <= '0;
+    end else begin
+      wr_valid <= res_job;
+      acc_valid <= sum_value || (res_job && eng_mode == M_BIND);
+      if (eng_start) begin
+        stage_any <= 1'b0;
+      end else if (stage_load) begin
+        stage_any <= 1'b1;
+        stage_target <= stage_weights.target;
+      end
+    end
+  end
+
+  sce_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (rst || stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (wr_clk)
+  );
+
+  always_ff @(posedge wr_clk) begin
+    wr_lane <= res_table ? 2'd0 : res_k;
+    wr_addr <= res_table ? res_table_addr : res_e;
+    wr_weights <= stage_weights;
+    wr_restart <= !stage_any || stage_weights.target != stage_target;
+    wr_data <= sum_value ? rv_data : result_sum;
+  end
+
+  // FOLD
+  // A four-input carry-save sum, registered, then folded to a canonical value. It forms each
+  // bind difference A[e + h] - A[e], weights the lane-1 values, forms S(2) = 2 H - L, and forms
+  // each prefix value pi. A difference cannot wait, so a lane-1 value that meets one waits a
+  // clock. Bound values arrive at least two clocks apart, so the next one never overtakes it.
+  typedef enum logic [1:0] {
+    F_LANE,
+    F_DIFF,
+    F_SUM,
+    F_PI
+  } fold_mode_t;
+
+  fold_mode_t  fold_mode;
+  logic        fold_load;
+  qm31_t       fold_op [0:3];
+  logic [123:0] fold_sum;
+  logic [123:0] fold_carry;
+  logic        fold_valid;
+  logic [1:0]  fold_target;
+  logic        fold_value_valid;
+  logic [1:0]  fold_value_target;
+  logic        fold_restart;
+  logic        fold_value_restart;
+  qm31_t       pi_op [0:3];
+
+  always_comb begin
+    qm31_t rotated;
+    rotated = qm31_rot(wr_data, wr_weights.shifted ? low_shift : 5'd0);
+    case (fold_mode)
+      F_LANE: begin
+        fold_op[0] = wr_weights.weight[0] ? rotated : '0;
+        fold_op[1] = wr_weights.weight[1] ? qm31_double(rotated) : '0;
+        fold_op[2] = wr_weights.weight[2] ? qm31_double(qm31_double(rotated)) : '0;
+        fold_op[3] = '0;
+      end
+      F_DIFF: begin
+        fold_op[0] = rv_data;
+        for (int c = 0; c < 4; c++) begin
+          fold_op[1][32*c +: 32] = {1'b0, ~ring[rv_tag][32*c +: 31]};
+        end
+        fold_op[2] = '0;
+        fold_op[3] = '0;
+      end
+      F_SUM: begin
+        fold_op[0] = qm31_double(rv_data);
+        for (int c = 0; c < 4; c++) begin
+          fold_op[1][32*c +: 32] = {1'b0, ~sum_reg[32*c +: 31]};
+        end
+        fold_op[2] = '0;
+        fold_op[3] = '0;
+      end
+      default: begin
+        fold_op = pi_op;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fold_valid <= 1'b0;
+      fold_value_valid <= 1'b0;
+    end else begin
+      fold_valid <= fold_load;
+      fold_value_valid <= fold_valid;
+    end
+  end
+
+  logic [1:0]  fold_clk;
+
+  sce_clock_gate u_fold_gate (
+    .clk         (clk),
+    .enable      (rst || fold_load),
+    .test_enable (scan_en),
+    .gated_clk   (fold_clk[0])
+  );
+
+  sce_clock_gate u_fold_value_gate (
+    .clk         (clk),
+    .enable      (rst || fold_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fold_clk[1])
+  );
+
+  always_ff @(posedge fold_clk[0]) begin
+    for (int c = 0; c < 4; c++) begin
+      logic [61:0] first;
+      logic [61:0] second;
+      first = fp_csa(fold_op[0][32*c +: 31], fold_op[1][32*c +: 31], fold_op[2][32*c +: 31]);
+      second = fp_csa(first[30:0], first[61:31], fold_op[3][32*c +: 31]);
+      fold_sum[31*c +: 31] <= second[30:0];
+      fold_carry[31*c +: 31] <= second[61:31];
+    end
+    fold_target <= wr_weights.target;
+    fold_restart <= wr_restart;
+  end
+
+  always_ff @(posedge fold_clk[1]) begin
+    for (int c = 0; c < 4; c++) begin
+      fold_value[32*c +: 32] <= fp_add_wide(fold_sum[31*c +: 31], fold_carry[31*c +: 31]);
+    end
+    fold_value_target <= fold_target;
+    fold_value_restart <= fold_restart;
+  end
+
+  // Lane sums
+  logic        lane_reset;                  // a new stream starts
+  logic        lane_flush;                  // the stream has ended, write the open runs
+  logic [1:0]  lane_valid;
+  logic [1:0][1:0] lane_target;
+  qm31_t       lane_sum [0:1];
+  logic [1:0]  run_open;
+  logic [1:0][1:0] run_target;
+  logic [1:0]  run_write;
+  logic [1:0]  run_restart;
+
+  assign lane_valid[0] = acc_valid;
+  assign lane_target[0] = wr_weights.target;
+  assign run_restart[0] = wr_restart;
+  assign lane_valid[1] = fold_value_valid && fold_mode_lane_out;
+  assign lane_target[1] = fold_value_target;
+  assign run_restart[1] = fold_value_restart;
+
+  logic [1:0]  fold_lane_pipe;
+  logic [1:0]  fold_diff_pipe;
+  logic        diff_request;
+  logic        lane_request;
+  logic        lane_wait;
+
+  assign diff_request = rv_valid && rv_kind == R_HIGH;
+  assign lane_request = acc_valid || lane_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fold_lane_pipe <= '0;
+      fold_diff_pipe <= '0;
+      lane_wait <= 1'b0;
+    end else begin
+      fold_lane_pipe <= {fold_lane_pipe[0], fold_load && fold_mode == F_LANE};
+      fold_diff_pipe <= {fold_diff_pipe[0], fold_load && fold_mode == F_DIFF};
+      lane_wait <= lane_request && diff_request;
+    end
+  end
+
+  assign fold_mode_lane_out = fold_lane_pipe[1];
+  assign fold_diff_out = fold_diff_pipe[1];
+
+  assign lane0_operand = wr_weights.lane0 ? wr_data : '0;
+
+  for (genvar j = 0; j < 2; j++) begin : g_lane
+    logic  lane_clk;
+    qm31_t sum;
+
+    assign run_write[j] = (lane_valid[j] && run_open[j] && run_restart[j]) || (lane_flush && run_open[j]);
+
+    sce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || lane_valid[j]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    // A new run takes the value alone. The choice sits after the adder, off its path.
+    if (j == 0) begin : g_shared
+      always_ff @(posedge lane_clk) begin
+        sum <= run_restart[0] ? lane0_operand : result_sum;
+      end
+    end else begin : g_own
+      always_ff @(posedge lane_clk) begin
+        sum <= run_restart[1] ? fold_value : qm31_add(lane_sum[1], fold_value);
+      end
+    end
+
+    assign lane_sum[j] = sum;
+
+    always_ff @(posedge clk) begin
+      if (rst || lane_reset) begin
+        run_open[j] <= 1'b0;
+        run_target[j] <= '0;
+      end else if (lane_valid[j]) begin
+        run_open[j] <= 1'b1;
+        run_target[j] <= lane_target[j];
+      end else if (lane_flush) begin
+        run_open[j] <= 1'b0;
+      end
+    end
+  end
+
+  // ROUND PRODUCTS
+  // Terms are visited as {X, b, j}. A term is a product pi * S, or S added to g directly.
+  typedef enum logic [1:0] {
+    T_NONE,
+    T_DIRECT,
+    T_PRODUCT
+  } term_kind_t;
+
+  typedef enum logic [2:0] {
+    TS_LOW,
+    TS_HIGH,
+    TS_WAIT_LOW,
+    TS_WAIT_HIGH,
+    TS_SUM,
+    TS_PI,
+    TS_PI_WAIT,
+    TS_ACT
+  } term_step_t;
+
+  logic        terms_run;
+  logic        started;                     // the work of the current state has begun
+  logic [2:0]  term_q;
+  term_step_t  term_step;
+  logic [3:0]  term_out;
+  logic        term_start;
+  logic        claim;
+  logic        odd;
+  logic        term_group;
+  logic        term_lane;
+  logic        term_high;                   // S(2) needs the high half
+  term_kind_t  term_kind;
+  logic        term_next;
+  logic        term_accept;
+
+  assign claim = round == 4'd8;
+  assign odd = round[0] && !claim;
+  assign term_at2 = term_q[2];
+  assign term_group = term_q[1];
+  assign term_lane = term_q[0];
+  assign term_high = term_at2 && !claim;
+
+  always_comb begin
+    term_kind = T_NONE;
+    if (claim) begin
+      if (!term_group) begin
+        if (!term_at2) begin
+          if (bitwise) begin
+            term_kind = term_lane ? T_DIRECT : T_PRODUCT;
+          end else if (is_ltu || !term_lane) begin
+            term_kind = T_PRODUCT;
+          end
+        end else if (term_lane == is_eq) begin
+          // A_0 for the upper half of the claim beat
+          term_kind = T_DIRECT;
+        end
+      end
+    end else if (!(odd && term_group)) begin
+      if (bitwise) begin
+        term_kind = term_lane ? T_DIRECT : T_PRODUCT;
+      end else if (is_eq) begin
+        if (!term_lane && !(!odd && !term_at2 && term_group)) begin
+          term_kind = T_PRODUCT;
+        end
+      end else if (!term_lane || !(!odd && !term_at2 && term_group)) begin
+        term_kind = T_PRODUCT;
+      end
+    end
+  end
+
+  // Prefix value pi as a sum of four signed, optionally doubled operands
+  typedef struct packed {
+    logic [1:0] source;
+    logic       twice;
+    logic       negate;
+  } operand_t;
+
+  operand_t    slot [0:3];
+  qm31_t       pair_power;
+
+  assign pair_power = {96'd0, 32'd1 << pair_shift};
+
+  always_comb begin
+    logic [1:0] op_value;                   // op(X, b) as 0, 1, 2, or 3 for -1
+    for (int s = 0; s < 4; s++) begin
+      slot[s] = '0;
+    end
+    op_value = 2'd0;
+    if (bitwise) begin
+      // BW(X, b), slot 0 BW_c, slots 1 and 3 RX, slot 2 2^m
+      slot[0] = '{source: 2'd1, twice: 1'b0, negate: 1'b0};
+      if (odd) begin
+        if (table_code == 3'd0) begin
+          if (term_high) begin
+            slot[1] = '{source: 2'd1, twice: 1'b1, negate: 1'b0};
+          end
+        end else if (!term_high) begin
+          slot[1] = '{source: 2'd1, twice: 1'b0, negate: 1'b0};
+        end else begin
+          slot[1] = '{source: 2'd1, twice: 1'b0, negate: 1'b1};
+          slot[2] = '{source: 2'd1, twice: 1'b1, negate: 1'b0};
+          if (table_code == 3'd2) begin
+            slot[3] = '{source: 2'd1, twice: 1'b1, negate: 1'b1};
+          end
+        end
+      end else begin
+        case (table_code)
+          3'd0:    op_value = (term_high && term_group) ? 2'd2 : 2'd0;
+          3'd1:    op_value = term_high ? (term_group ? 2'd1 : 2'd2) : {1'b0, term_group};
+          default: op_value = term_high ? (term_group ? 2'd3 : 2'd2) : {1'b0, term_group};
+        endcase
+        case (op_value)
+          2'd1:    slot[2] = '{source: 2'd1, twice: 1'b0, negate: 1'b0};
+          2'd2:    slot[2] = '{source: 2'd1, twice: 1'b1, negate: 1'b0};
+          2'd3:    slot[2] = '{source: 2'd1, twice: 1'b0, negate: 1'b1};
+          default: slot[2] = '0;
+        endcase
+      end
+    end else if (is_eq || term_lane) begin
+      // EQ(X, b), slot 0 EQ_c, slots 1 and 2 PX
+      if (odd) begin
+        if (!term_high) begin
+          slot[0] = '{source: 2'd2, twice: 1'b0, negate: 1'b0};
+          slot[1] = '{source: 2'd1, twice: 1'b0, negate: 1'b1};
+        end else begin
+          slot[0] = '{source: 2'd2, twice: 1'b0, negate: 1'b1};
+          slot[1] = '{source: 2'd1, twice: 1'b0, negate: 1'b0};
+          slot[2] = '{source: 2'd2, twice: 1'b1, negate: 1'b0};
+        end
+      end else if (!term_high) begin
+        slot[0] = '{source: 2'd2, twice: 1'b0, negate: 1'b0};
+      end else begin
+        slot[0] = '{source: 2'd2, twice: term_group, negate: !term_group};
+      end
+    end else begin
+      // LT(X, b), slot 0 LT_c, slot 1 EQ_c, slot 2 PX
+      slot[0] = '{source: 2'd1, twice: 1'b0, negate: 1'b0};
+      if (odd) begin
+        if (term_high) begin
+          slot[1] = '{source: 2'd2, twice: 1'b1, negate: 1'b0};
+          slot[2] = '{source: 2'd2, twice: 1'b1, negate: 1'b1};
+        end
+      end else if (term_group) begin
+        slot[1] = '{source: 2'd2, twice: 1'b0, negate: term_high};
+      end
+    end
+  end
+
+  always_comb begin
+    qm31_t raw [0:3];
+    case (slot[0].source)
+      2'd1:    raw[0] = ck_bl;
+      2'd2:    raw[0] = ck_eq;
+      default: raw[0] = '0;
+    endcase
+    case (slot[1].source)
+      2'd1:    raw[1] = ck_xr;
+      2'd2:    raw[1] = ck_eq;
+      default: raw[1] = '0;
+    endcase
+    case (slot[2].source)
+      2'd1:    raw[2] = pair_power;
+      2'd2:    raw[2] = ck_xr;
+      default: raw[2] = '0;
+    endcase
+    raw[3] = (slot[3].source != 2'd0) ? ck_xr : '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        logic [30:0] limb;
+        limb = raw[s][32*c +: 31];
+        if (slot[s].twice) begin
+          limb = {limb[29:0], limb[30]};
+        end
+        if (slot[s].negate) begin
+          limb = ~limb;
+        end
+        pi_op[s][32*c +: 32] = {1'b0, limb};
+      end
+    end
+  end
+
+  // Term sequencing
+  logic        sum_load;
+
+  assign term_read = terms_run && term_kind != T_NONE
+      && (term_step == TS_LOW || (term_step == TS_HIGH && term_high));
+  assign term_read_lane = sum_array[term_lane];
+  assign term_read_addr = {6'd0, term_step == TS_HIGH, term_group};
+  assign term_valid = terms_run && term_step == TS_ACT && term_kind == T_PRODUCT;
+  assign term_a = fold_value;
+  assign term_b = sum_reg;
+  assign term_tag = term_at2;
+  assign term_accept = term_valid && term_ready;
+  assign direct_fire = terms_run && term_step == TS_ACT && term_kind == T_DIRECT && !res_term;
+  assign term_next = terms_run && (term_kind == T_NONE || direct_fire || term_accept);
+  assign sum_load = (term_step == TS_WAIT_LOW && rv_valid) || (term_step == TS_SUM && fold_value_valid);
+
+  logic        sum_clk;
+
+  sce_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (rst || sum_load),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_reg <= (term_step == TS_SUM) ? fold_value : rv_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      terms_run <= 1'b0;
+      term_q <= '0;
+      term_step <= TS_LOW;
+      term_out <= '0;
+    end else begin
+      if (term_start) begin
+        terms_run <= 1'b1;
+        term_q <= '0;
+        term_step <= TS_LOW;
+      end else if (term_next) begin
+        term_step <= TS_LOW;
+        term_q <= term_q + 3'd1;
+        if (term_q == 3'd7) begin
+          terms_run <= 1'b0;
+        end
+      end else if (terms_run) begin
+        case (term_step)
+          TS_LOW:       term_step <= TS_HIGH;
+          TS_HIGH:      term_step <= TS_WAIT_LOW;
+          TS_WAIT_LOW:  if (rv_valid) term_step <= term_high ? TS_WAIT_HIGH : TS_PI;
+          TS_WAIT_HIGH: if (rv_valid) term_step <= TS_SUM;
+          TS_SUM:       if (fold_value_valid) term_step <= TS_PI;
+          TS_PI:        term_step <= TS_PI_WAIT;
+          TS_PI_WAIT:   if (fold_value_valid) term_step <= TS_ACT;
+          default:      term_step <= TS_ACT;
+        endcase
+      end
+      term_out <= term_out + 4'(term_accept) - 4'(res_term);
+    end
+  end
+
+  always_comb begin
+    fold_mode = diff_request ? F_DIFF : F_LANE;
+    fold_load = diff_request || lane_request;
+    if (state == S_TERMS) begin
+      fold_mode = (term_step == TS_WAIT_HIGH) ? F_SUM : F_PI;
+      fold_load = terms_run && ((term_step == TS_WAIT_HIGH && rv_valid) || term_step == TS_PI);
+    end
+  end
+
+  // Beat registers: g(0) low, g(2) high
+  logic        g_fire;
+  logic        g_clear;
+
+  assign g_fire = res_term || direct_fire;
+
+  logic [1:0]  g_clk;
+
+  sce_clock_gate u_g_low_gate (
+    .clk         (clk),
+    .enable      (rst || g_clear || (g_fire && !g_dest)),
+    .test_enable (scan_en),
+    .gated_clk   (g_clk[0])
+  );
+
+  sce_clock_gate u_g_high_gate (
+    .clk         (clk),
+    .enable      (rst || g_clear || (g_fire && g_dest)),
+    .test_enable (scan_en),
+    .gated_clk   (g_clk[1])
+  );
+
+  always_ff @(posedge g_clk[0]) begin
+    g_low <= g_clear ? '0 : result_sum;
+  end
+
+  always_ff @(posedge g_clk[1]) begin
+    g_high <= g_clear ? '0 : result_sum;
+  end
+
+  assign rnd_data = {g_high, g_low};
+
+  // STORE REQUESTS
+  // A result write takes its lane and the engine's read waits. Run sums go to the free arrays,
+  // which nothing else touches while a stream runs.
+  logic        odd_write;                   // E r of a table step, straight from the result
+
+  assign odd_write = res_table;
+
+  always_comb begin
+    write_lanes = '0;
+    if (wr_valid) begin
+      write_lanes[wr_lane] = 1'b1;
+    end
+    if (odd_write) begin
+      write_lanes[1] = 1'b1;
+    end
+    for (int j = 0; j < 2; j++) begin
+      if (run_write[j]) begin
+        write_lanes[sum_array[j]] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_store_lane
+    always_comb begin
+      store_req[k] = write_lanes[k];
+      store_we[k] = write_lanes[k];
+      store_addr[k] = wr_addr;
+      store_wdata[k] = wr_data;
+      if (odd_write && k == 1) begin
+        store_addr[k] = res_table_addr;
+        store_wdata[k] = res_data;
+      end
+      for (int j = 0; j < 2; j++) begin
+        if (run_write[j] && sum_array[j] == 2'(k)) begin
+          store_addr[k] = {6'd0, run_target[j]};
+          store_wdata[k] = lane_sum[j];
+        end
+      end
+      if (!write_lanes[k]) begin
+        store_req[k] = (rd_go && rd_store && rd_lane == 2'(k)) || (term_read && term_read_lane == 2'(k));
+        store_addr[k] = term_read ? term_read_addr : rd_addr;
+      end
+    end
+  end
+
+  // ENGINE COUNTERS
+  assign eng_drained = eng_busy
+      && (rd_job == eng_jobs)
+      && !(|rp_valid) && !rv_valid
+      && ((eng_mode == M_SUM) || ((wr_job == eng_jobs) && !wr_valid)) && !acc_valid
+      && !fold_valid && !fold_value_valid;
+  assign lane_flush = eng_drained && (|run_open);
+  assign eng_finished = eng_drained && !(|run_open);
+  assign lane_reset = eng_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eng_busy <= 1'b0;
+      eng_mode <= M_SUM;
+      eng_round <= '0;
+      eng_jobs <= '0;
+      eng_both <= 1'b0;
+      rd_job <= '0;
+      rd_hi <= 1'b0;
+      inflight <= '0;
+      release_pipe <= '0;
+      pre_count <= '0;
+      wr_job <= '0;
+    end else begin
+      if (eng_start) begin
+        eng_busy <= 1'b1;
+        eng_mode <= eng_start_mode;
+        eng_round <= round[2:0];
+        rd_job <= '0;
+        rd_hi <= 1'b0;
+        wr_job <= '0;
+        case (eng_start_mode)
+          M_SUM: begin
+            eng_jobs <= sum_both ? 10'd512 : 10'd256;
+            eng_both <= sum_both;
+          end
+          M_BIND: begin
+            eng_jobs <= (bind_both ? 10'd256 : 10'd128) >> round[2:0];
+            eng_both <= bind_both;
+          end
+          default: begin
+            eng_jobs <= 10'd1 << round[2:0];
+            eng_both <= 1'b0;
+          end
+        endcase
+      end else if (eng_finished) begin
+        eng_busy <= 1'b0;
+      end
+
+      if (rd_go) begin
+        if (eng_mode == M_BIND && !rd_hi) begin
+          rd_hi <= 1'b1;
+        end else begin
+          rd_hi <= 1'b0;
+          rd_job <= rd_job + 10'd1;
+        end
+      end
+      inflight <= inflight + 3'(rd_go && rd_new_job) - 3'(release_pipe[RELEASE]);
+      release_pipe <= {release_pipe[RELEASE-1:0], queue_pop};
+      pre_count <= pre_count + 2'(rd_go && rd_new_job) - 2'(queue_pop);
+      if (res_job) begin
+        wr_job <= wr_job + 10'd1;
+      end
+    end
+  end
+
+  // CONTROL
+  logic        rnd_take;
+
+  assign rnd_take = rnd_valid && rnd_ready;
+
+  always_comb begin
+    eng_start = 1'b0;
+    eng_start_mode = M_SUM;
+    term_start = 1'b0;
+    g_clear = 1'b0;
+    case (state)
+      S_SUM: begin
+        eng_start = !eng_busy && !started;
+      end
+      S_TERMS: begin
+        term_start = !terms_run && !started && !ck_busy;
+        g_clear = term_start;
+      end
+      S_WAIT: begin
+        if (chal_pending) begin
+          eng_start = 1'b1;
+          eng_start_mode = (round[2:0] == 3'd7 && !last) ? M_TABLE : M_BIND;
+        end
+      end
+      S_BIND: begin
+        if (eng_finished && !last) begin
+          eng_start = 1'b1;
+          eng_start_mode = M_TABLE;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= S_IDLE;
+      table_code <= '0;
+      phase <= '0;
+      last <= 1'b0;
+      bank <= 1'b0;
+      round <= '0;
+      chal_pending <= 1'b0;
+      started <= 1'b0;
+      phase_done <= 1'b0;
+      claim_taken <= 1'b0;
+      beat_taken <= 1'b0;
+      ck_clear <= 1'b0;
+    end else begin
+      phase_done <= 1'b0;
+      claim_taken <= 1'b0;
+      beat_taken <= 1'b0;
+      ck_clear <= 1'b0;
+      if (chal_accept) begin
+        chal_pending <= 1'b1;
+      end
+      case (state)
+        S_IDLE: begin
+          if (phase_start) begin
+            state <= S_SUM;
+            table_code <= phase_table;
+            phase <= phase_index;
+            last <= phase_last;
+            bank <= phase_bank;
+            round <= '0;
+            started <= 1'b0;
+            ck_clear <= phase_index == 4'd0;
+          end
+        end
+        S_SUM: begin
+          if (eng_start) begin
+            started <= 1'b1;
+          end else if (eng_finished) begin
+            state <= S_TERMS;
+            started <= 1'b0;
+          end
+        end
+        S_TERMS: begin
+          if (term_start) begin
+            started <= 1'b1;
+          end else if (started && !terms_run && term_out == 4'd0) begin
+            state <= S_BEAT;
+          end
+        end
+        S_BEAT: begin
+          if (rnd_take) begin
+            if (claim) begin
+              claim_taken <= 1'b1;
+              phase_done <= 1'b1;
+              state <= S_IDLE;
+            end else begin
+              beat_taken <= 1'b1;
+              state <= S_WAIT;
+            end
+          end
+        end
+        S_WAIT: begin
+          if (eng_start) begin
+            chal_pending <= 1'b0;
+            state <= (eng_start_mode == M_TABLE) ? S_TABLE : S_BIND;
+          end
+        end
+        S_BIND: begin
+          if (eng_finished) begin
+            if (last) begin
+              round <= round + 4'd1;
+              state <= S_TERMS;
+              started <= 1'b0;
+            end else begin
+              state <= S_TABLE;
+            end
+          end
+        end
+        default: begin
+          // S_TABLE
+          if (eng_finished) begin
+            if (round == 4'd7) begin
+              phase_done <= 1'b1;
+              state <= S_IDLE;
+            end else begin
+              round <= round + 4'd1;
+              state <= S_TERMS;
+              started <= 1'b0;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Round output valid, dropped one edge ahead of the core reset
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      rnd_valid <= 1'b0;
+    end else if (state == S_TERMS && started && !terms_run && term_out == 4'd0) begin
+      rnd_valid <= 1'b1;
+    end else if (rnd_take) begin
+      rnd_valid <= 1'b0;
+    end
+  end
+
+endmodule

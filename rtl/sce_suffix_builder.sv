@@ -1,0 +1,777 @@
+// Suffix array build of one phase from the records in the cycle store.
+module sce_suffix_builder
+  import sce_pkg::*;
+#(
+  parameter int NUM_MUL = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  input  logic                   build_start,
+  input  logic [3:0]             build_phase,
+  input  logic [2:0]             build_table,
+  input  logic [10:0]            build_records,
+  input  logic [3:0]             build_phases_m1,
+  input  logic                   build_bank,
+  output logic                   build_busy,
+  output logic                   build_done,
+
+  output logic                   read_valid,
+  output logic [9:0]             read_record,
+  input  logic                   read_done,
+  input  logic [127:0]           read_index,
+  input  logic [127:0]           read_weight,
+
+  output logic                   write_valid,
+  output logic [9:0]             write_record,
+  output logic [127:0]           write_weight,
+
+  output logic [1:0][3:0]        store_valid,
+  output logic [1:0][3:0]        store_write,
+  output logic [1:0][3:0][7:0]   store_addr,
+  output logic [1:0][3:0][127:0] store_wdata,
+  input  logic [1:0][3:0]        store_rvalid,
+  input  logic [1:0][3:0][127:0] store_rdata,
+
+  output logic                   mul_req_valid,
+  output logic                   mul_req_ext,
+  output logic [127:0]           mul_req_a,
+  output logic [127:0]           mul_req_b,
+  output logic [7:0]             mul_req_tag,
+  input  logic                   mul_req_ready,
+  input  logic                   mul_res_valid,
+  input  logic [2:0]             mul_res_client,
+  input  logic [7:0]             mul_res_tag,
+  input  logic [127:0]           mul_res_data
+);
+
+  localparam int SUM_DELAY = SRAM_READ_LATENCY + 1;                          // lane read to its sum
+  localparam int EXT_READ_DELAY = mul_job_clocks(NUM_MUL, 1'b1) - SUM_DELAY;   // acceptance to lane read
+  localparam int BASE_READ_DELAY = mul_job_clocks(NUM_MUL, 1'b0) - SUM_DELAY;
+  localparam int SLOTS = (mul_issue_clocks(NUM_MUL, 1'b1) > 2) ? 3 : 4;       // records between fetch and issue
+  localparam int PENDING = 3;     // records waiting for a base product, or in phase 0 for lane 0
+  localparam int EXT_LIMIT = 4;   // extension products in the array
+  localparam int LANES = 2;
+
+  localparam logic [2:0] TABLE_EQ = 3'd3;
+  localparam logic [7:0] TAG_BASE = 8'd0;
+  localparam logic [7:0] TAG_EXT = 8'd1;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  function automatic logic [1:0] next_pending(input logic [1:0] entry);
+    return (entry == 2'(PENDING - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  // CLOCK GATE
+  logic gated_clk;
+  logic finish;
+
+  sce_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (rst || build_start || build_busy),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // BUILD CONTEXT
+  logic [3:0]  phase;
+  logic [3:0]  previous_phase;
+  logic [2:0]  table_code;
+  logic [10:0] records;
+  logic        bank;
+  logic        bitwise;
+  logic        weighted;     // phase 1 or later: weights carry E of the previous phase
+  logic        write_back;   // u_j(p) is needed by a later phase
+  logic [1:0]  term_array;
+
+  always_ff @(posedge gated_clk) begin
+    if (build_start) begin
+      phase <= build_phase;
+      previous_phase <= build_phase - 4'd1;
+      table_code <= build_table;
+      records <= build_records;
+      bank <= build_bank;
+      bitwise <= build_table < TABLE_EQ;
+      weighted <= build_phase != 4'd0;
+      write_back <= build_phase != 4'd0 && build_phase != build_phases_m1;
+      term_array <= (build_table < TABLE_EQ) ? 2'd1 : (build_table == TABLE_EQ) ? 2'd3 : 2'd2;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      build_busy <= 1'b0;
+    end else if (build_start) begin
+      build_busy <= 1'b1;
+    end else if (finish) begin
+      build_busy <= 1'b0;
+    end
+  end
+
+  assign build_done = finish;
+
+  // FETCH
+  logic        fetch;
+  logic [10:0] fetch_count;
+  logic [2:0]  slots_used;
+  logic [1:0]  fill_slot;
+  logic        issue;
+
+  assign fetch = build_busy && fetch_count != records && slots_used != 3'(SLOTS)
+              && !(write_valid && write_record[1:0] == fetch_count[1:0]);
+  assign read_valid = fetch;
+  assign read_record = fetch_count[9:0];
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      fetch_count <= '0;
+      slots_used <= '0;
+    end else begin
+      if (fetch) begin
+        fetch_count <= fetch_count + 11'd1;
+      end
+      slots_used <= slots_used + 3'(fetch) - 3'(issue);
+    end
+  end
+
+  // SUFFIX TERMS
+  logic [59:0] x_low;
+  logic [59:0] y_low;
+  logic [59:0] bitwise_value;
+  fp_t         bitwise_term;
+  logic [30:0] term;
+  logic [7:0]  chunk;
+  logic [7:0]  previous_chunk;
+
+  for (genvar m = 0; m < 60; m++) begin : g_pair
+    logic below;
+    assign below = 6'(m) < 6'd60 - {phase, 2'b00};
+    assign x_low[m] = read_index[2*m+1] && below;
+    assign y_low[m] = read_index[2*m] && below;
+  end
+
+  always_comb begin
+    case (table_code)
+      3'd0:    bitwise_value = x_low & y_low;
+      3'd1:    bitwise_value = x_low | y_low;
+      default: bitwise_value = x_low ^ y_low;
+    endcase
+  end
+
+  assign chunk = read_index[8 * (15 - phase) +: 8];
+  assign previous_chunk = read_index[8 * (15 - previous_phase) +: 8];
+
+  // LT and EQ are compared in groups of 15 pairs and joined in the next clock.
+  logic [59:0] staged_value;
+  logic [3:0]  staged_less;
+  logic [3:0]  staged_equal;
+  logic        compare;
+  logic        term_valid;
+  logic [1:0]  term_slot;
+
+  always_ff @(posedge gated_clk) begin
+    staged_value <= bitwise_value;
+    for (int g = 0; g < 4; g++) begin
+      staged_less[g] <= x_low[15*g +: 15] < y_low[15*g +: 15];
+      staged_equal[g] <= x_low[15*g +: 15] == y_low[15*g +: 15];
+    end
+    term_slot <= fill_slot;
+  end
+
+  always_comb begin
+    if (table_code == TABLE_EQ) begin
+      compare = &staged_equal;
+    end else begin
+      compare = 1'b0;
+      for (int g = 0; g < 4; g++) begin
+        compare = staged_less[g] || (staged_equal[g] && compare);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= read_done;
+    end
+  end
+
+  assign bitwise_term = fp_add_wide(staged_value[30:0], {2'b00, staged_value[59:31]});
+  assign term = bitwise ? bitwise_term[30:0] : {30'd0, compare};
+
+  // RECORD SLOTS
+  // A slot is taken at the fetch. The weight and chunk arrive with the cycle store's answer, the term
+  // one clock later and E from the suffix store three clocks later.
+  logic [127:0]     slot_u [0:SLOTS-1];
+  logic [127:0]     slot_e [0:SLOTS-1];
+  logic [7:0]       slot_chunk [0:SLOTS-1];
+  logic [30:0]      slot_term [0:SLOTS-1];
+  logic [SLOTS-1:0] slot_ready;
+  logic [1:0]       e_slot;
+  logic [1:0]       issue_slot;
+  logic             e_return;
+  logic [127:0]     e_data;
+
+  assign e_return = store_rvalid[~bank][0] || store_rvalid[~bank][1];
+  assign e_data = store_rvalid[~bank][1] ? store_rdata[~bank][1] : store_rdata[~bank][0];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic fill_clk;
+    logic e_clk;
+
+    sce_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (rst || (read_done && fill_slot == 2'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    sce_clock_gate u_e_gate (
+      .clk         (clk),
+      .enable      (rst || (e_return && e_slot == 2'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (e_clk)
+    );
+
+    logic [127:0] u;
+    logic [127:0] e;
+    logic [7:0]   chunk_held;
+
+    always_ff @(posedge fill_clk) begin
+      u <= read_weight;
+      chunk_held <= chunk;
+    end
+
+    always_ff @(posedge e_clk) begin
+      e <= e_data;
+    end
+
+    assign slot_u[s] = u;
+    assign slot_e[s] = e;
+    assign slot_chunk[s] = chunk_held;
+
+    always_ff @(posedge gated_clk) begin
+      if (term_valid && term_slot == 2'(s)) begin
+        slot_term[s] <= term;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      slot_ready <= '0;
+      fill_slot <= '0;
+      e_slot <= '0;
+      issue_slot <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (issue && issue_slot == 2'(s)) begin
+          slot_ready[s] <= 1'b0;
+        end else if (!weighted && term_valid && term_slot == 2'(s)) begin
+          slot_ready[s] <= 1'b1;
+        end else if (e_return && e_slot == 2'(s)) begin
+          slot_ready[s] <= 1'b1;
+        end
+      end
+      if (read_done) begin
+        fill_slot <= next_slot(fill_slot);
+      end
+      if (e_return) begin
+        e_slot <= next_slot(e_slot);
+      end
+      if (issue) begin
+        issue_slot <= next_slot(issue_slot);
+      end
+    end
+  end
+
+  // SLOT VIEWS
+  // The pointers stay below SLOTS, so each view picks among the slots that exist.
+  logic         issue_ready;
+  logic [127:0] issue_u;
+  logic [127:0] issue_e;
+  logic [30:0]  issue_term;
+  logic [7:0]   issue_chunk;
+
+  always_comb begin
+    issue_ready = slot_ready[0];
+    issue_u = slot_u[0];
+    issue_e = slot_e[0];
+    issue_term = slot_term[0];
+    issue_chunk = slot_chunk[0];
+    for (int s = 1; s < SLOTS; s++) begin
+      if (issue_slot == 2'(s)) begin
+        issue_ready = slot_ready[s];
+        issue_u = slot_u[s];
+        issue_e = slot_e[s];
+        issue_term = slot_term[s];
+        issue_chunk = slot_chunk[s];
+      end
+    end
+  end
+
+  // E READ
+  logic       e_read;
+  logic       e_array;
+  logic [7:0] e_addr;
+
+  assign e_read = weighted && read_done;
+  assign e_array = previous_chunk[0];
+  assign e_addr = {1'b1, previous_chunk[7:1]};
+
+  // MULTIPLIER REQUESTS
+  // Base products wait in the pending queue behind their extension product. Issue keeps at least
+  // one clock between base products so that their sums reach lane 1 at most every other clock.
+  // In phase 0 the queue holds the weights on their way to the lanes instead.
+  logic [2:0]  ext_inflight;
+  logic [2:0]  ext_count;
+  logic [1:0]  pending_count;
+  logic        base_recent;
+  logic        issue_recent;
+  logic        ext_wanted;
+  logic        base_wanted;
+  logic        request_held;
+  logic        request_base_held;
+  logic        request_base;
+  logic        accept;
+  logic        accept_ext;
+  logic        accept_base;
+
+  logic [127:0] pending_u [0:PENDING-1];
+  logic [30:0]  pending_term [0:PENDING-1];
+  logic [7:0]   pending_chunk [0:PENDING-1];
+  logic         pending_first [0:PENDING-1];
+  logic [1:0]   pending_head;
+  logic [1:0]   pending_tail;
+  logic         pending_push;
+  logic [127:0] head_pending_u;
+  logic [30:0]  head_pending_term;
+  logic [7:0]   head_pending_chunk;
+  logic         head_pending_first;
+
+  assign ext_count = ext_inflight + {1'b0, pending_count};
+  assign ext_wanted = weighted && issue_ready && ext_inflight < 3'(EXT_LIMIT)
+                   && (!bitwise || ext_count < 3'(PENDING));
+  assign base_wanted = bitwise && !base_recent && (weighted ? pending_count != '0 : issue_ready);
+  assign request_base = request_held ? request_base_held : base_wanted;
+
+  assign mul_req_valid = build_busy && (request_held || base_wanted || ext_wanted);
+  assign mul_req_ext = !request_base;
+  assign mul_req_a = (request_base && weighted) ? head_pending_u : issue_u;
+  assign mul_req_b = request_base ? {97'd0, weighted ? head_pending_term : issue_term} : issue_e;
+  assign mul_req_tag = request_base ? TAG_BASE : TAG_EXT;
+
+  assign accept = mul_req_valid && mul_req_ready;
+  assign accept_ext = accept && !request_base;
+  assign accept_base = accept && request_base;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      request_held <= 1'b0;
+      request_base_held <= 1'b0;
+      base_recent <= 1'b0;
+      issue_recent <= 1'b0;
+    end else begin
+      request_held <= mul_req_valid && !mul_req_ready;
+      request_base_held <= request_base;
+      base_recent <= accept_base;
+      issue_recent <= issue;
+    end
+  end
+
+  // ISSUE
+  always_comb begin
+    if (weighted) begin
+      issue = accept_ext;
+    end else if (bitwise) begin
+      issue = accept_base;
+    end else begin
+      issue = issue_ready && !issue_recent;
+    end
+  end
+
+  // RESULTS
+  // Each lane reads its entry SUM_DELAY clocks before the result of its product is due, so the
+  // result arrives in the clock of the sum.
+  logic        result;
+  logic        result_ext;
+  logic        result_base;
+  logic [30:0] ext_term [0:EXT_LIMIT-1];
+  logic [1:0]  ext_head;
+  logic [1:0]  ext_tail;
+  logic [9:0]  result_count;
+
+  assign result = mul_res_valid && mul_res_client == 3'(MUL_CLIENT_BUILD);
+  assign result_ext = result && mul_res_tag == TAG_EXT;
+  assign result_base = result && mul_res_tag == TAG_BASE;
+
+  assign write_valid = write_back && result_ext;
+  assign write_record = result_count;
+  assign write_weight = mul_res_data;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      ext_inflight <= '0;
+      ext_head <= '0;
+      ext_tail <= '0;
+      result_count <= '0;
+    end else begin
+      ext_inflight <= ext_inflight + 3'(accept_ext) - 3'(result_ext);
+      if (accept_ext) begin
+        ext_tail <= ext_tail + 2'd1;
+      end
+      if (result_ext) begin
+        ext_head <= ext_head + 2'd1;
+        result_count <= result_count + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (accept_ext) begin
+      ext_term[ext_tail] <= issue_term;
+    end
+  end
+
+  // LANE READ SCHEDULE
+  logic [EXT_READ_DELAY-1:0]  ext_read_valid;
+  logic [7:0]                 ext_read_chunk [0:EXT_READ_DELAY-1];
+  logic [BASE_READ_DELAY-1:0] base_read_valid;
+  logic [7:0]                 base_read_chunk [0:BASE_READ_DELAY-1];
+  logic                       base_read_first [0:BASE_READ_DELAY-1];
+  logic [255:0]               touched;
+  logic                       lane0_go;
+  logic [7:0]                 lane0_chunk;
+  logic                       lane0_first;
+  logic [7:0]                 base_chunk;
+  logic                       base_first;
+
+  assign lane0_go = weighted ? ext_read_valid[EXT_READ_DELAY-1] : issue;
+  assign lane0_chunk = weighted ? ext_read_chunk[EXT_READ_DELAY-1] : issue_chunk;
+  assign lane0_first = !touched[lane0_chunk];
+  assign base_chunk = weighted ? head_pending_chunk : lane0_chunk;
+  assign base_first = weighted ? head_pending_first : lane0_first;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      ext_read_valid <= '0;
+      base_read_valid <= '0;
+    end else begin
+      ext_read_valid <= {ext_read_valid[EXT_READ_DELAY-2:0], accept_ext};
+      base_read_valid <= {base_read_valid[BASE_READ_DELAY-2:0], accept_base};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    ext_read_chunk[0] <= issue_chunk;
+    base_read_chunk[0] <= base_chunk;
+    base_read_first[0] <= base_first;
+    for (int s = 1; s < EXT_READ_DELAY; s++) begin
+      ext_read_chunk[s] <= ext_read_chunk[s-1];
+    end
+    for (int s = 1; s < BASE_READ_DELAY; s++) begin
+      base_read_chunk[s] <= base_read_chunk[s-1];
+      base_read_first[s] <= base_read_first[s-1];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (build_start) begin
+      touched <= '0;
+    end else if (lane0_go) begin
+      touched[lane0_chunk] <= 1'b1;
+    end
+  end
+
+  // LANE INPUTS
+  // Lane 0 adds u_j(p) into array 0. Lane 1 adds the selected term into the table's array:
+  // a base product for the bitwise tables, u_j(p) or zero for EQ and LTU.
+  logic [LANES-1:0] lane_go;
+  logic [7:0]       lane_chunk [0:LANES-1];
+  logic [LANES-1:0] lane_first;
+  logic [127:0]     lane_addend [0:LANES-1];
+  logic [1:0]       lane_array [0:LANES-1];
+  logic [127:0]     weight_now;
+  logic             term_now;
+
+  assign weight_now = weighted ? mul_res_data : head_pending_u;
+  assign term_now = weighted ? ext_term[ext_head][0] : head_pending_term[0];
+
+  assign lane_go[0] = lane0_go;
+  assign lane_chunk[0] = lane0_chunk;
+  assign lane_first[0] = lane0_first;
+  assign lane_addend[0] = weight_now;
+  assign lane_array[0] = 2'd0;
+
+  assign lane_go[1] = bitwise ? base_read_valid[BASE_READ_DELAY-1] : lane0_go;
+  assign lane_chunk[1] = bitwise ? base_read_chunk[BASE_READ_DELAY-1] : lane0_chunk;
+  assign lane_first[1] = bitwise ? base_read_first[BASE_READ_DELAY-1] : lane0_first;
+  assign lane_addend[1] = bitwise ? mul_res_data : (term_now ? weight_now : '0);
+  assign lane_array[1] = term_array;
+
+  // LANES
+  // Each lane reads its entry SUM_DELAY clocks before the sum. The sum is registered and written in
+  // the next clock without an update. Updates of one entry can follow each other every other clock,
+  // so the sum takes the last two writes over the macro's data, which may not hold them yet.
+  // An update of an untouched entry skips the read but still holds the port, so that the address
+  // does not wait for the touched map.
+  logic [LANES-1:0] lane_read;
+  logic [LANES-1:0] lane_write;
+  logic [LANES-1:0] lane_pending;
+  logic [LANES-1:0] lane_free;
+  logic [LANES-1:0] lane_sum;
+  logic [7:0]       lane_addr [0:LANES-1];
+  logic [127:0]     lane_wdata [0:LANES-1];
+  logic [8:0]       fill_addr;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [SUM_DELAY:1] stage_valid;
+    logic [SUM_DELAY:1] stage_first;
+    logic [7:0]         stage_addr [1:SUM_DELAY];
+    logic [127:0]       selected;
+    logic               hit_last;
+    logic               hit_older;
+    logic [1:0]         written_valid;
+    logic [7:0]         last_addr;
+    logic [7:0]         older_addr;
+    logic [127:0]       last_data;
+    logic [127:0]       older_data;
+    logic [127:0]       prior;
+    logic [127:0]       sum;
+    logic [7:0]         next_last_addr;
+    logic [7:0]         next_older_addr;
+    logic [1:0]         next_written_valid;
+
+    assign lane_read[l] = lane_go[l] && !lane_first[l];
+
+    always_ff @(posedge gated_clk) begin
+      if (rst || build_start) begin
+        stage_valid <= '0;
+      end else begin
+        stage_valid <= {stage_valid[SUM_DELAY-1:1], lane_go[l]};
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      stage_first[1] <= lane_first[l];
+      stage_addr[1] <= lane_chunk[l];
+      for (int s = 2; s <= SUM_DELAY; s++) begin
+        stage_first[s] <= stage_first[s-1];
+        stage_addr[s] <= stage_addr[s-1];
+      end
+      selected <= store_rdata[bank][lane_array[l]];
+    end
+
+    // The forward compare is made a clock early against the writes that will be held then.
+    assign next_last_addr = stage_valid[SUM_DELAY] ? stage_addr[SUM_DELAY] : last_addr;
+    assign next_older_addr = stage_valid[SUM_DELAY] ? last_addr : older_addr;
+    assign next_written_valid = stage_valid[SUM_DELAY] ? {written_valid[0], 1'b1} : written_valid;
+
+    always_ff @(posedge gated_clk) begin
+      hit_last <= next_written_valid[0] && next_last_addr == stage_addr[SUM_DELAY-1];
+      hit_older <= next_written_valid[1] && next_older_addr == stage_addr[SUM_DELAY-1];
+    end
+
+    always_comb begin
+      if (stage_first[SUM_DELAY]) begin
+        prior = '0;
+      end else if (hit_last) begin
+        prior = last_data;
+      end else if (hit_older) begin
+        prior = older_data;
+      end else begin
+        prior = selected;
+      end
+    end
+
+    assign sum = qm31_add(prior, lane_addend[l]);
+
+    logic sum_clk;
+
+    sce_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (rst || stage_valid[SUM_DELAY]),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      last_addr <= stage_addr[SUM_DELAY];
+      last_data <= sum;
+      older_addr <= last_addr;
+      older_data <= last_data;
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (rst || build_start) begin
+        written_valid <= '0;
+        lane_pending[l] <= 1'b0;
+      end else begin
+        written_valid <= next_written_valid;
+        lane_pending[l] <= stage_valid[SUM_DELAY] || (lane_pending[l] && lane_go[l]);
+      end
+    end
+
+    assign lane_sum[l] = stage_valid[SUM_DELAY];
+    assign lane_write[l] = lane_pending[l] && !lane_go[l];
+    assign lane_free[l] = !lane_go[l] && !lane_pending[l];
+    assign lane_addr[l] = lane_go[l] ? lane_chunk[l] : lane_pending[l] ? last_addr : fill_addr[7:0];
+    assign lane_wdata[l] = lane_pending[l] ? last_data : '0;
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst && build_busy) begin
+        assert (!(lane_go[l] && stage_valid[1]))
+          else $error("suffix builder: lane %0d updates on consecutive clocks", l);
+        assert (!(stage_valid[SUM_DELAY] && lane_pending[l] && lane_go[l]))
+          else $error("suffix builder: lane %0d write held twice", l);
+      end
+    end
+  end
+
+  // PENDING QUEUE
+  logic       pending_pop;
+  logic [7:0] lane0_sum_chunk;
+  logic       lane0_sum_first;
+
+  assign lane0_sum_chunk = g_lane[0].stage_addr[SUM_DELAY];
+  assign lane0_sum_first = g_lane[0].stage_first[SUM_DELAY];
+  assign pending_push = weighted ? (bitwise && lane_sum[0]) : issue;
+  assign pending_pop = weighted ? accept_base : lane_sum[0];
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      pending_head <= '0;
+      pending_tail <= '0;
+      pending_count <= '0;
+    end else begin
+      if (pending_push) begin
+        pending_tail <= next_pending(pending_tail);
+      end
+      if (pending_pop) begin
+        pending_head <= next_pending(pending_head);
+      end
+      pending_count <= pending_count + 2'(pending_push) - 2'(pending_pop);
+    end
+  end
+
+  for (genvar e = 0; e < PENDING; e++) begin : g_pending
+    logic push_clk;
+
+    sce_clock_gate u_push_gate (
+      .clk         (clk),
+      .enable      (rst || (pending_push && pending_tail == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (push_clk)
+    );
+
+    logic [127:0] u;
+    logic [30:0]  term_held;
+    logic [7:0]   chunk_held;
+    logic         first_held;
+
+    always_ff @(posedge push_clk) begin
+      u <= weighted ? mul_res_data : issue_u;
+      term_held <= weighted ? ext_term[ext_head] : issue_term;
+      chunk_held <= lane0_sum_chunk;
+      first_held <= lane0_sum_first;
+    end
+
+    assign pending_u[e] = u;
+    assign pending_term[e] = term_held;
+    assign pending_chunk[e] = chunk_held;
+    assign pending_first[e] = first_held;
+  end
+
+  always_comb begin
+    head_pending_u = pending_u[0];
+    head_pending_term = pending_term[0];
+    head_pending_chunk = pending_chunk[0];
+    head_pending_first = pending_first[0];
+    for (int e = 1; e < PENDING; e++) begin
+      if (pending_head == 2'(e)) begin
+        head_pending_u = pending_u[e];
+        head_pending_term = pending_term[e];
+        head_pending_chunk = pending_chunk[e];
+        head_pending_first = pending_first[e];
+      end
+    end
+  end
+
+  // ZERO FILL
+  // Entries that no record has reached yet are written with zero in clocks where both lanes are idle.
+  // A record that reaches one later finds it untouched and writes instead of adding.
+  logic fill_step;
+  logic fill_write;
+
+  assign fill_step = build_busy && !fill_addr[8] && (&lane_free);
+  assign fill_write = fill_step && !touched[fill_addr[7:0]];
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      fill_addr <= '0;
+    end else if (fill_step) begin
+      fill_addr <= fill_addr + 9'd1;
+    end
+  end
+
+  // STORE REQUESTS
+  // Data and addresses go to every macro that a lane can reach, and only the valid bits select.
+  always_comb begin
+    store_valid = '0;
+    store_write = '0;
+    for (int b = 0; b < 2; b++) begin
+      store_addr[b][0] = (1'(b) == bank) ? lane_addr[0] : e_addr;
+      store_addr[b][1] = (1'(b) == bank) ? lane_addr[1] : e_addr;
+      store_addr[b][2] = lane_addr[1];
+      store_addr[b][3] = lane_addr[1];
+      store_wdata[b][0] = lane_wdata[0];
+      store_wdata[b][1] = lane_wdata[1];
+      store_wdata[b][2] = lane_wdata[1];
+      store_wdata[b][3] = lane_wdata[1];
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_read[l] || lane_write[l] || fill_write) begin
+        store_valid[bank][lane_array[l]] = 1'b1;
+        store_write[bank][lane_array[l]] = !lane_go[l];
+      end
+    end
+
+    if (e_read) begin
+      store_valid[~bank][{1'b0, e_array}] = 1'b1;
+    end
+  end
+
+  // COMPLETION
+  logic [10:0] sum_count;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      sum_count <= '0;
+    end else if (lane_sum[1]) begin
+      sum_count <= sum_count + 11'd1;
+    end
+  end
+
+  assign finish = build_busy && sum_count == records && !(|lane_pending) && fill_addr[8];
+
+  // CHECKS
+  always_ff @(posedge gated_clk) begin
+    if (!rst && build_busy) begin
+      assert (!(weighted && lane_sum[0]) || result_ext)
+        else $error("suffix builder: extension result missing at the lane 0 sum");
+      assert (!(bitwise && lane_sum[1]) || result_base)
+        else $error("suffix builder: base result missing at the lane 1 sum");
+      assert (!(pending_push && !pending_pop && pending_count == 2'(PENDING)))
+        else $error("suffix builder: pending queue overflow");
+      assert (!term_valid || !bitwise_term[31])
+        else $error("suffix builder: bitwise term above 31 bits");
+    end
+  end
+
+endmodule
