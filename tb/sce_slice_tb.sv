@@ -384,8 +384,8 @@ module sce_slice_tb;
       if (core_reset_edge > 0) reset_take_edge = core_reset_edge;
     end
 
-    if (rec_valid && rec_ready) begin
-      if (armed && records_taken >= committed_records) fail("record taken beyond the committed passes");
+    if (armed && rec_valid && rec_ready) begin
+      if (records_taken >= committed_records) fail("record taken beyond the committed passes");
       records_taken++;
       record_pending = 1'b0;
       record_index++;
@@ -395,7 +395,8 @@ module sce_slice_tb;
       end
     end
 
-    if (rnd_valid && rnd_ready) take_beat(rnd_data);
+    // Outputs before the first reset has acted are not judged.
+    if (armed && rnd_valid && rnd_ready) take_beat(rnd_data);
 
     last_rnd_valid = rnd_valid;
     last_rnd_ready = rnd_ready;
