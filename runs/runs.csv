@@ -1,0 +1,7 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+place_first_rtl,placement,-113.99,-57216,-3.67,,,,"RTL of 84,271 cells, test_mode and scan_en timed at the core clock"
+place_first_rtl,placement,16.50,0,-3.47,0.098,,,"RTL of 84,525 cells, test_mode held low, after setup repair (-62.64 before)"
+place_first_rtl,placement,21.19,0,-6.49,0.099,,34095,"RTL of 60,985 cells, scan_en on ten core periods, after setup repair (-40.67 before)"
+place_first_rtl,placement,30.74,0,-3.39,0.099,,33689,"RTL of 58,560 cells, after setup repair (-60.61 before)"
+place_first_rtl,placement,46.63,0,-2.16,,,34001,"RTL of 58,838 cells, after setup repair (-90.19 before)"
+place_first_rtl,placement,24.37,0,-5.27,,,,"RTL of 55,528 cells, after setup repair (-91.30 before)"
