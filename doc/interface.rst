@@ -114,8 +114,12 @@ offset    name         access fields
 - An ``ERROR`` bit is set by its event and cleared by writing 1 to it. A set and a clear in the same
   cycle leave the bit set.
 - Writes honour ``apb_pstrb`` byte by byte. A write to a read-only register, an access to an unmapped
-  offset, or any access while the core is in reset ends with PSLVERR and has no effect. A read that ends
-  with PSLVERR returns 0.
+  offset or to an address with ``apb_paddr[1:0]`` not zero, or any access while the core is in reset ends
+  with PSLVERR and has no effect. A read that ends with PSLVERR returns 0.
+- A ``COMMAND`` write without ``apb_pstrb[0]`` or without ``apb_pwdata[0]`` ends normally and commits
+  nothing.
+- ``CHAL_NONCANONICAL`` is set only by an accepted challenge. A challenge that is ignored sets
+  ``CHAL_UNEXPECTED`` alone.
 
 Resets
 ------
