@@ -263,6 +263,13 @@ total as placed                              about 51,500
 A lane is about 3,500 cells. NUM_MUL is set after the first synthesis to come nearest 50,000 placed
 cells.
 
+The first synthesis at NUM_MUL = 4 gave 84,525 cells. After the round accumulator, the prefix unit and
+the builder were reworked for area it gave about 58,000 at 4 and 55,528 at 3 (12,126 registers). Every
+lane count is above 50,000, so NUM_MUL = 3, which also meets the throughput goal (pass_cycles 133,450,
+or 100,088 scaled to four lanes). The estimate above missed two things: ASAP7 scan flip-flops have only
+an inverted output, which costs about 11,000 inverters, and placement repair adds about 22,000
+buffers, so 77,352 cells are placed before the clock tree.
+
 Sign-off and the B0 ECO
 -----------------------
 
