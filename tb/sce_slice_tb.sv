@@ -360,6 +360,27 @@ module sce_slice_tb;
     offered_cycles = 0;
   endfunction
 
+  // HANDSHAKE OUTPUTS ON CLOCK EDGES
+  // A handshake output that moves between clock edges (for example gated straight by a reset) can be
+  // sampled two ways by a neighbour, so each may change only at a rising edge of its own clock.
+  realtime clk_rise_time;
+  realtime pclk_rise_time;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+  always @(posedge pclk) pclk_rise_time = $realtime;
+
+  always @(rec_ready or rnd_valid) begin
+    if (armed && $realtime != clk_rise_time) begin
+      fail($sformatf("rec_ready %b or rnd_valid %b changed at %0t, not at a clk edge", rec_ready, rnd_valid, $realtime));
+    end
+  end
+
+  always @(apb_pready) begin
+    if (armed && $realtime != pclk_rise_time) begin
+      fail($sformatf("apb_pready %b changed at %0t, not at a pclk edge", apb_pready, $realtime));
+    end
+  end
+
   // CORE MONITOR
   logic         last_rnd_valid;
   logic         last_rnd_ready;
