@@ -102,3 +102,4 @@ picture: $(PICTURE_DEF) flow/picture.tcl
 	convert $(PICTURE_PNG) -resize 800x $(PICTURE_DOC)
 
 .PHONY: picture
+include checks.mk
