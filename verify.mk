@@ -27,6 +27,6 @@ bench-num-mul:
 	bash scripts/bench_num_mul.sh
 
 # CONTINUOUS INTEGRATION
-ci: model-check function-ci bench-num-mul ci-flow
+ci: model-check function-ci bench-num-mul ci-flow xcheck scan-check cell-check
 
 .PHONY: cases model-check bench function-ci bench-num-mul ci
