@@ -131,9 +131,11 @@ proc spread_pins {pins layer from to fixed vertical} {
 
 set band_low [expr {$suffix_y + $macro_height - 20.0}]
 set band_high [expr {$cycle_y + 20.0}]
-spread_pins [dict get $edge_pins west] M4 $band_low $band_high 0.0 1
-spread_pins [dict get $edge_pins notch_south] M5 [expr {$die_xn + 1.0}] [expr {$die_xn + 1.0 + 0.2 * [llength [dict get $edge_pins notch_south]]}] $die_yn 0
-spread_pins [dict get $edge_pins notch_west] M4 [expr {$die_yn + 1.0}] [expr {$die_yn + 1.0 + 0.2 * [llength [dict get $edge_pins notch_west]]}] $die_xn 1
+# A pin is placed by its centre, so each sits half its 0.084 um length inside the edge to stay in the die.
+set pin_half 0.042
+spread_pins [dict get $edge_pins west] M4 $band_low $band_high $pin_half 1
+spread_pins [dict get $edge_pins notch_south] M5 [expr {$die_xn + 1.0}] [expr {$die_xn + 1.0 + 0.2 * [llength [dict get $edge_pins notch_south]]}] [expr {$die_yn - $pin_half}] 0
+spread_pins [dict get $edge_pins notch_west] M4 [expr {$die_yn + 1.0}] [expr {$die_yn + 1.0 + 0.2 * [llength [dict get $edge_pins notch_west]]}] [expr {$die_xn - $pin_half}] 1
 
 # The round output, APB, scan, clock and reset pins share the south edge under the notch.
 set south_from [expr {round($die_xn - 10.0)}]
