@@ -28,7 +28,7 @@ SS with ideal clocks). Nothing has been routed yet, so every timing figure is a 
 | utilization | 53% at the start | 52.99% at the floorplan, 57.52% after scan and repair | `make check_floorplan` |
 | outline | L-shaped, notch W/3 x 2H/5 | core 295.16 x 228.15 um, notch 98.33 x 91.26 um, L-shaped core 58,368 um2 | `make floorplan` |
 | SLVT share | at most 32% of cells | 9.4% | `make check_floorplan` |
-| hold-buffer area | under 10% of cell area | not measured (no clock tree yet) | |
+| hold-buffer area | under 10% of cell area | 0.00% at placement, before hold repair | `make cell-check` |
 | data transition | 160 ps (B0 120 ps) | not judged before routing | |
 | static IR drop | 3% per rail | estimate 2.4% in doc/plan.rst, not measured | |
 | challenge to checkpoints | at most 21 cycles | 19 cycles at most by analysis at 3 lanes, assertion live in every run | RTL assertion |
@@ -45,9 +45,12 @@ Closed:
 - Flow through detailed placement on the L-shaped floorplan, with scan in eight chains, equivalence
   and the early sign-off (`make ci-flow`).
 
+- The project's own checks: SLVT share and hold-cell area (`make cell-check`), a four-state run in
+  which no handshake or APB output is unknown after reset (`make xcheck`), and a shift through all
+  eight scan chains of the placed netlist (`make scan-check`). Each was seen to fail on a broken copy.
+
 Open:
 - Clock tree, routing, GDS and the first full sign-off run.
-- The project's own checks for hold-cell area, four-state reset and scan shift.
 - Placed size is well over the plan's estimate: the QN-only ASAP7 flip-flops bring about 11,000
   inverters and placement repair about 22,000 buffers.
 - Three mutants in control logic survive (see `build/signoff/function/mutants/mutants.csv` after a run).
@@ -60,7 +63,7 @@ lists for synthesis, layout, simulation and equivalence. tools/ holds every comm
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check, `signoff run signoff/sce_slice.toml --only lock,design,bench,coverage,mutants`, the bench at 4 and 6 lanes, and the flow through placement with equivalence, floorplan check and early sign-off |
+| `make ci` | the test command: model check, `signoff run signoff/sce_slice.toml --only lock,design,bench,coverage,mutants`, the bench at 4 and 6 lanes, the flow through placement with equivalence, floorplan check and early sign-off, then the cell, reset X and scan shift checks |
 | `make bench` | `signoff run signoff/sce_slice.toml --only lock,design,bench` |
 | `make detail_place` | synthesis, floorplan, power grid, scan and placement into build/flow |
 | `make cases` | regenerates tests/cases from the model |
