@@ -116,14 +116,31 @@ foreach line [split [read $order] \n] {
 }
 close $order
 
+# The router takes a pin only on a track of its layer, so each position snaps to the nearest one.
+proc track_near {layer position vertical} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$vertical ? [$grid getGridY] : [$grid getGridX]}]
+  set target [expr {round($position * $units)}]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [expr {double($best) / $units}]
+}
+
 proc spread_pins {pins layer from to fixed vertical} {
   set step [expr {($to - $from) / [llength $pins]}]
   set position [expr {$from + $step / 2}]
   foreach pin $pins {
+    set on_track [track_near $layer $position $vertical]
     if {$vertical} {
-      place_pin -pin_name $pin -layer $layer -location [list $fixed $position]
+      place_pin -pin_name $pin -layer $layer -location [list $fixed $on_track]
     } else {
-      place_pin -pin_name $pin -layer $layer -location [list $position $fixed]
+      place_pin -pin_name $pin -layer $layer -location [list $on_track $fixed]
     }
     set position [expr {$position + $step}]
   }
@@ -131,11 +148,13 @@ proc spread_pins {pins layer from to fixed vertical} {
 
 set band_low [expr {$suffix_y + $macro_height - 20.0}]
 set band_high [expr {$cycle_y + 20.0}]
-# A pin is placed by its centre, so each sits half its 0.084 um length inside the edge to stay in the die.
+# A pin is placed by its centre, so each sits half its 0.084 um length inside the edge to stay in the
+# die. The router treats the notch as an obstruction, so notch pins stand a further 0.1 um off it.
 set pin_half 0.042
+set notch_setback [expr {$pin_half + 0.1}]
 spread_pins [dict get $edge_pins west] M4 $band_low $band_high $pin_half 1
-spread_pins [dict get $edge_pins notch_south] M5 [expr {$die_xn + 1.0}] [expr {$die_xn + 1.0 + 0.2 * [llength [dict get $edge_pins notch_south]]}] [expr {$die_yn - $pin_half}] 0
-spread_pins [dict get $edge_pins notch_west] M4 [expr {$die_yn + 1.0}] [expr {$die_yn + 1.0 + 0.2 * [llength [dict get $edge_pins notch_west]]}] [expr {$die_xn - $pin_half}] 1
+spread_pins [dict get $edge_pins notch_south] M5 [expr {$die_xn + 1.0}] [expr {$die_xn + 1.0 + 0.2 * [llength [dict get $edge_pins notch_south]]}] [expr {$die_yn - $notch_setback}] 0
+spread_pins [dict get $edge_pins notch_west] M4 [expr {$die_yn + 1.0}] [expr {$die_yn + 1.0 + 0.2 * [llength [dict get $edge_pins notch_west]]}] [expr {$die_xn - $notch_setback}] 1
 
 # The round output, APB, scan, clock and reset pins share the south edge under the notch.
 set south_from [expr {round($die_xn - 10.0)}]
