@@ -1,10 +1,15 @@
 # CLOCK TREE
 # Clock slew and skew bounds of the layout tool's tree builder. Without a skew bound it spends skew on
 # timing, which moves the port registers away from the mean arrival.
-export CTS_ARGS = -max_slew 70 -max_skew 25
+export CTS_ARGS = -max_slew 70 -max_skew 20
 
 # LAYOUT AFTER PLACEMENT
 # These stages read the fast corner too. Its RVT simple cell library lacks a few arcs of the slow one,
-# and the SRAM view is read once for each corner, so those two warnings may pass.
+# the SRAM view is read once for each corner, and reports that name no corner take the first (STA-1122,
+# STA-1140, STA-1556). The router does not apply the technology LEF's density rules, which
+# sign-off checks after fill (DRT-9890).
 backend_stage = laypnr -threads $(THREADS) -no_init -no_splash --run-record $(LOGS_DIR)/$(1).json --no-guess \
-  --allow STA-9760,STA-9764,STA-1122,STA-1140 -exit flow/$(1).tcl > $(LOGS_DIR)/$(1).log 2>&1
+  --allow STA-9760,STA-9764,STA-1122,STA-1140,STA-1556,DRT-9890 -exit flow/$(1).tcl > $(LOGS_DIR)/$(1).log 2>&1
+
+# STAGE CHECKS
+export POST_STAGE_TCL = tools/backend_checks.tcl
