@@ -91,6 +91,7 @@ ci-flow: detail_place
 .PHONY: synth floorplan pdn place detail_place equiv check_floorplan early ci-flow
 
 include verify.mk
+include flow/backend.mk
 
 # PICTURE
 PICTURE_DEF ?= $(RESULTS_DIR)/5_detail_place.def

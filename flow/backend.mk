@@ -7,6 +7,7 @@ FAST_LIB_FILES = $(subst _SS_,_FF_,$(filter-out %/fakeram_256x128.lib,$(LIB_FILE
 export SLOW_LIB_FILES FAST_LIB_FILES
 
 BACKEND_SCRIPTS = flow/corners.tcl
+FINAL_DIR = $(RESULTS_DIR)/final
 
 # CLOCK TREE
 cts: $(RESULTS_DIR)/6_cts.odb
@@ -14,4 +15,48 @@ $(RESULTS_DIR)/6_cts.odb: $(RESULTS_DIR)/5_detail_place.odb $(BACKEND_SCRIPTS) f
 	@mkdir -p $(LOGS_DIR)
 	$(call backend_stage,cts)
 
-.PHONY: cts
+# ROUTING
+grt: $(RESULTS_DIR)/7_grt.odb
+$(RESULTS_DIR)/7_grt.odb: $(RESULTS_DIR)/6_cts.odb $(BACKEND_SCRIPTS) flow/grt.tcl
+	$(call backend_stage,grt)
+
+route: $(RESULTS_DIR)/8_route.odb
+$(RESULTS_DIR)/8_route.odb: $(RESULTS_DIR)/7_grt.odb $(BACKEND_SCRIPTS) flow/route.tcl
+	$(call backend_stage,route)
+
+# FILL AND FINAL VIEWS
+finish: $(RESULTS_DIR)/9_final.odb
+$(RESULTS_DIR)/9_final.odb: $(RESULTS_DIR)/8_route.odb $(BACKEND_SCRIPTS) flow/finish.tcl
+	$(call backend_stage,finish)
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and merges the cell layouts. The SRAMs
+# have no layout in the platform and stay empty.
+PYTHON_EXE ?= python3
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(FINAL_DIR)/sce_slice.gds
+$(FINAL_DIR)/sce_slice.gds: $(RESULTS_DIR)/9_final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cells $(CELL_GDS) \
+	  --def $(FINAL_DIR)/sce_slice.def --out $@ > $(LOGS_DIR)/gds.log 2>&1
+
+# ROUTED PICTURE
+routed_picture: doc/images/sce_slice_routed.png
+doc/images/sce_slice_routed.png: $(RESULTS_DIR)/9_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DIR)/sce_slice.def PICTURE_PNG=$(abspath $(RESULTS_DIR)/sce_slice_routed.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/routed_picture.log 2>&1
+	convert $(RESULTS_DIR)/sce_slice_routed.png -resize 800x $@
+
+layout: gds routed_picture
+
+# SIGN-OFF
+# The whole run takes 20 to 40 minutes and over 20 GB, so only one runs on the machine at a time. The
+# project's own checks follow on the final netlist and layout.
+SIGNOFF_CORES ?= 8
+signoff: $(FINAL_DIR)/sce_slice.gds
+	env -u SCE_MODE signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES)
+	$(MAKE) xcheck
+	$(MAKE) scan-check NETLIST=$(FINAL_DIR)/sce_slice.v
+	$(MAKE) cell-check LAYOUT=$(FINAL_DIR)/sce_slice.def
+
+.PHONY: cts grt route finish gds routed_picture layout signoff

@@ -29,6 +29,9 @@ proc load_stage {name} {
   set_routing_layers -signal M2-M7 -clock M2-M7
 }
 
+# The HB delay cells, which the platform bars, are freed for hold repair alone.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
 proc save_stage {name} {
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def
@@ -37,33 +40,84 @@ proc save_stage {name} {
 # Nets driven by flops, macros and clock gates cannot be resized in the B0 ECO, so they are repaired to
 # 120 ps now. The other nets keep the 160 ps limit of the SDC: those that only break 120 ps are marked
 # dont_touch while the design is repaired against the tighter limit, and released after.
-proc repair_frozen_drivers {} {
+proc slew_violators_at {limit} {
   set frozen [dict create]
   foreach inst [concat [all_registers] [get_cells -hierarchical -filter "ref_name =~ ICG*"]] {
     dict set frozen [get_full_name $inst] 1
   }
-  set_max_transition 120 [current_design]
+  set_max_transition $limit [current_design]
   with_output_to_variable text { report_check_types -max_slew -violators }
-  set held [dict create]
+  set found [dict create frozen {} other {}]
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+120\.00\s} $line -> name]} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
-    set net [get_nets -of_objects [get_pins $name]]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      set inst [get_cells -of_objects $driver]
-      if {![dict exists $frozen [get_full_name $inst]]} {
-        dict set held [get_full_name $net] 1
+    if {[string first / $name] < 0} {
+      set net [get_nets -of_objects [get_ports $name]]
+    } else {
+      set net [get_nets -of_objects [get_pins $name]]
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set kind other
+    if {[llength $driver] == 1 && [dict exists $frozen [get_full_name [get_cells -of_objects $driver]]]} {
+      set kind frozen
+    }
+    dict lappend found $kind [get_full_name $net]
+  }
+  set_max_transition 160 [current_design]
+  dict map {kind nets} $found {lsort -unique $nets}
+}
+
+proc repair_frozen_drivers {} {
+  set held [dict get [slew_violators_at 120] other]
+  if {[llength $held]} {
+    set_dont_touch $held
+  }
+  set_max_transition 120 [current_design]
+  repair_design
+  set_max_transition 160 [current_design]
+  if {[llength $held]} {
+    unset_dont_touch $held
+  }
+}
+
+# Hold cells are those that hold repair named hold*. One counts as a macro hold cell when the chain of
+# hold cells that it starts ends on an SRAM pin.
+proc feeds_macro {inst depth} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set next [$load getInst]
+      if {[[$next getMaster] isBlock]} {
+        return 1
+      }
+      if {$depth < 20 && [string match hold* [$next getName]] && [feeds_macro $next [expr {$depth + 1}]]} {
+        return 1
       }
     }
   }
-  set nets [dict keys $held]
-  if {[llength $nets]} {
-    set_dont_touch $nets
+  return 0
+}
+
+proc report_hold_cells {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set counts [dict create macro 0 other 0]
+  set areas [dict create macro 0.0 other 0.0]
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set kind [expr {[feeds_macro $inst 0] ? "macro" : "other"}]
+    dict incr counts $kind
+    dict set areas $kind [expr {[dict get $areas $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  repair_design
-  if {[llength $nets]} {
-    unset_dont_touch $nets
+  set report [open $file w]
+  foreach kind {macro other} {
+    puts $report [format "%-6s %6d cells %8.2f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
   }
-  set_max_transition 160 [current_design]
+  close $report
 }

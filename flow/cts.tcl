@@ -3,6 +3,14 @@ load_stage 5_detail_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first. test_mode is held by case analysis in the flow's mode,
+# which buffer_ports passes over, so its buffer is put in by hand.
+buffer_ports -inputs -outputs
+insert_buffer -net [get_full_name [get_nets -of_objects [get_ports test_mode]]] -buffer_cell BUFx4_ASAP7_75t_R \
+  -buffer_name test_mode_buffer
+detailed_placement
+
 # MACRO CLOCK PINS
 # The SRAM clock pins leave the register tree, because the builder would balance them with the flops.
 # They hang on a branch of their own after the tree is built.
@@ -10,7 +18,6 @@ set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
-    set clock_net [$iterm getNet]
     $iterm disconnect
     lappend macro_clock_pins $iterm
   }
@@ -77,99 +84,117 @@ proc channel_registers {macro} {
 }
 
 # MACRO BRANCH
-# Each facing pair shares one buffer in its channel. The buffer taps the tree net whose fast-corner
-# arrival puts the macro clock about 40 ps ahead of the pair's channel flops, so the 50 ps input hold
-# of the SRAM is met without hold cells and the read paths gain the same time.
-set macro_lead 40.0
-set branch_delay 15.0                         ;# first guess for the pair buffer at FF, ps
-set taps {}
-foreach inst [get_cells -hierarchical -filter "ref_name =~ BUF*"] {
-  set input [get_pins -of_objects $inst -filter "direction == input"]
-  if {[sta::is_clock $input]} {
-    set output [get_pins -of_objects $inst -filter "direction == output"]
-    if {[catch {clock_arrival $output FF} arrival]} {
-      continue
+# Each macro row gets a tree of its own, rooted in a buffer that hangs on an ungated net of the register
+# tree. The net is chosen by trial, so that the row's macro clocks arrive about 40 ps before its channel
+# flops at FF: the 50 ps input hold of the SRAM is then met without hold cells, and the read paths gain
+# the same time.
+proc ungated_ancestors {pin} {
+  set found {}
+  set net [get_nets -of_objects $pin]
+  while {[llength $net]} {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      break
     }
-    set odb_inst [$block findInst [get_full_name $inst]]
-    lappend taps [list $output $arrival {*}[$odb_inst getLocation]]
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {[string match ICG* $master]} {
+      set found {}
+      set net [get_nets -of_objects [get_pins [get_full_name $inst]/CLK]]
+    } elseif {[string match BUF* $master]} {
+      lappend found [get_full_name $net]
+      set net [get_nets -of_objects [get_pins [get_full_name $inst]/A]]
+    } else {
+      break
+    }
   }
+  return $found
 }
 
-set pairs {}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival [get_pins $pin] FF]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set rows [dict create north {} south {}]
 foreach iterm $macro_clock_pins {
   lassign [iterm_center $iterm] x y
-  set joined 0
-  foreach key [dict keys $pairs] {
-    lassign $key px py
-    if {abs($px - $x) < 15 * $dbu && abs($py - $y) < 10 * $dbu} {
-      dict lappend pairs $key $iterm
-      set joined 1
-    }
-  }
-  if {!$joined} {
-    dict set pairs [list $x $y] [list $iterm]
-  }
+  dict lappend rows [expr {$y > $core_middle ? "north" : "south"}] $iterm
 }
 
-set index 0
-set branch {}
-foreach {key members} $pairs {
-  set registers {}
-  foreach iterm $members {
-    lappend registers {*}[channel_registers [$iterm getInst]]
-  }
-  set total 0.0
-  foreach name $registers {
-    set total [expr {$total + [clock_arrival [get_pins $name/CLK] FF]}]
-  }
-  set flop_arrival [expr {$total / [llength $registers]}]
-
-  lassign $key px py
-  set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-  set inward [expr {$py > $core_middle ? -3 * $dbu : 3 * $dbu}]
-  set bx $px
-  set by [expr {$py + $inward}]
-
-  set target [expr {$flop_arrival - $macro_lead - $branch_delay}]
-  set best ""
-  foreach tap $taps {
-    lassign $tap pin arrival tx ty
-    set distance [expr {(abs($tx - $bx) + abs($ty - $by)) / double($dbu)}]
-    set cost [expr {abs($arrival - $target) + 0.3 * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $pin]
-    }
-  }
-  set tap_net [get_nets -of_objects [lindex $best 1]]
-
-  set name clk_macro_$index
+set macro_lead 40.0
+set trials {}
+set measured [dict create]
+dict for {row members} $rows {
+  set name clk_macro_$row
   make_net $name
-  make_instance ${name}_buffer BUFx6f_ASAP7_75t_SL
-  place_inst -name ${name}_buffer -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
-  connect_pin [get_full_name $tap_net] ${name}_buffer/A
-  connect_pin $name ${name}_buffer/Y
+  make_instance ${name}_root BUFx24_ASAP7_75t_SL
+  connect_pin $name ${name}_root/Y
   foreach iterm $members {
     $iterm connect [$block findNet $name]
   }
-  set_dont_touch ${name}_buffer
-  set_dont_touch $name
-  lappend branch [list $name $members $flop_arrival]
-  incr index
-}
+  set macro_pins [lmap iterm $members {string cat [[$iterm getInst] getName] /clk}]
+  set flop_pins {}
+  foreach iterm $members {
+    foreach register [channel_registers [$iterm getInst]] {
+      lappend flop_pins $register/CLK
+    }
+  }
+  set flop_arrival [mean_arrival $flop_pins]
+  set arrivals [lsort -real -index 1 [lmap pin $flop_pins {list $pin [clock_arrival [get_pins $pin] FF]}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}] 0]
 
-# Legalize the pair buffers before the branch is measured.
+  # The root stands beside the driver of the tapped net, and the builder runs the branch from there,
+  # so the register tree carries no long stub. Only nets that leave room for the branch's own delay
+  # are tried.
+  set candidates {}
+  foreach tap_net [ungated_ancestors [get_pins $median]] {
+    set driver [get_pins -of_objects [get_nets $tap_net] -filter "direction == output"]
+    if {[clock_arrival $driver FF] < $flop_arrival - $macro_lead - 30.0} {
+      lappend candidates $tap_net
+    }
+  }
+  set best {}
+  foreach tap_net $candidates {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $tap_net] -filter "direction == output"]]
+    set location [[$block findInst [get_full_name $driver]] getLocation]
+    place_inst -name ${name}_root -location [lmap value $location {expr {$value / double($dbu)}}]
+    connect_pin $tap_net ${name}_root/A
+    clock_tree_synthesis -clk_nets $name -buf_list $tree_buffers -sink_clustering_size 4 {*}$tree_options
+    estimate_parasitics -placement
+    set lead [expr {[mean_arrival $flop_pins] - [mean_arrival $macro_pins]}]
+    lappend trials [list $row $tap_net $lead]
+    if {![llength $best] || abs($lead - $macro_lead) < abs([lindex $best 1] - $macro_lead)} {
+      set best [list $tap_net $lead $location]
+    }
+    disconnect_pin $tap_net ${name}_root/A
+  }
+  lassign $best tap_net lead location
+  place_inst -name ${name}_root -location [lmap value $location {expr {$value / double($dbu)}}]
+  connect_pin $tap_net ${name}_root/A
+  clock_tree_synthesis -clk_nets $name -buf_list $tree_buffers -sink_clustering_size 4 {*}$tree_options
+  dict set measured $row [list $macro_pins $flop_pins]
+}
 detailed_placement
 estimate_parasitics -placement
+
 set report [open $reports_dir/6_macro_clock.rpt w]
-puts $report [format "%-44s %10s %10s %10s" macro flops_ff macro_ff lead_ps]
-foreach entry $branch {
-  lassign $entry name members flop_arrival
-  foreach iterm $members {
-    set pin [get_pins [[$iterm getInst] getName]/clk]
-    set arrival [clock_arrival $pin FF]
-    puts $report [format "%-44s %10.1f %10.1f %10.1f" [[$iterm getInst] getName] $flop_arrival $arrival \
-      [expr {$flop_arrival - $arrival}]]
+puts $report [format "%-40s %9s %9s %8s" macro flops_ff macro_ff lead_ps]
+dict for {row pins} $measured {
+  lassign $pins macro_pins flop_pins
+  set flop_arrival [mean_arrival $flop_pins]
+  foreach pin $macro_pins {
+    set arrival [clock_arrival [get_pins $pin] FF]
+    puts $report [format "%-40s %9.1f %9.1f %8.1f" $pin $flop_arrival $arrival [expr {$flop_arrival - $arrival}]]
   }
+}
+puts $report "\ntrials"
+foreach trial $trials {
+  puts $report [format "%-6s %-22s %8.1f" {*}$trial]
 }
 close $report
 
@@ -182,57 +207,17 @@ repair_frozen_drivers
 # in place. The 10 ps margin covers the B0 hold uncertainty, which is 5 ps above the A0 one.
 repair_timing -setup -skip_pin_swap -setup_margin 10
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+set_dont_use $delay_cells
 
 detailed_placement
 check_placement
+global_connect
 estimate_parasitics -placement
-repair_frozen_drivers
 
 # HOLD CELLS
-# A hold cell counts as a macro one when the chain of new cells that it starts ends on an SRAM pin.
-proc feeds_macro {inst added depth} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set next [$load getInst]
-      if {[[$next getMaster] isBlock]} {
-        return 1
-      }
-      if {$depth < 20 && [dict exists $added [$next getName]] && [feeds_macro $next $added [expr {$depth + 1}]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-set added [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    dict set added [$inst getName] $inst
-  }
-}
-set counts [dict create macro 0 other 0]
-set areas [dict create macro 0.0 other 0.0]
-dict for {name inst} $added {
-  set master [$inst getMaster]
-  set kind [expr {[feeds_macro $inst $added 0] ? "macro" : "other"}]
-  dict incr counts $kind
-  dict set areas $kind [expr {[dict get $areas $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set report [open $reports_dir/6_hold_cells.rpt w]
-foreach kind {macro other} {
-  puts $report [format "%-6s %6d cells %8.2f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
-}
-close $report
+report_hold_cells $reports_dir/6_hold_cells.rpt
 
 # REPORTS
 foreach corner {SS FF} {
@@ -253,3 +238,7 @@ report_design_area > $reports_dir/6_area.rpt
 report_cell_usage > $reports_dir/6_cell_usage.rpt
 
 save_stage 6_cts
+
+if {[info exists ::env(POST_STAGE_TCL)]} {
+  source $::env(POST_STAGE_TCL)
+}

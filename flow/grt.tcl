@@ -1,0 +1,60 @@
+source flow/corners.tcl
+load_stage 6_cts
+
+# GLOBAL ROUTE
+# A quarter of every layer is held back for the detailed router's vias and pin access, as on the stock
+# platform, except on M4 and M6. Over the SRAMs M6 is the only horizontal layer, and its straps are
+# already counted as blockages, so the channel mouths overflowed there with the full reserve. The
+# route is taken even with overflow, so that the congestion report can be read.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
+global_route -congestion_report_file $reports_dir/7_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports_dir/7_setup_wns_before_repair.rpt
+report_tns -max > $reports_dir/7_setup_tns_before_repair.rpt
+report_worst_slack -min > $reports_dir/7_hold_wns_before_repair.rpt
+
+# REPAIR ON ROUTES
+# Setup is repaired first. The nets that it touched are routed again before slew and hold are repaired
+# on the new routes, so that the hold margin is not spent by the rerouting.
+global_route -start_incremental
+repair_design
+repair_frozen_drivers
+repair_timing -setup -skip_pin_swap -setup_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_after_repair.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_dont_use $delay_cells
+detailed_placement
+global_route -end_incremental -allow_congestion
+check_placement
+global_connect
+estimate_parasitics -global_routing
+
+# REPORTS
+foreach corner {SS FF} {
+  report_clock_latency -scenes $corner > $reports_dir/7_latency_$corner.rpt
+  report_checks -path_delay max -scenes $corner -format end > $reports_dir/7_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -format end > $reports_dir/7_hold_$corner.rpt
+}
+report_worst_slack -max > $reports_dir/7_setup_wns.rpt
+report_tns -max > $reports_dir/7_setup_tns.rpt
+report_worst_slack -min > $reports_dir/7_hold_wns.rpt
+report_tns -min > $reports_dir/7_hold_tns.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports_dir/7_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports_dir/7_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/7_electrical.rpt
+report_design_area > $reports_dir/7_area.rpt
+report_cell_usage > $reports_dir/7_cell_usage.rpt
+
+save_stage 7_grt
+
+if {[info exists ::env(POST_STAGE_TCL)]} {
+  source $::env(POST_STAGE_TCL)
+}
