@@ -5,3 +5,7 @@ place_first_rtl,placement,21.19,0,-6.49,0.099,,34095,"RTL of 60,985 cells, scan_
 place_first_rtl,placement,30.74,0,-3.39,0.099,,33689,"RTL of 58,560 cells, after setup repair (-60.61 before)"
 place_first_rtl,placement,46.63,0,-2.16,,,34001,"RTL of 58,838 cells, after setup repair (-90.19 before)"
 place_first_rtl,placement,24.37,0,-5.27,,,,"RTL of 55,528 cells, after setup repair (-91.30 before)"
+route_first,clock_tree,30.01,0,10.01,,,33571,"RTL of 55,528 cells; macros on their own row trees, 26-34 ps ahead at FF; 688 port buffers"
+route_first,global_route,23.52,0,10.49,73,,33840,"-6.75 / -44.67 before repair; overflow is gcell edges over the adjusted capacity, all with free tracks"
+route_first,detailed_route,29.96,0,7.43,,0,33840,"extracted; signals on M2 to M7"
+route_first,final,29.33,0,7.45,,0,33840,"extracted, after fill; 82,898 cells, 5,952 hold cells (287 at SRAM inputs)"
