@@ -283,4 +283,5 @@ B0 checks run on A0's database and the cells that B0 will need are counted again
 Status
 ------
 
-The RTL is not frozen yet.
+The RTL is frozen at the first signed-off layout (NUM_MUL = 3). A later RTL change needs a reason from
+a report, a review or a failing test, and the coverage bar is held in every CI run from here on.
