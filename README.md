@@ -17,14 +17,15 @@ control region under the notch. doc/images/sce_slice_placed.png shows the placed
 
 The A0 layout passes sign-off: `signoff run signoff/sce_slice.toml` ended with SIGNOFF PASS (28 checks
 passed, none failed, both modes at SS, TT and FF). Sign-off figures come from that run, recorded in
-runs/signoff.csv and runs/signoff_first.rst, on the layout that the flow of commit 93ce33e builds.
-Placement figures come from the clean-clone CI run of commit bcecaa3.
+runs/signoff.csv and runs/signoff_first.rst. `make signoff` in a clean clone of commit 48b5c17 rebuilt
+the layout from the RTL and gave SIGNOFF PASS again with the same recorded figures, and the project's
+checks passed on its final layout. Placement figures come from the clean-clone CI run of that commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 0.937 ns (1.067 GHz) at SS 0.63 V 100 C | setup slack +40.8 ps, func at SS | sign-off slack |
 | hold | 5 ps uncertainty, SS and FF | +6.7 ps at FF, +15.0 ps at SS | sign-off slack |
-| placed timing | WNS no worse than -47 ps at placement | +24.4 ps after repair (-91.3 ps before) | `make detail_place` |
+| placed timing | WNS no worse than -47 ps at placement | +21.0 ps after the placement stage's repair (-130.5 ps before it) | `make detail_place` |
 | throughput | pass_cycles x multipliers / 4 at most 160,000 | 133,448 x 3 / 4 = 100,086 | bench `+test=workload`, sign-off goals |
 | size | about 50,000 cells placed | 55,512 synthesized, 82,898 placed and routed | sign-off size and placement |
 | multiplier lanes | 3 to 6 after trial synthesis | 3 | doc/plan.rst Size |
@@ -68,6 +69,9 @@ Open:
 - The B0 ECO and its own sign-off configuration.
 - Hand-off views beyond the GDS, DEF, netlist and SPEF (LEF and Liberty of the block) and the closure
   summaries.
+- Placed timing before the placement stage's repair is -130.5 ps. The worst paths are decoded selects
+  that fan out to 18 to 23 loads ahead of a 31-bit modular add; registering the selects a clock earlier
+  would remove most of that repair (runs/place_first_rtl.rst).
 - Size is well over the plan's estimate: the QN-only ASAP7 flip-flops bring about 11,000 inverters and
   placement repair about 22,000 buffers (runs/synth_size.rst).
 - The north macro row's clock lead is about 30 ps against the planned 40, which leaves 287 hold cells at
