@@ -68,3 +68,10 @@ load_ff = 5.0
 figure = "pass_cycles_at_4_multipliers"
 value = "bench_pass_cycles * bench_multipliers / 4"
 max = 160000
+
+# OUTLINE
+# Die box of the 53% outline at the RTL freeze: 297.32 x 230.31 um, 68,477 um2. The bound leaves
+# 0.8% for registers that a reported path may still add.
+[[goal]]
+figure = "die_area_um2"
+max = 69000
