@@ -104,3 +104,4 @@ picture: $(PICTURE_DEF) flow/picture.tcl
 
 .PHONY: picture
 include checks.mk
+include handoff.mk
