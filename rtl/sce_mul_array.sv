@@ -110,6 +110,22 @@ module sce_mul_array
     end
   end
 
+  // Next count and job kind, from which the lanes register their operand selects
+  logic                    ext_next;
+  logic [COUNT_W-1:0]      count_next;
+
+  assign ext_next = accept ? pick_ext : job_ext;
+
+  always_comb begin
+    if (rst || accept) begin
+      count_next = '0;
+    end else if (issue_busy) begin
+      count_next = issue_count + 1'b1;
+    end else begin
+      count_next = issue_count;
+    end
+  end
+
   // OPERANDS
   // The Karatsuba sums are taken in the first issue clock. Products 8 to 11 use them
   // and are never issued before the second clock while NUM_MUL is at most 8.
@@ -177,30 +193,76 @@ module sce_mul_array
     logic [31:0]  base_x_slot [0:SLOTS-1];
     logic [SLOTS-1:0] ext_used;
     logic [SLOTS-1:0] base_used;
+    logic [SLOTS-1:0] x_ext_pick;
+    logic [SLOTS-1:0] y_ext_pick;
+    logic [SLOTS-1:0] x_base_pick;
+    logic             y_base_pick;
+    logic [31:0]  x_value;
+    logic [31:0]  y_value;
 
+    // The operand selects are registered one-hot, a copy for each operand, so that the count's
+    // decode stays off the path into the first adder rows.
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
       localparam int PRODUCT = k * NUM_MUL + j;
       if (PRODUCT < MUL_PRODUCTS_EXT) begin : g_ext
+        logic x_pick;
+        logic y_pick;
+        always_ff @(posedge clk) begin
+          x_pick <= ext_next && count_next == COUNT_W'(k);
+          y_pick <= ext_next && count_next == COUNT_W'(k);
+        end
         assign ext_x_slot[k] = ext_x[PRODUCT];
         assign ext_y_slot[k] = ext_y[PRODUCT];
         assign ext_used[k] = 1'b1;
+        assign x_ext_pick[k] = x_pick;
+        assign y_ext_pick[k] = y_pick;
       end else begin : g_ext_idle
         assign ext_x_slot[k] = '0;
         assign ext_y_slot[k] = '0;
         assign ext_used[k] = 1'b0;
+        assign x_ext_pick[k] = 1'b0;
+        assign y_ext_pick[k] = 1'b0;
       end
       if (PRODUCT < MUL_PRODUCTS_BASE) begin : g_base
+        logic x_pick;
+        always_ff @(posedge clk) begin
+          x_pick <= !ext_next && count_next == COUNT_W'(k);
+        end
         assign base_x_slot[k] = job_a_coeff[PRODUCT];
         assign base_used[k] = 1'b1;
+        assign x_base_pick[k] = x_pick;
       end else begin : g_base_idle
         assign base_x_slot[k] = '0;
         assign base_used[k] = 1'b0;
+        assign x_base_pick[k] = 1'b0;
       end
     end
 
-    assign lane_x[j] = job_ext ? ext_x_slot[issue_count] : base_x_slot[issue_count];
-    assign lane_y[j] = job_ext ? ext_y_slot[issue_count] : job_b_coeff[0];
+    always_ff @(posedge clk) begin
+      y_base_pick <= !ext_next;
+    end
+
+    always_comb begin
+      x_value = '0;
+      y_value = {32{y_base_pick}} & job_b_coeff[0];
+      for (int k = 0; k < SLOTS; k++) begin
+        x_value = x_value | ({32{x_ext_pick[k]}} & ext_x_slot[k]) | ({32{x_base_pick[k]}} & base_x_slot[k]);
+        y_value = y_value | ({32{y_ext_pick[k]}} & ext_y_slot[k]);
+      end
+    end
+
+    assign lane_x[j] = x_value;
+    assign lane_y[j] = y_value;
     assign lane_issue[j] = issue_busy && (job_ext ? ext_used[issue_count] : base_used[issue_count]);
+
+    always_ff @(posedge clk) begin
+      if (!rst && issue_busy) begin
+        assert ({x_ext_pick, y_ext_pick} == {2{job_ext ? ext_used & (SLOTS'(1) << issue_count) : SLOTS'(0)}})
+          else $error("multiplier array: lane %0d extension select differs from its decode", j);
+        assert ({x_base_pick, y_base_pick} == {job_ext ? SLOTS'(0) : base_used & (SLOTS'(1) << issue_count), !job_ext})
+          else $error("multiplier array: lane %0d base select differs from its decode", j);
+      end
+    end
 
     // The enable is forced on in reset so that every gated flop sees the clock.
     assign lane_enable[j] = rst || lane_issue[j] || lane_stage1[j] || lane_stage2[j];

@@ -206,6 +206,7 @@ module sce_prefix
   logic          result_update;
   qm31_t         fold_out;
   qm31_t         add_out;
+  qm31_t         bl_update;
 
   // Results return in request order, so the count of those outstanding names the next one and
   // keeps the tag off the update path.
@@ -213,37 +214,80 @@ module sce_prefix
   assign result_px = result_mine && !y_pending;
   assign result_update = result_mine && y_pending;
 
+  // Operand selects of the update
+  typedef struct packed {
+    logic first_bl;                         // first operand BL_c, else EQ_c
+    logic second_xr;
+    logic second_not_xr;
+    logic third_rotate;
+    logic third_invert;
+    logic add_invert;
+    logic bl_fold;                          // BL_c takes the fold, else the plain add
+  } update_select_t;
+
+  function automatic update_select_t update_select(input logic bitwise_table, input logic second,
+                                                   input logic [2:0] table_sel);
+    update_select_t s;
+    s.first_bl = bitwise_table && !second;
+    s.second_xr = bitwise_table && second;
+    s.second_not_xr = !bitwise_table && !second;
+    s.third_rotate = !second && !(bitwise_table && table_sel != 3'd2);
+    s.third_invert = bitwise_table ? (!second && table_sel != 3'd0) : second;
+    s.add_invert = !second;
+    s.bl_fold = bitwise_table;
+    return s;
+  endfunction
+
+  // Decoded from the outstanding count and the table, the selects reach every bit of the four
+  // limbs. They are registered a clock ahead from the next values of those registers, one copy
+  // for each limb, so that the adds start at a flop.
+  logic [2:0]     table_next;
+  logic           accepted_y_next;
+  logic           two_products_next;
+  logic [1:0]     results_next;
+  update_select_t select_next;
+  update_select_t limb_select [0:3];
+
+  assign table_next = ck_clear ? table_code : pass_table;
+  assign accepted_y_next = (rst || accept_now) ? ck_y : accepted_y;
+  assign two_products_next = accepted_y_next && table_next != 3'd0;
+  assign select_next = update_select(table_next < 3'd3, two_products_next && results_next == 2'd1, table_next);
+
+  always_comb begin
+    if (rst) begin
+      results_next = '0;
+    end else if (chal_accept) begin
+      results_next = two_products ? 2'd2 : 2'd1;
+    end else begin
+      results_next = results_left - 2'(result_mine);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      limb_select[c] <= select_next;
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
+      update_select_t s;
       logic [30:0] product;
       logic [30:0] first;
       logic [30:0] second;
       logic [30:0] third;
       logic [61:0] csa;
 
+      s = limb_select[c];
       product = res_data[32*c +: 31];
-      first = (bitwise && !second_result) ? ck_bl[32*c +: 31] : ck_eq[32*c +: 31];
-      second = 31'd0;
-      if (bitwise) begin
-        if (second_result) begin
-          second = ck_xr[32*c +: 31];
-          third = product;
-        end else begin
-          case (pass_table)
-            3'd0:    third = product;
-            3'd1:    third = ~product;
-            default: third = ~{product[29:0], product[30]};
-          endcase
-        end
-      end else if (!second_result) begin
-        second = ~ck_xr[32*c +: 31];
-        third = {product[29:0], product[30]};
-      end else begin
-        third = ~product;
-      end
+      first = s.first_bl ? ck_bl[32*c +: 31] : ck_eq[32*c +: 31];
+      second = ({31{s.second_xr}} & ck_xr[32*c +: 31]) | ({31{s.second_not_xr}} & ~ck_xr[32*c +: 31]);
+      third = s.third_rotate ? {product[29:0], product[30]} : product;
+      third = third ^ {31{s.third_invert}};
       csa = fp_csa(first, second, third);
       fold_out[32*c +: 32] = fp_add_wide(csa[30:0], csa[61:31]);
-      add_out[32*c +: 32] = fp_add_wide(ck_bl[32*c +: 31], second_result ? product : ~product);
+      add_out[32*c +: 32] = fp_add_wide(ck_bl[32*c +: 31], product ^ {31{s.add_invert}});
+      bl_update[32*c +: 32] = s.bl_fold ? fold_out[32*c +: 32] : add_out[32*c +: 32];
     end
   end
 
@@ -272,7 +316,7 @@ module sce_prefix
     if (ck_clear) begin
       ck_bl <= '0;
     end else begin
-      ck_bl <= bitwise ? fold_out : add_out;
+      ck_bl <= bl_update;
     end
   end
 
@@ -309,6 +353,12 @@ module sce_prefix
     if (!rst && result_update && !bitwise && !second_result) begin
       assert (requests_left == 2'd0)
         else $error("EQ_c overwritten before its product was issued");
+    end
+    if (!rst && result_update) begin
+      for (int c = 0; c < 4; c++) begin
+        assert (limb_select[c] == update_select(bitwise, second_result, pass_table))
+          else $error("prefix: update select of limb %0d differs from its decode", c);
+      end
     end
   end
 

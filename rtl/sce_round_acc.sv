@@ -458,24 +458,51 @@ module sce_round_acc
   assign g_dest = res_term ? res_tag : term_at2;
 
   // The operand choice follows registered state, not the arriving result, to keep it off the
-  // adder's path
+  // adder's path. Its one-hot selects are registered a clock ahead, one copy for each limb (see
+  // RESULT SELECTS).
+  typedef struct packed {
+    logic             a_lane;               // lane-0 sum
+    logic [SLOTS-1:0] a_ring;
+    logic             a_high;               // g(2)
+    logic             a_low;                // g(0)
+    logic             b_lane;               // lane-0 operand
+    logic             b_result;
+    logic             b_negated;            // E r of a table step
+    logic             b_sum;                // round sum added directly
+    logic             odd;                  // store lane 1 takes the result
+  } result_select_t;
+
+  function automatic result_select_t result_select(input logic lane, input logic terms,
+                                                   input logic table_mode, input logic [1:0] slot,
+                                                   input logic dest, input logic term_result,
+                                                   input logic lane0, input logic table_result);
+    result_select_t s;
+    s.a_lane = lane;
+    s.a_ring = (lane || terms) ? '0 : SLOTS'(1) << slot;
+    s.a_high = !lane && terms && dest;
+    s.a_low = !lane && terms && !dest;
+    s.b_lane = lane && lane0;
+    s.b_result = !lane && (terms ? term_result : !table_mode);
+    s.b_negated = !lane && !terms && table_mode;
+    s.b_sum = !lane && terms && !term_result;
+    s.odd = table_result;
+    return s;
+  endfunction
+
+  result_select_t result_limb [0:3];
+
   always_comb begin
-    if (acc_valid) begin
-      result_a = lane_sum[0];
-      result_b = lane0_operand;
-    end else if (state != S_TERMS) begin
-      result_a = ring[wr_job[1:0]];
-      result_b = res_data;
-      if (eng_mode == M_TABLE) begin
-        for (int c = 0; c < 4; c++) begin
-          result_b[32*c +: 32] = {1'b0, ~res_data[32*c +: 31]};
-        end
-      end
-    end else begin
-      result_a = g_dest ? g_high : g_low;
-      result_b = res_term ? res_data : sum_reg;
-    end
     for (int c = 0; c < 4; c++) begin
+      result_select_t s;
+      s = result_limb[c];
+      result_a[32*c +: 32] = {1'b0, ({31{s.a_lane}} & lane_sum[0][32*c +: 31])
+          | ({31{s.a_high}} & g_high[32*c +: 31]) | ({31{s.a_low}} & g_low[32*c +: 31])};
+      for (int r = 0; r < SLOTS; r++) begin
+        result_a[32*c +: 31] = result_a[32*c +: 31] | ({31{s.a_ring[r]}} & ring[r][32*c +: 31]);
+      end
+      result_b[32*c +: 32] = {1'b0, ({31{s.b_lane}} & wr_data[32*c +: 31])
+          | ({31{s.b_result}} & res_data[32*c +: 31]) | ({31{s.b_negated}} & ~res_data[32*c +: 31])
+          | ({31{s.b_sum}} & sum_reg[32*c +: 31])};
       result_sum[32*c +: 32] = fp_add_wide(result_a[32*c +: 31], result_b[32*c +: 31]);
     end
   end
@@ -1042,7 +1069,11 @@ module sce_round_acc
       store_wdata[k] = wr_data;
       if (odd_write && k == 1) begin
         store_addr[k] = res_table_addr;
-        store_wdata[k] = res_data;
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (result_limb[c].odd && k == 1) begin
+          store_wdata[k][32*c +: 32] = res_data[32*c +: 32];
+        end
       end
       for (int j = 0; j < 2; j++) begin
         if (run_write[j] && sum_array[j] == 2'(k)) begin
@@ -1262,6 +1293,125 @@ module sce_round_acc
       rnd_valid <= 1'b1;
     end else if (rnd_take) begin
       rnd_valid <= 1'b0;
+    end
+  end
+
+  // RESULT SELECTS
+  // The result adder and the store's lane 1 take selects decoded from the result's client, the
+  // state and the job counter, each driving every bit of a limb. Jobs return in order a fixed
+  // time after acceptance, so the accepting edges name the client of each result, and every
+  // select is registered a clock ahead from the next values of its sources.
+  localparam int RETURN = mul_job_clocks(NUM_MUL, 1'b1);  // acceptance to result
+
+  typedef enum logic [1:0] {
+    J_NONE,
+    J_BIND,
+    J_TABLE,
+    J_ROUND
+  } job_kind_t;
+
+  job_kind_t   accept_kind;
+  job_kind_t   return_kind [0:RETURN-2];   // entry i: job accepted i + 1 clocks ago
+  logic        return_tag [0:RETURN-2];
+
+  always_comb begin
+    accept_kind = J_NONE;
+    if (bind_valid && bind_ready) begin
+      accept_kind = J_BIND;
+    end else if (table_valid && table_ready) begin
+      accept_kind = J_TABLE;
+    end else if (term_accept) begin
+      accept_kind = J_ROUND;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < RETURN - 1; i++) begin
+        return_kind[i] <= J_NONE;
+      end
+    end else begin
+      return_kind[0] <= accept_kind;
+      for (int i = 1; i < RETURN - 1; i++) begin
+        return_kind[i] <= return_kind[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_tag[0] <= term_tag;
+    for (int i = 1; i < RETURN - 1; i++) begin
+      return_tag[i] <= return_tag[i-1];
+    end
+  end
+
+  // Next values of the select sources
+  logic        res_term_next;
+  logic        res_table_next;
+  logic        acc_next;
+  logic        terms_next;
+  mode_t       mode_next;
+  logic [1:0]  slot_next;
+  logic [2:0]  term_q_next;
+  logic        lane0_next;
+
+  assign res_term_next = !rst && return_kind[RETURN-2] == J_ROUND;
+  assign res_table_next = !rst && return_kind[RETURN-2] == J_TABLE;
+  assign acc_next = !rst && (sum_value || (res_job && eng_mode == M_BIND));
+  assign mode_next = rst ? M_SUM : (eng_start ? eng_start_mode : eng_mode);
+  assign lane0_next = (rst || stage_load) ? stage_weights.lane0 : wr_weights.lane0;
+
+  always_comb begin
+    if (rst) begin
+      slot_next = '0;
+    end else if (res_job) begin
+      slot_next = wr_job[1:0] + 2'd1;
+    end else if (eng_start) begin
+      slot_next = '0;
+    end else begin
+      slot_next = wr_job[1:0];
+    end
+  end
+
+  always_comb begin
+    if (rst || term_start) begin
+      term_q_next = '0;
+    end else if (term_next) begin
+      term_q_next = term_q + 3'd1;
+    end else begin
+      term_q_next = term_q;
+    end
+  end
+
+  always_comb begin
+    case (state)
+      S_IDLE, S_BEAT, S_WAIT: terms_next = 1'b0;
+      S_SUM:   terms_next = !eng_start && eng_finished;
+      S_TERMS: terms_next = term_start || !(started && !terms_run && term_out == 4'd0);
+      S_BIND:  terms_next = eng_finished && last;
+      default: terms_next = eng_finished && round != 4'd7;
+    endcase
+    if (rst) begin
+      terms_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      result_limb[c] <= result_select(acc_next, terms_next, mode_next == M_TABLE, slot_next,
+                                      res_term_next ? return_tag[RETURN-2] : term_q_next[2],
+                                      res_term_next, lane0_next, res_table_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int c = 0; c < 4; c++) begin
+        assert (result_limb[c] == result_select(acc_valid, state == S_TERMS, eng_mode == M_TABLE,
+                                                wr_job[1:0], g_dest, res_term, wr_weights.lane0,
+                                                res_table))
+          else $error("round accumulator: result select of limb %0d differs from its decode", c);
+      end
     end
   end
 

@@ -53,6 +53,7 @@ module sce_suffix_builder
   localparam int PENDING = 3;     // records waiting for a base product, or in phase 0 for lane 0
   localparam int EXT_LIMIT = 4;   // extension products in the array
   localparam int LANES = 2;
+  localparam int LIMBS = 4;
 
   localparam logic [2:0] TABLE_EQ = 3'd3;
   localparam logic [7:0] TAG_BASE = 8'd0;
@@ -496,22 +497,15 @@ module sce_suffix_builder
   logic [LANES-1:0] lane_first;
   logic [127:0]     lane_addend [0:LANES-1];
   logic [1:0]       lane_array [0:LANES-1];
-  logic [127:0]     weight_now;
-  logic             term_now;
-
-  assign weight_now = weighted ? mul_res_data : head_pending_u;
-  assign term_now = weighted ? ext_term[ext_head][0] : head_pending_term[0];
 
   assign lane_go[0] = lane0_go;
   assign lane_chunk[0] = lane0_chunk;
   assign lane_first[0] = lane0_first;
-  assign lane_addend[0] = weight_now;
   assign lane_array[0] = 2'd0;
 
   assign lane_go[1] = bitwise ? base_read_valid[BASE_READ_DELAY-1] : lane0_go;
   assign lane_chunk[1] = bitwise ? base_read_chunk[BASE_READ_DELAY-1] : lane0_chunk;
   assign lane_first[1] = bitwise ? base_read_first[BASE_READ_DELAY-1] : lane0_first;
-  assign lane_addend[1] = bitwise ? mul_res_data : (term_now ? weight_now : '0);
   assign lane_array[1] = term_array;
 
   // LANES
@@ -536,6 +530,11 @@ module sce_suffix_builder
     logic [127:0]       selected;
     logic               hit_last;
     logic               hit_older;
+    logic [LIMBS-1:0]   take_last;       // one copy of each choice for each limb
+    logic [LIMBS-1:0]   take_older;
+    logic [LIMBS-1:0]   take_read;
+    logic               found_last;      // checks only
+    logic               found_older;
     logic [1:0]         written_valid;
     logic [7:0]         last_addr;
     logic [7:0]         older_addr;
@@ -572,20 +571,25 @@ module sce_suffix_builder
     assign next_older_addr = stage_valid[SUM_DELAY] ? last_addr : older_addr;
     assign next_written_valid = stage_valid[SUM_DELAY] ? {written_valid[0], 1'b1} : written_valid;
 
+    // The choice among zero, the two writes and the read data is also made a clock early, as one-hot
+    // registers, so that the adder starts behind a single AND-OR.
+    assign hit_last = next_written_valid[0] && next_last_addr == stage_addr[SUM_DELAY-1];
+    assign hit_older = next_written_valid[1] && next_older_addr == stage_addr[SUM_DELAY-1];
+
     always_ff @(posedge gated_clk) begin
-      hit_last <= next_written_valid[0] && next_last_addr == stage_addr[SUM_DELAY-1];
-      hit_older <= next_written_valid[1] && next_older_addr == stage_addr[SUM_DELAY-1];
+      take_last <= {LIMBS{!stage_first[SUM_DELAY-1] && hit_last}};
+      take_older <= {LIMBS{!stage_first[SUM_DELAY-1] && !hit_last && hit_older}};
+      take_read <= {LIMBS{!stage_first[SUM_DELAY-1] && !hit_last && !hit_older}};
     end
 
+    assign found_last = written_valid[0] && last_addr == stage_addr[SUM_DELAY];
+    assign found_older = written_valid[1] && older_addr == stage_addr[SUM_DELAY];
+
     always_comb begin
-      if (stage_first[SUM_DELAY]) begin
-        prior = '0;
-      end else if (hit_last) begin
-        prior = last_data;
-      end else if (hit_older) begin
-        prior = older_data;
-      end else begin
-        prior = selected;
+      for (int c = 0; c < LIMBS; c++) begin
+        prior[32*c +: 32] = ({32{take_last[c]}} & last_data[32*c +: 32])
+                          | ({32{take_older[c]}} & older_data[32*c +: 32])
+                          | ({32{take_read[c]}} & selected[32*c +: 32]);
       end
     end
 
@@ -625,6 +629,12 @@ module sce_suffix_builder
 
     always_ff @(posedge gated_clk) begin
       if (!rst && build_busy) begin
+        if (stage_valid[SUM_DELAY]) begin
+          assert (take_last == {LIMBS{!stage_first[SUM_DELAY] && found_last}}
+                  && take_older == {LIMBS{!stage_first[SUM_DELAY] && !found_last && found_older}}
+                  && take_read == {LIMBS{!stage_first[SUM_DELAY] && !found_last && !found_older}})
+            else $error("suffix builder: lane %0d forward select differs from the held writes", l);
+        end
         assert (!(lane_go[l] && stage_valid[1]))
           else $error("suffix builder: lane %0d updates on consecutive clocks", l);
         assert (!(stage_valid[SUM_DELAY] && lane_pending[l] && lane_go[l]))
@@ -698,6 +708,77 @@ module sce_suffix_builder
         head_pending_term = pending_term[e];
         head_pending_chunk = pending_chunk[e];
         head_pending_first = pending_first[e];
+      end
+    end
+  end
+
+  // ADDEND SELECTS
+  // Each addend is an AND-OR of the product and the pending entries. The selects are decoded a clock
+  // ahead from the next context, pending head and term bits, with one copy for each limb, so that the
+  // add starts behind flip-flops. For lane 1 outside the bitwise tables they include the term bit.
+  logic                                     weighted_next;
+  logic                                     bitwise_next;
+  logic [1:0]                               head_next;
+  logic [1:0]                               ext_head_next;
+  logic [PENDING-1:0]                       pending_term_next;    // bit 0 of each entry's term
+  logic [EXT_LIMIT-1:0]                     ext_term_next;
+  logic [LANES-1:0][LIMBS-1:0]              take_result;
+  logic [LANES-1:0][LIMBS-1:0][PENDING-1:0] take_pending;
+
+  assign weighted_next = build_start ? build_phase != 4'd0 : weighted;
+  assign bitwise_next = build_start ? build_table < TABLE_EQ : bitwise;
+  assign head_next = (rst || build_start) ? 2'd0 : pending_pop ? next_pending(pending_head) : pending_head;
+  assign ext_head_next = (rst || build_start) ? 2'd0 : ext_head + 2'(result_ext);
+
+  for (genvar e = 0; e < PENDING; e++) begin : g_term_next
+    assign pending_term_next[e] = (rst || (pending_push && pending_tail == 2'(e)))
+                                ? (weighted ? ext_term[ext_head][0] : issue_term[0]) : pending_term[e][0];
+  end
+
+  for (genvar i = 0; i < EXT_LIMIT; i++) begin : g_ext_term_next
+    assign ext_term_next[i] = (accept_ext && ext_tail == 2'(i)) ? issue_term[0] : ext_term[i][0];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int c = 0; c < LIMBS; c++) begin
+      take_result[0][c] <= weighted_next;
+      take_result[1][c] <= bitwise_next || (weighted_next && ext_term_next[ext_head_next]);
+      for (int e = 0; e < PENDING; e++) begin
+        take_pending[0][c][e] <= !weighted_next && head_next == 2'(e);
+        take_pending[1][c][e] <= !weighted_next && !bitwise_next && head_next == 2'(e) && pending_term_next[e];
+      end
+    end
+  end
+
+  logic [PENDING-1:0] head_onehot;   // checks only
+
+  always_comb begin
+    for (int e = 0; e < PENDING; e++) begin
+      head_onehot[e] = pending_head == 2'(e);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst && build_busy) begin
+      if (lane_sum[0]) begin
+        assert (take_result[0] == {LIMBS{weighted}} && take_pending[0] == {LIMBS{head_onehot & {PENDING{!weighted}}}})
+          else $error("suffix builder: lane 0 addend select differs from the pending head");
+      end
+      if (lane_sum[1]) begin
+        assert (take_result[1] == {LIMBS{bitwise || (weighted && ext_term[ext_head][0])}}
+                && take_pending[1] == {LIMBS{head_onehot & {PENDING{!bitwise && !weighted && head_pending_term[0]}}}})
+          else $error("suffix builder: lane 1 addend select differs from the table and term");
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < LIMBS; c++) begin
+        lane_addend[l][32*c +: 32] = {32{take_result[l][c]}} & mul_res_data[32*c +: 32];
+        for (int e = 0; e < PENDING; e++) begin
+          lane_addend[l][32*c +: 32] |= {32{take_pending[l][c][e]}} & pending_u[e][32*c +: 32];
+        end
       end
     end
   end

@@ -28,9 +28,13 @@ module sce_suffix_store
   logic [1:0][3:0][127:0] macro_rdata;
   logic [1:0][3:0]        build_read;
   logic [1:0][3:0]        round_read;
+  logic [1:0][3:0]        writes;
+  logic [1:0][3:0]        round_data;    // write data from the round side
 
   assign build_read = build_valid & ~build_write;
   assign round_read = round_valid & ~round_write;
+  assign writes = (build_valid & build_write) | (round_valid & round_write);
+  assign round_data = round_valid & round_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -38,16 +42,18 @@ module sce_suffix_store
       we <= '0;
     end else begin
       ce <= build_valid | round_valid;
-      we <= (build_valid & build_write) | (round_valid & round_write);
+      we <= writes;
     end
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar k = 0; k < 4; k++) begin : g_array
-      // Address and data load in every clock, since the macro ignores them while ce is low.
+      // Address and data load in every clock, since the macro ignores them while ce is low. The data
+      // follows the round side only while it writes, because the builder's valid comes late and the
+      // data matters only in a write.
       always_ff @(posedge clk) begin
         addr[b][k] <= build_valid[b][k] ? build_addr[b][k] : round_addr[b][k];
-        wdata[b][k] <= build_valid[b][k] ? build_wdata[b][k] : round_wdata[b][k];
+        wdata[b][k] <= round_data[b][k] ? round_wdata[b][k] : build_wdata[b][k];
       end
 
       always_ff @(posedge clk) begin
@@ -156,6 +162,8 @@ module sce_suffix_store
     if (!rst) begin
       assert (!(|(build_valid & round_valid)))
         else $error("suffix store: builder and round accumulator on one macro");
+      assert (!(|(writes & (round_data ^ ~build_valid))))
+        else $error("suffix store: write data select differs from the channel's owner");
     end
   end
 
