@@ -1,0 +1,15 @@
+# B0 ECO
+# The ECO stage runs with a run record, may pass the same messages as the stages after placement, and
+# names its closing checks in tools/eco_checks.tcl.
+eco_stage = laypnr -threads $(THREADS) -no_init -no_splash --run-record $(B0_DIR)/logs/$(1).json --no-guess \
+  --allow STA-9760,STA-9764,STA-1122,STA-1140,STA-1556,DRT-9890 -exit eco/$(1).tcl > $(B0_DIR)/logs/$(1).log 2>&1
+export ECO_CHECKS_TCL = tools/eco_checks.tcl
+
+# Hold repair takes only the ends that miss its margin. Without -hold_missed_only it pads every end near
+# the margin as well (RSZ-9495), which took 667 cells on A0 for one end 0.3 ps short. No cell moves in
+# repair, because the ECO legalizes within its own bound afterwards.
+export ECO_HOLD_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
+
+# The router can stop on a pin without access on a net that the ECO did not touch (DRT-1231). The ECO
+# then destroys that net's wires and routes once more.
+export ECO_ROUTE_RETRY = DRT-1231
