@@ -105,3 +105,4 @@ picture: $(PICTURE_DEF) flow/picture.tcl
 .PHONY: picture
 include checks.mk
 include handoff.mk
+include eco/b0.mk
