@@ -33,7 +33,7 @@ set macro_height 84.0
 set channel 12.0                              ;# pin channel of a facing pair
 set west_gap 5.0                              ;# west core edge to the first macro
 set notch_gap 10.0                            ;# last cycle store macro to the notch
-set suffix_lift 12.0                          ;# south core edge to the suffix store row
+set suffix_lift 1.08                          ;# south core edge to the suffix store row, one halo
 set core_margin 1.08
 
 set pair_width [expr {2 * $macro_width + $channel}]
@@ -72,7 +72,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # MACROS
 # Facing pairs share a 12 um channel. The SRAM pins sit on the west edge in R0, so the west macro of a
 # pair is mirrored to face east. The cycle store channels open south, and the suffix store is flipped
-# so that its read data pins face the logic band above it.
+# so that its read data pins face the logic band above it. Both rows stand on their edges of the core,
+# the suffix store row one halo up, so that the band between them is as tall as the outline allows:
+# every bus of the sixteen macros runs east or west along it.
 proc macro_slot {pattern} {
   set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {
     expr {[[$inst getMaster] isBlock] ? [$inst getName] : ""}
@@ -156,11 +158,26 @@ spread_pins [dict get $edge_pins west] M4 $band_low $band_high $pin_half 1
 spread_pins [dict get $edge_pins notch_south] M5 [expr {$die_xn + 1.0}] [expr {$die_xn + 1.0 + 0.2 * [llength [dict get $edge_pins notch_south]]}] [expr {$die_yn - $notch_setback}] 0
 spread_pins [dict get $edge_pins notch_west] M4 [expr {$die_yn + 1.0}] [expr {$die_yn + 1.0 + 0.2 * [llength [dict get $edge_pins notch_west]]}] [expr {$die_xn - $notch_setback}] 1
 
-# The round output, APB, scan, clock and reset pins share the south edge under the notch.
-set south_from [expr {round($die_xn - 10.0)}]
-set south_to [expr {round($die_x1 - 2.0)}]
-set south_pins [get_ports {rnd_* apb_* scan_* test_mode clk rst_n pclk presetn}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:$south_from-$south_to
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The round output, clock, reset, scan and APB pins are spread evenly over the south edge under the
+# notch, in that order from west to east, so that their wires and buffers use the whole region.
+proc bus_names {name width} {
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+set south_pins [concat rnd_valid rnd_ready [bus_names rnd_data 256] clk rst_n scan_en test_mode \
+  [bus_names scan_in 8] [bus_names scan_out 8] pclk presetn apb_psel apb_penable apb_pwrite \
+  [bus_names apb_paddr 12] [bus_names apb_pwdata 32] [bus_names apb_pstrb 4] [bus_names apb_pprot 3] \
+  [bus_names apb_prdata 32] apb_pready apb_pslverr]
+spread_pins $south_pins M5 [expr {$die_xn + 1.0}] [expr {$die_x1 - 1.0}] $pin_half 0
+
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no place on the edge"
+  }
+}
 
 save_stage 2_floorplan

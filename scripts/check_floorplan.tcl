@@ -137,7 +137,7 @@ foreach inst [$block getInsts] {
     set on_row [expr {[micron [expr {[$core yMax] - [$box yMax]}]] < 1.0
       && [micron [expr {$notch_x - ([$core xMin] - [$die xMin]) - [$box xMax]}]] >= 9.5}]
   } else {
-    set on_row [expr {abs([micron [expr {[$box yMin] - [$core yMin]}]] - 12.0) < 0.5}]
+    set on_row [expr {abs([micron [expr {[$box yMin] - [$core yMin]}]] - 1.08) < 0.1}]
   }
   if {[$inst getOrient] ne $orientation || !$on_row || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend wrong "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]"
