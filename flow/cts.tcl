@@ -94,6 +94,9 @@ proc ungated_ancestors {pin} {
   while {[llength $net]} {
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if {![llength $driver]} {
+      if {[llength [get_ports -quiet -of_objects $net]]} {
+        lappend found [get_full_name $net]
+      }
       break
     }
     set inst [get_cells -of_objects $driver]
@@ -153,15 +156,20 @@ dict for {row members} $rows {
   # are tried.
   set candidates {}
   foreach tap_net [ungated_ancestors [get_pins $median]] {
-    set driver [get_pins -of_objects [get_nets $tap_net] -filter "direction == output"]
-    if {[clock_arrival $driver FF] < $flop_arrival - $macro_lead - 30.0} {
+    set driver [get_pins -quiet -of_objects [get_nets $tap_net] -filter "direction == output"]
+    if {![llength $driver] || [clock_arrival $driver FF] < $flop_arrival - $macro_lead - 30.0} {
       lappend candidates $tap_net
     }
   }
   set best {}
   foreach tap_net $candidates {
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $tap_net] -filter "direction == output"]]
-    set location [[$block findInst [get_full_name $driver]] getLocation]
+    set driver [get_pins -quiet -of_objects [get_nets $tap_net] -filter "direction == output"]
+    if {[llength $driver]} {
+      set location [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
+    } else {
+      set box [[$block findBTerm [get_full_name [get_ports -of_objects [get_nets $tap_net]]]] getBBox]
+      set location [list [$box xMin] [$box yMin]]
+    }
     place_inst -name ${name}_root -location [lmap value $location {expr {$value / double($dbu)}}]
     connect_pin $tap_net ${name}_root/A
     clock_tree_synthesis -clk_nets $name -buf_list $tree_buffers -sink_clustering_size 4 {*}$tree_options
