@@ -81,6 +81,28 @@ proc repair_frozen_drivers {} {
   }
 }
 
+# Each gcell edge over capacity is one entry of the router's congestion report. A missing report means
+# the route did not run.
+proc congestion_edges {file} {
+  set report [open $file]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+# Edges whose use also exceeds the reserve, the quarter of each layer held back for the detailed router.
+proc congestion_beyond_reserve {file} {
+  set report [open $file]
+  set count 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $report]] {
+    if {$usage > ceil($capacity / 0.75)} {
+      incr count
+    }
+  }
+  close $report
+  return $count
+}
+
 # Hold cells are those that hold repair named hold*. One counts as a macro hold cell when the chain of
 # hold cells that it starts ends on an SRAM pin.
 proc feeds_macro {inst depth} {

@@ -3,12 +3,8 @@ load_stage 6_cts
 
 # GLOBAL ROUTE
 # A quarter of every layer is held back for the detailed router's vias and pin access, as on the stock
-# platform, except on M4 and M6. Over the SRAMs M6 is the only horizontal layer, and its straps are
-# already counted as blockages, so the channel mouths overflowed there with the full reserve. The
-# route is taken even with overflow, so that the congestion report can be read.
+# platform. The route is taken even with overflow, so that the congestion report can be read.
 set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.15
 global_route -congestion_report_file $reports_dir/7_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports_dir/7_setup_wns_before_repair.rpt
@@ -32,7 +28,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_dont_use $delay_cells
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_final.rpt -allow_congestion
 check_placement
 global_connect
 estimate_parasitics -global_routing
@@ -54,6 +50,19 @@ report_design_area > $reports_dir/7_area.rpt
 report_cell_usage > $reports_dir/7_cell_usage.rpt
 
 save_stage 7_grt
+
+# OVERFLOW
+# Detailed routing starts only if every gcell edge over the adjusted capacity still has free tracks in
+# the reserve. Edges over the adjusted capacity are reported, and the layout's record lists them.
+set overflow_report [open $reports_dir/7_overflow.rpt w]
+foreach {name file} {first 7_congestion.rpt after_setup_repair 7_congestion_after_repair.rpt final 7_congestion_final.rpt} {
+  puts $overflow_report [format "%-20s %6d gcell edges over capacity, %d beyond the reserve" $name \
+    [congestion_edges $reports_dir/$file] [congestion_beyond_reserve $reports_dir/$file]]
+}
+close $overflow_report
+if {[congestion_beyond_reserve $reports_dir/7_congestion_final.rpt] > 0} {
+  error "global route ends with [congestion_beyond_reserve $reports_dir/7_congestion_final.rpt] gcell edges beyond the reserve"
+}
 
 if {[info exists ::env(POST_STAGE_TCL)]} {
   source $::env(POST_STAGE_TCL)
