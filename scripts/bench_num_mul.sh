@@ -20,7 +20,7 @@ period_ns=${PERIOD_NS:-0.937}
 # BUILD AND RUN
 # The sign-off bench cannot override parameters, so each lane count gets its own copy with NUM_MUL set on dut.
 status=0
-for num_mul in ${NUM_MUL_VALUES:-4 6}; do
+for num_mul in ${NUM_MUL_VALUES:-4 5 6}; do
   out=build/bench/num_mul_$num_mul
   mkdir -p "$out"
   sed "s/^  sce_slice dut (/  sce_slice #(.NUM_MUL($num_mul)) dut (/" tb/sce_slice_tb.sv > "$out/sce_slice_tb.sv"
