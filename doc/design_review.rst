@@ -1,7 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Each row gives the
+The plan was reviewed against the requirements by working concrete cases through it. The F rows are
+the faults that the first routed layout showed. The D rows come from a second review, made apart from
+the change, of the plan as changed for them (early selects and the new floorplan). Each row gives the
 failing case, its severity, the change or the reason for none, and the run that covers it. Bench runs
 are named by their ``+test`` plusarg.
 
@@ -18,7 +20,7 @@ R3      pass n uses LTU and pass n+1 XOR while they overlap           serious  b
 R4      B0 needs a new buffer on thousands of flop-driven nets with   serious  A0 repairs nets with frozen drivers to 120 ps, B0 resizes    B0 count on A0's database, in runs/
         a transition between 120 and 160 ps, over its 3% cap                   delay cells first
 R5      the challenge path reaches 22 cycles at NUM_MUL 3 with the    serious  only the input flops at the notch, checkpoints beside the    RTL assertion, ``scripts/bench_num_mul.sh``
-        checkpoint logic at the notch corner                                   array, checkpoint jobs first in priority (18 cycles at 3)      at NUM_MUL 3 and 6
+        checkpoint logic at the notch corner                                   array, checkpoint jobs first in priority (18 cycles at 3)      at NUM_MUL 3 to 6
 R6      2,208 macro inputs need hold cells at FF against a 50 ps      serious  macro clock pins on their own branch about 40 ps early       hold-cell count of the routed run
         input hold
 R7      static drop over the macro rows reaches 4.8%                  serious  M7 straps, denser straps over the rows, bumps 40 um apart,   sign-off ``ir`` at SS
@@ -38,4 +40,54 @@ C2      a record offered right after a core reset, or between two     serious  a
 C3      a core reset while an APB write is crossing the bridge        minor    the access ends with PSLVERR and no effect, or is applied    bench ``reset_core``
         could apply it to reset registers or leave the bridge stuck            whole, the bridge's core side ignores a request it has not
                                                                                seen fall since its reset
+F1      the region under the notch, a quarter of the core, stays     serious  density from the design's own cell density, suffix row on    global route overflow, placement picture,
+        nearly empty while the band between the macro rows overflows          the south edge, south pins spread under the notch; the       floorplan run record
+        at the stock routing reserve                                          residual overflow within the reserve is listed as open in
+                                                                              the README
+F2      placed WNS before setup repair is -130.5 ps, from decoded    serious  selects registered a clock early, one copy per limb, each    placed WNS before repair, RTL assertions,
+        selects buffered to 15-25 loads ahead of a 31-bit add                 with an assertion against its decode                         bench at NUM_MUL 3 to 6, mutants
+F3      82,898 cells are placed and routed against a planned 50,000, serious  every cell class counted at each stage and tied to the limit ``scripts/cell_account.py`` on the layout,
+        with no account of where they come from                               it answers, planned size corrected to the measured one       size run record
+F4      the north macro row's clock leads its channel flops by 28 to minor    the macro branch may also tap the clock port's own net       macro clock report of the clock tree stage
+        32 ps against the planned 40, leaving 287 hold cells at SRAM
+        inputs
+D1      the plan says every one of the sixteen 128-bit buses runs    minor    correct the bus statement, record the global route figures   overflow report of the global route stage,
+        east or west through the band, and records no global route            (70, 61 and 53 edges over the adjusted capacity, none beyond detailed route violations, sign-off
+        result for the new floorplan. In the routed run of the                the reserve, no violation after detailed route) with the     ``drc``
+        current RTL the round accumulator's write data reaches the            cause of the south edge cluster, and recheck it whenever the
+        write-data registers low in the suffix channels along the             suffix row or the round accumulator moves
+        south edge, through the 2 um below the macros or over them
+        on M6, and 20 of the 53 gcell edges left over the adjusted
+        capacity lie there (x 120 to 180 um, y below 20 um), where
+        the signed-off floorplan had none. With the overflow stop as
+        first written, that run ended at global route
+D2      the plan raises the density by a third and gives 0.37 for    minor    add the floorplan run record with the figures of each trial, floorplan run record, density line of the
+        the current netlist, but the placement script uses 1.32 and           and quote the factor and density that the placement prints   placement log
+        printed 0.38 for it. The floorplan run record that the plan
+        cites for the dropped region and blockage trials (145 ps
+        worse) is not in runs/, and neither are the density trials
+        named in the script
+D3      the unit table puts the multiplier array in the band and the minor    give the table as the placement of a named run, or hold      placement picture and floorplan run record
+        east region and the sequencer in the east region, but no              those units by region if the table is meant as a rule
+        script holds them there. The placement of the current RTL
+        has every lane flip-flop under the notch (x 218 to 295 um)
+        and the sequencer's flip-flops in the band (median x 118 um)
+D4      the plan says the early-select assertions are checked at     minor    make 4, 5 and 6 the script's default and correct both        ``scripts/bench_num_mul.sh`` at NUM_MUL 4,
+        every lane count, but the sign-off bench runs NUM_MUL 3 and           statements                                                   5 and 6, sign-off bench at 3
+        ``scripts/bench_num_mul.sh`` runs 4 and 6 (the plan still
+        says 3 and 6). No script runs 5, which has its own issue
+        clocks, read delays and result time
+D5      the size section still gives 55,528 cells and 12,126         minor    give the new counts and the remaining margin in the size     sign-off goal ``die_area_um2``, outline
+        registers, the floorplan section an outline near 295 x 225            section, and count any further register against it           line of the floorplan log
+        um, and neither gives the margin to the die-area goal. The
+        early selects add 182 registers (55,559 cells, 12,308
+        registers), the outline grows to 297.32 x 230.85 um (68,637
+        um2), and about 160 um2 more of synthesized cell area, four
+        core rows, would pass 69,000 um2
+D6      the status section says the RTL is frozen at the first       minor    record the RTL change and its reason in the status (placed   ``make signoff``, B0 count on the new A0
+        signed-off layout, and the README reports that layout's               WNS before repair -130.5 ps against the bound of -47 ps, now database
+        SIGNOFF PASS and B0 estimate (213 resizes, 2 new cells). The          -40.3 ps), then rerun A0 sign-off and the B0 checks on the
+        early selects and the new floorplan replace that database,            new routed database
+        so neither A0 sign-off nor the B0 count has a result for the
+        design as it stands
 ======= ============================================================ ======== ============================================================ ==========================================

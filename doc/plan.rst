@@ -100,19 +100,19 @@ The figure is ``pass_cycles``, the clk cycles between the claim beats of two bac
 The goal is pass_cycles x NUM_MUL / 4 at most 160,000. The table gives the work of one pass in clocks
 for a bitwise table, as planned before the first measurement.
 
-================================================ ======== ======== ======== ========
-work                                             3        4        5        6
-================================================ ======== ======== ======== ========
-phase-0 build, one update per array every 2 clocks 2,048    2,048    2,048    2,048
-phases 1 to 15 build, 1 ext-by-ext + 1 ext-by-base 92,160   61,440   61,440   46,080
-binds of two arrays, 8,130 ext-by-ext            32,520   24,390   24,390   16,260
-expanding tables, 3,825 ext-by-ext               15,300   11,475   11,475   7,650
-round products, at most 8 ext-by-ext a round     4,096    3,072    3,072    2,048
-round-0 sum passes                               4,096    4,096    4,096    4,096
-challenge turnaround and pipeline, 128 x 50      6,400    6,400    6,400    6,400
-pass_cycles                                      156,620  112,921  112,921  84,582
-pass_cycles x NUM_MUL / 4                        117,465  112,921  141,151  126,873
-================================================ ======== ======== ======== ========
+========================================================= ======== ======== ======== ========
+work                                                      3        4        5        6
+========================================================= ======== ======== ======== ========
+phase-0 build, one update per array every 2 clocks        2,048    2,048    2,048    2,048
+phases 1 to 15 build, 1 ext-by-ext + 1 ext-by-base        92,160   61,440   61,440   46,080
+binds of two arrays, 8,130 ext-by-ext                     32,520   24,390   24,390   16,260
+expanding tables, 3,825 ext-by-ext                        15,300   11,475   11,475   7,650
+round products, at most 8 ext-by-ext a round              4,096    3,072    3,072    2,048
+round-0 sum passes                                        4,096    4,096    4,096    4,096
+challenge turnaround and pipeline, 128 x 50               6,400    6,400    6,400    6,400
+pass_cycles                                               156,620  112,921  112,921  84,582
+pass_cycles x NUM_MUL / 4                                 117,465  112,921  141,151  126,873
+========================================================= ======== ======== ======== ========
 
 - Each table uses two of the four arrays (the bitwise tables arrays 0 and 1, LTU 0 and 2, EQ 0 and 3),
   and only those are bound. Array 0 is always bound because the claim beat carries it.
@@ -129,19 +129,19 @@ The top's transcript schedule allows 21 clk cycles without contention from a cha
 updated checkpoints. After an x challenge the unit keeps r_x and PX = EQ_c r_x. After the y challenge
 at most two extension-by-extension products remain (Sumcheck algorithm, Prefix checkpoints).
 
-============================================== ====== ====== ======
-step                                           3      4      6
-============================================== ====== ====== ======
-input flop, transport register, operand register 3      3      3
-issue of two ext-by-ext products               8      6      4
-multiply and QM31 combine                      5      5      5
-update and fan-out register                    2      2      2
-total                                          18     16     14
-============================================== ====== ====== ======
+================================================== ====== ====== ======
+step                                               3      4      6
+================================================== ====== ====== ======
+input flop, transport register, operand register   3      3      3
+issue of two ext-by-ext products                   8      6      4
+multiply and QM31 combine                          5      5      5
+update and fan-out register                        2      2      2
+total                                              18     16     14
+================================================== ====== ====== ======
 
 A job already in issue can delay a checkpoint job by ceil(12/NUM_MUL) - 1 clocks, at most 3, so even
 with contention the bound holds at every NUM_MUL. An assertion in ``sce_prefix`` checks it in every
-simulation, and our own script runs the testbench at NUM_MUL 3 and 6 as well.
+simulation, and our own script runs the testbench at NUM_MUL 4, 5 and 6 as well.
 
 Clocks, resets and modes
 ------------------------
@@ -203,6 +203,37 @@ APB            4 ns          4 ns            on pclk
 - Data transition is at most 160 ps for A0. Nets whose drivers B0 freezes (flops, macros, clock gates,
   tree) are repaired to 120 ps already in A0, because B0 cannot resize them.
 
+Early selects
+-------------
+
+The placement of the frozen RTL missed the period by 130.5 ps before setup repair, 14% of it. Every
+leading path had one form: a state, pointer or client register was decoded, the decode was buffered
+to 15 to 25 loads, and only then did a 31-bit modular add start, all in one clock. Each such select is
+now registered one clock earlier from the next value of the state it decodes, one copy for each 32-bit
+limb, so that the add starts behind a flip-flop. Each copy has an assertion that it equals the original
+decode in every clock in which it is used, which the testbench checks at NUM_MUL 3 to 6. Ports,
+memories, the multiplier latency and the schedule are unchanged.
+
+- Suffix builder addends. The pending head pointer, the weighted and bitwise selects and the term bit
+  that chooses between u_j(p) and zero are held as one-hot registers for each limb and lane, so each
+  addend is an AND-OR of the product and the pending entries.
+- Suffix builder forwarding. The choice among zero (an untouched entry), the last write, the older write
+  and the read data is made a clock earlier as three one-hot registers for each limb and lane. The
+  compare was already made a clock early, and back-to-back updates of one entry still forward.
+- Suffix store write data. The write data register of each macro follows the round accumulator only
+  while it writes that macro, and the builder's word otherwise, so the late builder valid no longer
+  selects it. The two sides never use one macro in the same clock, and the macro ignores data outside
+  a write.
+- Prefix checkpoints. The seven operand selects of the BL_c and EQ_c update are registered from the next
+  values of the result count, the accepted challenge and the table. The request and result timing, and
+  with it the 21-cycle challenge budget, is unchanged.
+- Multiplier array. Each lane holds one-hot x and y operand selects, loaded a clock ahead from the next
+  issue count and job kind.
+- Round accumulator. Every bind, table and round-product job returns exactly mul_job_clocks(NUM_MUL, 1)
+  clocks after its acceptance, so a shift register of accepted job kinds and round tags names the
+  client of each result one clock early. The adder's operand selects and the lane 1 write select into
+  the suffix store are registered from it.
+
 Floorplan
 ---------
 
@@ -215,17 +246,55 @@ tap and macro area over that L-shaped core, and starts at 53%.
 - The cycle store stands in one row along the north edge of the west arm, in four facing pairs (I_k in
   MY, W_k in R0) whose 12 um pin channels open south, with 10 um kept between the row and the notch.
   The row needs about 197 um, so W is at least 295 um and 2H/5 at least 88 um.
-- The suffix store stands in one row about 12 um above the south edge, in four facing pairs (A_k in MX,
-  B_k in R180). Address and control flip-flops sit at the south end of each channel.
-- The logic band between the rows holds, west to east, the ingest staging, the builder, the multiplier
-  array with the checkpoint registers, and the round accumulator. The array sits near the middle of
-  the band, where the channels of both rows meet, and not at the notch's inside corner.
-- The challenge input flip-flops sit at the notch's inside corner beside the challenge pins and reach
-  the checkpoint logic through one register stage.
-- The region under the notch holds the sequencer, the APB bridge, the round output staging and the
-  south pins. Ingest pins are on the west edge, challenge pins on the notch's two inner edges, and round
-  output, APB, scan, clocks and resets on the south edge.
+- The suffix store stands in one row on the south edge, one 1.08 um halo above the core edge, in four
+  facing pairs (A_k in MX, B_k in R180) whose read data pins face north.
 - Signals route on M2 to M7.
+
+We place the units by the data flow. Records enter on the west edge and are written into the cycle
+store. The suffix builder reads the cycle store, asks the multiplier array for products and writes the
+suffix store. The round accumulator reads the suffix store, binds and sums through the array, and
+sends the round polynomial to the south pins under the notch, where the APB also sits. The challenge
+enters at the notch's inside corner and reaches the checkpoint logic. The read and write buses of the
+sixteen macros therefore run east or west, most of them along the band between the macro rows, so the
+band's horizontal tracks are the scarce resource.
+
+The placer is given no fences: the density target, the pins and the macro channels place the units.
+The table gives where they came to stand in the signed-off A0 run (median register positions), and
+no script holds them there.
+
+================== ================================================= ==========================================
+unit               place in the signed-off A0 run                    reason
+================== ================================================= ==========================================
+cycle store        north row and its channels, x 24 to 123 um        written from the west pins
+suffix store       south row and its channels, x 28 to 163 um        written by the builder, read by the
+                                                                     accumulator
+ingest             west edge and the west end of the band            beside the record pins
+suffix builder     band, x 26 to 166 um                              reads one row and writes the other
+checkpoints        east end of the band, by the notch corner         the challenge pins are on the notch edges
+round accumulator  east end of the band and west of the east region  reads the suffix row, feeds the array
+multiplier array   east region under the notch, x 214 to 282 um      shared by builder, checkpoints and
+                                                                     accumulator
+APB, synchronizers south edge under the notch                        beside their pins
+sequencer          spread from the band to the east region           few registers, wide fan-out
+================== ================================================= ==========================================
+
+- Both macro rows stand on their edges of the core, the suffix row one 1.08 um halo up, so that the band
+  between them is as tall as the outline allows (59 um).
+- The placer's target density is the design's own cell density over the rows that the macros leave,
+  times 1.32 for the cells that repair and the clock tree add (0.38 for the current netlist). Cells then
+  spread over the whole L, the region under the notch included.
+- The south pins are spread evenly over the south edge under the notch: round output first from the
+  west, then clocks, resets, scan and APB.
+- Global routing at the stock reserve (a quarter of each layer) leaves 70 gcell edges over the adjusted
+  capacity on the first pass and 53 after repair, each by one track and all within the reserve, and
+  detailed routing ends without violations. About a third of them lie along the south edge under the
+  east suffix pairs, where the round accumulator's write data reaches the write-data registers low in
+  the channels. The rest are at the channel mouths of pairs 1 and 2. This is open.
+- Two stronger means were tried and dropped, because they cost more than they gained: a region that holds
+  the round accumulator, sequencer and APB under the notch (setup at placement 145 ps worse at the same
+  density), and partial blockages over the channel mouths (more overflow, since the same wires only grew
+  longer). Wider channels, a higher suffix row and more router rounds gave more overflow or none less.
+  The trials are in the floorplan run record.
 
 Power
 -----
@@ -246,42 +315,65 @@ again, so we estimate 15 mV, 2.4% of 630 mV, under the 3% limit. This is an esti
 Size
 ----
 
-============================================ ========
-part at NUM_MUL = 4                          cells
-============================================ ========
-multiplier array with Karatsuba combine      16,000
-round accumulator                            9,000
-macro channels (16 wrappers, registers)      8,000
-suffix builder                               6,000
-prefix checkpoints                           3,000
-ingest and output staging                    2,500
-sequencer, APB, synchronizers                2,000
-tree, repair and hold cells                  5,000
-total as placed                              about 51,500
-============================================ ========
+The plan first counted about 51,500 cells as placed (16,000 for the multiplier array at NUM_MUL = 4,
+9,000 for the round accumulator, 8,000 for the macro channels, 6,000 for the builder, 5,000 for the
+tree, repair and hold cells, and the rest for the smaller units). Synthesis gave 84,525 cells at
+NUM_MUL = 4. After the round accumulator, the prefix unit and the builder were reworked for area it gave
+55,528 at NUM_MUL = 3, which also meets the throughput goal, and the early selects brought it to 55,543
+(12,308 registers). Every lane count is above 50,000.
 
-A lane is about 3,500 cells. NUM_MUL is set after the first synthesis to come nearest 50,000 placed
-cells.
+The measured size replaces the estimate. ``scripts/cell_account.py`` counts every cell class of the
+signed-off A0 run at each stage, without taps, endcaps and fill:
 
-The first synthesis at NUM_MUL = 4 gave 84,525 cells. After the round accumulator, the prefix unit and
-the builder were reworked for area it gave about 58,000 at 4 and 55,528 at 3 (12,126 registers). Every
-lane count is above 50,000, so NUM_MUL = 3, which also meets the throughput goal (pass_cycles 133,450,
-or 100,088 scaled to four lanes). The estimate above missed two things: ASAP7 scan flip-flops have only
-an inverted output, which costs about 11,000 inverters, and placement repair adds about 22,000
-buffers, so 77,352 cells are placed before the clock tree.
+======================================== ========= ========= ====== ====== ====== =======================
+class                                    synthesis placement setup  tree   routes answers
+======================================== ========= ========= ====== ====== ====== =======================
+registers, clock gates, tie cells        12,345    12,364    12,364 12,364 12,364 the RTL
+synthesis logic                          32,960    32,960    32,960 32,960 32,960 the RTL
+inverters on a scan flop's QN            5,288     5,028     4,848  4,777  4,772  register polarity
+other synthesis inverters and buffers    4,950     4,791     4,724  4,691  4,681  the RTL
+timing buffers                                     6,248     5,856  5,913  5,998  the clock period
+timing inverters after an inverter                 10,067    8,968  8,691  8,493  the clock period
+other timing inverters                             8,741     7,711  7,656  7,749  the clock period
+design repair buffers                              1,398     856    823    1,201  slew and load limits
+port buffers                                                        724    724    port budgets
+clock tree buffers                                                  1,057  1,057  clock skew and slew
+hold cells                                                   7      2,305  4,691  hold at SS and FF
+total                                    55,543    81,597    78,294 81,961 84,690
+======================================== ========= ========= ====== ====== ====== =======================
+
+- The scan flip-flops of ASAP7 have only an inverted output, and synthesis keeps each register's true
+  value so that the equivalence check pairs registers by name. That costs about 5,000 inverters.
+- The timing-driven placer adds 25,056 cells for the clock period, three quarters of them inverters,
+  and 8,493 of those stand after another inverter: they are inverter pairs that serve as repeaters on
+  the long wires of the spread placement and on wide selects. Setup repair and the later stages take
+  5,500 of them out and add 2,700.
+- Two trials turned these off. Without inverters in the placer's repair (buffers only), the routed
+  design had 3,800 fewer cells, but placed WNS before setup repair fell from -40 to -71 ps and setup at
+  global route from +37 to +18 ps. Without the placer's repair, on the frozen RTL, placed WNS before
+  setup repair was -499 ps against -201 ps with it. Both are in the floorplan run record.
+- Every class answers a limit of the specification, so no repair was turned off. Design repair also
+  holds the nets of drivers that B0 freezes to B0's 120 ps, and hold repair pads to 10 ps, B0's hold
+  uncertainty, so that B0 can close by resizing.
+- The routed A0 holds 84,690 standard cells, 9,825 taps and endcaps and 16 SRAM macros. Its standard
+  cell area is 11,236 um2 at global route, 1.36 times the synthesized area.
 
 Sign-off and the B0 ECO
 -----------------------
 
 A0 is signed off with ``signoff`` on the base limits. B0 is a script on A0's routed database with
 hold uncertainty 10 ps at both corners and data transition at most 120 ps, setup uncertainty
-unchanged. The clock tree, macros and flip-flops are frozen. B0 adds at most 3% more instances (about
-1,600) and moves no cell by more than 2 um. B0 mends hold first by resizing delay cells in place and only
-then with new ones, and A0 leaves whitespace near hold-critical endpoints. Before A0 is released, the
-B0 checks run on A0's database and the cells that B0 will need are counted against the cap.
+unchanged. The clock tree, macros and flip-flops are frozen. B0 adds at most 3% more instances than
+A0 holds, counted without taps and fill (about 2,540), and moves no cell by more than 2 um. B0 mends
+hold first by resizing delay cells in place and only then with new ones, and transition by resizing
+before buffering. The ECO is a scripted stage (``eco/``) on a copy of A0's routed database, with its
+own sign-off configuration, and ``make signoff`` builds and signs off A0 and then B0.
 
 Status
 ------
 
-The RTL is frozen at the first signed-off layout (NUM_MUL = 3). A later RTL change needs a reason from
-a report, a review or a failing test, and the coverage bar is held in every CI run from here on.
+The RTL was frozen at the first signed-off layout (NUM_MUL = 3). That layout's placement missed the
+period by 130.5 ps before setup repair, against a bound of 47 ps, which is the reason for the one change
+since: the early selects. With them the A0 run places at -40.3 ps before setup repair. A later RTL
+change again needs a reason from a report, a review or a failing test, and the coverage bar is held in
+every CI run.

@@ -41,7 +41,7 @@ eco-check:
 # B0 SIGN-OFF
 B0_SIGNOFF_CONFIG = signoff/sce_slice_b0.toml
 signoff-b0: b0
-	env -u SCE_MODE signoff run $(B0_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES)
+	env -u SCE_MODE signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(MAKE) xcheck
 	$(MAKE) scan-check NETLIST=$(B0_FINAL)/sce_slice_b0.v
 	$(MAKE) cell-check LAYOUT=$(B0_FINAL)/sce_slice_b0.def

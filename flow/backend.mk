@@ -51,12 +51,14 @@ layout: gds routed_picture
 
 # SIGN-OFF
 # The whole run takes 20 to 40 minutes and over 20 GB, so only one runs on the machine at a time. The
-# project's own checks follow on the final netlist and layout.
+# project's own checks follow on the final netlist and layout, and then the B0 ECO and its sign-off.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --record
 signoff: $(FINAL_DIR)/sce_slice.gds
-	env -u SCE_MODE signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES)
+	env -u SCE_MODE signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(MAKE) xcheck
 	$(MAKE) scan-check NETLIST=$(FINAL_DIR)/sce_slice.v
 	$(MAKE) cell-check LAYOUT=$(FINAL_DIR)/sce_slice.def
+	$(MAKE) signoff-b0
 
 .PHONY: cts grt route finish gds routed_picture layout signoff
