@@ -102,7 +102,13 @@ picture: $(PICTURE_DEF) flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1
 	convert $(PICTURE_PNG) -resize 800x $(PICTURE_DOC)
 
-.PHONY: picture
+# CONGESTION PICTURE
+# The first global route's overflow, drawn by our own script over the die and the macros.
+congestion_picture: $(RESULTS_DIR)/7_grt.odb scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py $(RESULTS_DIR)/7_grt.def $(REPORTS_DIR)/7_congestion.rpt \
+	  doc/images/sce_slice_congestion.png
+
+.PHONY: picture congestion_picture
 include checks.mk
 include handoff.mk
 include eco/b0.mk

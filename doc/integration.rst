@@ -140,272 +140,272 @@ centres in um, along y on a vertical edge and along x on a horizontal one.
 =========== ============== ===== ==== ========== =========
 edge        edge line (um) layer pins first (um) last (um)
 =========== ============== ===== ==== ========== =========
-west        x = 0.000      M4    258  77.244     164.796
-notch_south y = 139.050    M5    65   200.076    212.892
-notch_west  x = 198.990    M4    64   140.172    152.748
+west        x = 0.000      M4    258  66.348     165.324
+notch_south y = 139.320    M5    65   200.076    212.892
+notch_west  x = 198.990    M4    64   140.412    153.036
 =========== ============== ===== ==== ========== =========
 
 ============== =========== ===== =============
 pin            edge        layer position (um)
 ============== =========== ===== =============
-rec_data[0]    west        M4    77.244
-rec_data[1]    west        M4    77.580
-rec_data[2]    west        M4    77.916
-rec_data[3]    west        M4    78.252
-rec_data[4]    west        M4    78.636
-rec_data[5]    west        M4    78.972
-rec_data[6]    west        M4    79.308
-rec_data[7]    west        M4    79.644
-rec_data[8]    west        M4    79.980
-rec_data[9]    west        M4    80.316
-rec_data[10]   west        M4    80.652
-rec_data[11]   west        M4    80.988
-rec_data[12]   west        M4    81.324
-rec_data[13]   west        M4    81.660
-rec_data[14]   west        M4    82.044
-rec_data[15]   west        M4    82.380
-rec_data[16]   west        M4    82.716
-rec_data[17]   west        M4    83.052
-rec_data[18]   west        M4    83.388
-rec_data[19]   west        M4    83.724
-rec_data[20]   west        M4    84.060
-rec_data[21]   west        M4    84.396
-rec_data[22]   west        M4    84.732
-rec_data[23]   west        M4    85.068
-rec_data[24]   west        M4    85.404
-rec_data[25]   west        M4    85.788
-rec_data[26]   west        M4    86.124
-rec_data[27]   west        M4    86.460
-rec_data[28]   west        M4    86.796
-rec_data[29]   west        M4    87.132
-rec_data[30]   west        M4    87.468
-rec_data[31]   west        M4    87.804
-rec_data[32]   west        M4    88.140
-rec_data[33]   west        M4    88.476
-rec_data[34]   west        M4    88.812
-rec_data[35]   west        M4    89.196
-rec_data[36]   west        M4    89.532
-rec_data[37]   west        M4    89.868
-rec_data[38]   west        M4    90.204
-rec_data[39]   west        M4    90.540
-rec_data[40]   west        M4    90.876
-rec_data[41]   west        M4    91.212
-rec_data[42]   west        M4    91.548
-rec_data[43]   west        M4    91.884
-rec_data[44]   west        M4    92.220
-rec_data[45]   west        M4    92.604
-rec_data[46]   west        M4    92.940
-rec_data[47]   west        M4    93.276
-rec_data[48]   west        M4    93.612
-rec_data[49]   west        M4    93.948
-rec_data[50]   west        M4    94.284
-rec_data[51]   west        M4    94.620
-rec_data[52]   west        M4    94.956
-rec_data[53]   west        M4    95.292
-rec_data[54]   west        M4    95.628
-rec_data[55]   west        M4    96.012
-rec_data[56]   west        M4    96.348
-rec_data[57]   west        M4    96.684
-rec_data[58]   west        M4    97.020
-rec_data[59]   west        M4    97.356
-rec_data[60]   west        M4    97.692
-rec_data[61]   west        M4    98.028
-rec_data[62]   west        M4    98.364
-rec_data[63]   west        M4    98.700
-rec_data[64]   west        M4    99.036
-rec_data[65]   west        M4    99.420
-rec_data[66]   west        M4    99.756
-rec_data[67]   west        M4    100.092
-rec_data[68]   west        M4    100.428
-rec_data[69]   west        M4    100.764
-rec_data[70]   west        M4    101.100
-rec_data[71]   west        M4    101.436
-rec_data[72]   west        M4    101.772
-rec_data[73]   west        M4    102.108
-rec_data[74]   west        M4    102.444
-rec_data[75]   west        M4    102.828
-rec_data[76]   west        M4    103.164
-rec_data[77]   west        M4    103.500
-rec_data[78]   west        M4    103.836
-rec_data[79]   west        M4    104.172
-rec_data[80]   west        M4    104.508
-rec_data[81]   west        M4    104.844
-rec_data[82]   west        M4    105.180
-rec_data[83]   west        M4    105.516
-rec_data[84]   west        M4    105.852
-rec_data[85]   west        M4    106.236
-rec_data[86]   west        M4    106.572
-rec_data[87]   west        M4    106.908
-rec_data[88]   west        M4    107.244
-rec_data[89]   west        M4    107.580
-rec_data[90]   west        M4    107.916
-rec_data[91]   west        M4    108.252
-rec_data[92]   west        M4    108.588
-rec_data[93]   west        M4    108.924
-rec_data[94]   west        M4    109.260
-rec_data[95]   west        M4    109.596
-rec_data[96]   west        M4    109.980
-rec_data[97]   west        M4    110.316
-rec_data[98]   west        M4    110.652
-rec_data[99]   west        M4    110.988
-rec_data[100]  west        M4    111.324
-rec_data[101]  west        M4    111.660
-rec_data[102]  west        M4    111.996
-rec_data[103]  west        M4    112.332
-rec_data[104]  west        M4    112.668
-rec_data[105]  west        M4    113.004
-rec_data[106]  west        M4    113.388
-rec_data[107]  west        M4    113.724
-rec_data[108]  west        M4    114.060
-rec_data[109]  west        M4    114.396
-rec_data[110]  west        M4    114.732
-rec_data[111]  west        M4    115.068
-rec_data[112]  west        M4    115.404
-rec_data[113]  west        M4    115.740
-rec_data[114]  west        M4    116.076
-rec_data[115]  west        M4    116.412
-rec_data[116]  west        M4    116.796
-rec_data[117]  west        M4    117.132
-rec_data[118]  west        M4    117.468
-rec_data[119]  west        M4    117.804
-rec_data[120]  west        M4    118.140
-rec_data[121]  west        M4    118.476
-rec_data[122]  west        M4    118.812
-rec_data[123]  west        M4    119.148
-rec_data[124]  west        M4    119.484
-rec_data[125]  west        M4    119.820
-rec_data[126]  west        M4    120.204
-rec_data[127]  west        M4    120.540
-rec_valid      west        M4    120.876
-rec_ready      west        M4    121.212
-rec_data[128]  west        M4    121.548
-rec_data[129]  west        M4    121.884
-rec_data[130]  west        M4    122.220
-rec_data[131]  west        M4    122.556
-rec_data[132]  west        M4    122.892
-rec_data[133]  west        M4    123.228
-rec_data[134]  west        M4    123.612
-rec_data[135]  west        M4    123.948
-rec_data[136]  west        M4    124.284
-rec_data[137]  west        M4    124.620
-rec_data[138]  west        M4    124.956
-rec_data[139]  west        M4    125.292
-rec_data[140]  west        M4    125.628
-rec_data[141]  west        M4    125.964
-rec_data[142]  west        M4    126.300
-rec_data[143]  west        M4    126.636
-rec_data[144]  west        M4    127.020
-rec_data[145]  west        M4    127.356
-rec_data[146]  west        M4    127.692
-rec_data[147]  west        M4    128.028
-rec_data[148]  west        M4    128.364
-rec_data[149]  west        M4    128.700
-rec_data[150]  west        M4    129.036
-rec_data[151]  west        M4    129.372
-rec_data[152]  west        M4    129.708
-rec_data[153]  west        M4    130.044
-rec_data[154]  west        M4    130.428
-rec_data[155]  west        M4    130.764
-rec_data[156]  west        M4    131.100
-rec_data[157]  west        M4    131.436
-rec_data[158]  west        M4    131.772
-rec_data[159]  west        M4    132.108
-rec_data[160]  west        M4    132.444
-rec_data[161]  west        M4    132.780
-rec_data[162]  west        M4    133.116
-rec_data[163]  west        M4    133.452
-rec_data[164]  west        M4    133.836
-rec_data[165]  west        M4    134.172
-rec_data[166]  west        M4    134.508
-rec_data[167]  west        M4    134.844
-rec_data[168]  west        M4    135.180
-rec_data[169]  west        M4    135.516
-rec_data[170]  west        M4    135.852
-rec_data[171]  west        M4    136.188
-rec_data[172]  west        M4    136.524
-rec_data[173]  west        M4    136.860
-rec_data[174]  west        M4    137.196
-rec_data[175]  west        M4    137.580
-rec_data[176]  west        M4    137.916
-rec_data[177]  west        M4    138.252
-rec_data[178]  west        M4    138.588
-rec_data[179]  west        M4    138.924
-rec_data[180]  west        M4    139.260
-rec_data[181]  west        M4    139.596
-rec_data[182]  west        M4    139.932
-rec_data[183]  west        M4    140.268
-rec_data[184]  west        M4    140.604
-rec_data[185]  west        M4    140.988
-rec_data[186]  west        M4    141.324
-rec_data[187]  west        M4    141.660
-rec_data[188]  west        M4    141.996
-rec_data[189]  west        M4    142.332
-rec_data[190]  west        M4    142.668
-rec_data[191]  west        M4    143.004
-rec_data[192]  west        M4    143.340
-rec_data[193]  west        M4    143.676
-rec_data[194]  west        M4    144.012
-rec_data[195]  west        M4    144.396
-rec_data[196]  west        M4    144.732
-rec_data[197]  west        M4    145.068
-rec_data[198]  west        M4    145.404
-rec_data[199]  west        M4    145.740
-rec_data[200]  west        M4    146.076
-rec_data[201]  west        M4    146.412
-rec_data[202]  west        M4    146.748
-rec_data[203]  west        M4    147.084
-rec_data[204]  west        M4    147.420
-rec_data[205]  west        M4    147.804
-rec_data[206]  west        M4    148.140
-rec_data[207]  west        M4    148.476
-rec_data[208]  west        M4    148.812
-rec_data[209]  west        M4    149.148
-rec_data[210]  west        M4    149.484
-rec_data[211]  west        M4    149.820
-rec_data[212]  west        M4    150.156
-rec_data[213]  west        M4    150.492
-rec_data[214]  west        M4    150.828
-rec_data[215]  west        M4    151.212
-rec_data[216]  west        M4    151.548
-rec_data[217]  west        M4    151.884
-rec_data[218]  west        M4    152.220
-rec_data[219]  west        M4    152.556
-rec_data[220]  west        M4    152.892
-rec_data[221]  west        M4    153.228
-rec_data[222]  west        M4    153.564
-rec_data[223]  west        M4    153.900
-rec_data[224]  west        M4    154.236
-rec_data[225]  west        M4    154.620
-rec_data[226]  west        M4    154.956
-rec_data[227]  west        M4    155.292
-rec_data[228]  west        M4    155.628
-rec_data[229]  west        M4    155.964
-rec_data[230]  west        M4    156.300
-rec_data[231]  west        M4    156.636
-rec_data[232]  west        M4    156.972
-rec_data[233]  west        M4    157.308
-rec_data[234]  west        M4    157.644
-rec_data[235]  west        M4    158.028
-rec_data[236]  west        M4    158.364
-rec_data[237]  west        M4    158.700
-rec_data[238]  west        M4    159.036
-rec_data[239]  west        M4    159.372
-rec_data[240]  west        M4    159.708
-rec_data[241]  west        M4    160.044
-rec_data[242]  west        M4    160.380
+rec_data[0]    west        M4    66.348
+rec_data[1]    west        M4    66.732
+rec_data[2]    west        M4    67.116
+rec_data[3]    west        M4    67.500
+rec_data[4]    west        M4    67.884
+rec_data[5]    west        M4    68.268
+rec_data[6]    west        M4    68.652
+rec_data[7]    west        M4    69.036
+rec_data[8]    west        M4    69.420
+rec_data[9]    west        M4    69.804
+rec_data[10]   west        M4    70.188
+rec_data[11]   west        M4    70.572
+rec_data[12]   west        M4    70.956
+rec_data[13]   west        M4    71.340
+rec_data[14]   west        M4    71.724
+rec_data[15]   west        M4    72.108
+rec_data[16]   west        M4    72.492
+rec_data[17]   west        M4    72.876
+rec_data[18]   west        M4    73.308
+rec_data[19]   west        M4    73.692
+rec_data[20]   west        M4    74.076
+rec_data[21]   west        M4    74.460
+rec_data[22]   west        M4    74.844
+rec_data[23]   west        M4    75.228
+rec_data[24]   west        M4    75.612
+rec_data[25]   west        M4    75.996
+rec_data[26]   west        M4    76.380
+rec_data[27]   west        M4    76.764
+rec_data[28]   west        M4    77.148
+rec_data[29]   west        M4    77.532
+rec_data[30]   west        M4    77.916
+rec_data[31]   west        M4    78.300
+rec_data[32]   west        M4    78.684
+rec_data[33]   west        M4    79.068
+rec_data[34]   west        M4    79.452
+rec_data[35]   west        M4    79.836
+rec_data[36]   west        M4    80.220
+rec_data[37]   west        M4    80.604
+rec_data[38]   west        M4    80.988
+rec_data[39]   west        M4    81.372
+rec_data[40]   west        M4    81.756
+rec_data[41]   west        M4    82.140
+rec_data[42]   west        M4    82.524
+rec_data[43]   west        M4    82.908
+rec_data[44]   west        M4    83.292
+rec_data[45]   west        M4    83.676
+rec_data[46]   west        M4    84.060
+rec_data[47]   west        M4    84.444
+rec_data[48]   west        M4    84.828
+rec_data[49]   west        M4    85.212
+rec_data[50]   west        M4    85.596
+rec_data[51]   west        M4    85.980
+rec_data[52]   west        M4    86.364
+rec_data[53]   west        M4    86.748
+rec_data[54]   west        M4    87.132
+rec_data[55]   west        M4    87.516
+rec_data[56]   west        M4    87.900
+rec_data[57]   west        M4    88.284
+rec_data[58]   west        M4    88.668
+rec_data[59]   west        M4    89.100
+rec_data[60]   west        M4    89.484
+rec_data[61]   west        M4    89.868
+rec_data[62]   west        M4    90.252
+rec_data[63]   west        M4    90.636
+rec_data[64]   west        M4    91.020
+rec_data[65]   west        M4    91.404
+rec_data[66]   west        M4    91.788
+rec_data[67]   west        M4    92.172
+rec_data[68]   west        M4    92.556
+rec_data[69]   west        M4    92.940
+rec_data[70]   west        M4    93.324
+rec_data[71]   west        M4    93.708
+rec_data[72]   west        M4    94.092
+rec_data[73]   west        M4    94.476
+rec_data[74]   west        M4    94.860
+rec_data[75]   west        M4    95.244
+rec_data[76]   west        M4    95.628
+rec_data[77]   west        M4    96.012
+rec_data[78]   west        M4    96.396
+rec_data[79]   west        M4    96.780
+rec_data[80]   west        M4    97.164
+rec_data[81]   west        M4    97.548
+rec_data[82]   west        M4    97.932
+rec_data[83]   west        M4    98.316
+rec_data[84]   west        M4    98.700
+rec_data[85]   west        M4    99.084
+rec_data[86]   west        M4    99.468
+rec_data[87]   west        M4    99.852
+rec_data[88]   west        M4    100.236
+rec_data[89]   west        M4    100.620
+rec_data[90]   west        M4    101.004
+rec_data[91]   west        M4    101.388
+rec_data[92]   west        M4    101.772
+rec_data[93]   west        M4    102.156
+rec_data[94]   west        M4    102.540
+rec_data[95]   west        M4    102.924
+rec_data[96]   west        M4    103.308
+rec_data[97]   west        M4    103.692
+rec_data[98]   west        M4    104.076
+rec_data[99]   west        M4    104.460
+rec_data[100]  west        M4    104.844
+rec_data[101]  west        M4    105.276
+rec_data[102]  west        M4    105.660
+rec_data[103]  west        M4    106.044
+rec_data[104]  west        M4    106.428
+rec_data[105]  west        M4    106.812
+rec_data[106]  west        M4    107.196
+rec_data[107]  west        M4    107.580
+rec_data[108]  west        M4    107.964
+rec_data[109]  west        M4    108.348
+rec_data[110]  west        M4    108.732
+rec_data[111]  west        M4    109.116
+rec_data[112]  west        M4    109.500
+rec_data[113]  west        M4    109.884
+rec_data[114]  west        M4    110.268
+rec_data[115]  west        M4    110.652
+rec_data[116]  west        M4    111.036
+rec_data[117]  west        M4    111.420
+rec_data[118]  west        M4    111.804
+rec_data[119]  west        M4    112.188
+rec_data[120]  west        M4    112.572
+rec_data[121]  west        M4    112.956
+rec_data[122]  west        M4    113.340
+rec_data[123]  west        M4    113.724
+rec_data[124]  west        M4    114.108
+rec_data[125]  west        M4    114.492
+rec_data[126]  west        M4    114.876
+rec_data[127]  west        M4    115.260
+rec_valid      west        M4    115.644
+rec_ready      west        M4    116.028
+rec_data[128]  west        M4    116.412
+rec_data[129]  west        M4    116.796
+rec_data[130]  west        M4    117.180
+rec_data[131]  west        M4    117.564
+rec_data[132]  west        M4    117.948
+rec_data[133]  west        M4    118.332
+rec_data[134]  west        M4    118.716
+rec_data[135]  west        M4    119.100
+rec_data[136]  west        M4    119.484
+rec_data[137]  west        M4    119.868
+rec_data[138]  west        M4    120.252
+rec_data[139]  west        M4    120.636
+rec_data[140]  west        M4    121.068
+rec_data[141]  west        M4    121.452
+rec_data[142]  west        M4    121.836
+rec_data[143]  west        M4    122.220
+rec_data[144]  west        M4    122.604
+rec_data[145]  west        M4    122.988
+rec_data[146]  west        M4    123.372
+rec_data[147]  west        M4    123.756
+rec_data[148]  west        M4    124.140
+rec_data[149]  west        M4    124.524
+rec_data[150]  west        M4    124.908
+rec_data[151]  west        M4    125.292
+rec_data[152]  west        M4    125.676
+rec_data[153]  west        M4    126.060
+rec_data[154]  west        M4    126.444
+rec_data[155]  west        M4    126.828
+rec_data[156]  west        M4    127.212
+rec_data[157]  west        M4    127.596
+rec_data[158]  west        M4    127.980
+rec_data[159]  west        M4    128.364
+rec_data[160]  west        M4    128.748
+rec_data[161]  west        M4    129.132
+rec_data[162]  west        M4    129.516
+rec_data[163]  west        M4    129.900
+rec_data[164]  west        M4    130.284
+rec_data[165]  west        M4    130.668
+rec_data[166]  west        M4    131.052
+rec_data[167]  west        M4    131.436
+rec_data[168]  west        M4    131.820
+rec_data[169]  west        M4    132.204
+rec_data[170]  west        M4    132.588
+rec_data[171]  west        M4    132.972
+rec_data[172]  west        M4    133.356
+rec_data[173]  west        M4    133.740
+rec_data[174]  west        M4    134.124
+rec_data[175]  west        M4    134.508
+rec_data[176]  west        M4    134.892
+rec_data[177]  west        M4    135.276
+rec_data[178]  west        M4    135.660
+rec_data[179]  west        M4    136.044
+rec_data[180]  west        M4    136.428
+rec_data[181]  west        M4    136.812
+rec_data[182]  west        M4    137.244
+rec_data[183]  west        M4    137.628
+rec_data[184]  west        M4    138.012
+rec_data[185]  west        M4    138.396
+rec_data[186]  west        M4    138.780
+rec_data[187]  west        M4    139.164
+rec_data[188]  west        M4    139.548
+rec_data[189]  west        M4    139.932
+rec_data[190]  west        M4    140.316
+rec_data[191]  west        M4    140.700
+rec_data[192]  west        M4    141.084
+rec_data[193]  west        M4    141.468
+rec_data[194]  west        M4    141.852
+rec_data[195]  west        M4    142.236
+rec_data[196]  west        M4    142.620
+rec_data[197]  west        M4    143.004
+rec_data[198]  west        M4    143.388
+rec_data[199]  west        M4    143.772
+rec_data[200]  west        M4    144.156
+rec_data[201]  west        M4    144.540
+rec_data[202]  west        M4    144.924
+rec_data[203]  west        M4    145.308
+rec_data[204]  west        M4    145.692
+rec_data[205]  west        M4    146.076
+rec_data[206]  west        M4    146.460
+rec_data[207]  west        M4    146.844
+rec_data[208]  west        M4    147.228
+rec_data[209]  west        M4    147.612
+rec_data[210]  west        M4    147.996
+rec_data[211]  west        M4    148.380
+rec_data[212]  west        M4    148.764
+rec_data[213]  west        M4    149.148
+rec_data[214]  west        M4    149.532
+rec_data[215]  west        M4    149.916
+rec_data[216]  west        M4    150.300
+rec_data[217]  west        M4    150.684
+rec_data[218]  west        M4    151.068
+rec_data[219]  west        M4    151.452
+rec_data[220]  west        M4    151.836
+rec_data[221]  west        M4    152.220
+rec_data[222]  west        M4    152.604
+rec_data[223]  west        M4    152.988
+rec_data[224]  west        M4    153.420
+rec_data[225]  west        M4    153.804
+rec_data[226]  west        M4    154.188
+rec_data[227]  west        M4    154.572
+rec_data[228]  west        M4    154.956
+rec_data[229]  west        M4    155.340
+rec_data[230]  west        M4    155.724
+rec_data[231]  west        M4    156.108
+rec_data[232]  west        M4    156.492
+rec_data[233]  west        M4    156.876
+rec_data[234]  west        M4    157.260
+rec_data[235]  west        M4    157.644
+rec_data[236]  west        M4    158.028
+rec_data[237]  west        M4    158.412
+rec_data[238]  west        M4    158.796
+rec_data[239]  west        M4    159.180
+rec_data[240]  west        M4    159.564
+rec_data[241]  west        M4    159.948
+rec_data[242]  west        M4    160.332
 rec_data[243]  west        M4    160.716
-rec_data[244]  west        M4    161.052
-rec_data[245]  west        M4    161.388
-rec_data[246]  west        M4    161.772
-rec_data[247]  west        M4    162.108
-rec_data[248]  west        M4    162.444
-rec_data[249]  west        M4    162.780
-rec_data[250]  west        M4    163.116
-rec_data[251]  west        M4    163.452
-rec_data[252]  west        M4    163.788
-rec_data[253]  west        M4    164.124
-rec_data[254]  west        M4    164.460
-rec_data[255]  west        M4    164.796
+rec_data[244]  west        M4    161.100
+rec_data[245]  west        M4    161.484
+rec_data[246]  west        M4    161.868
+rec_data[247]  west        M4    162.252
+rec_data[248]  west        M4    162.636
+rec_data[249]  west        M4    163.020
+rec_data[250]  west        M4    163.404
+rec_data[251]  west        M4    163.788
+rec_data[252]  west        M4    164.172
+rec_data[253]  west        M4    164.556
+rec_data[254]  west        M4    164.940
+rec_data[255]  west        M4    165.324
 chal_valid     notch_south M5    200.076
 chal_data[0]   notch_south M5    200.268
 chal_data[1]   notch_south M5    200.508
@@ -471,70 +471,70 @@ chal_data[60]  notch_south M5    212.268
 chal_data[61]  notch_south M5    212.508
 chal_data[62]  notch_south M5    212.700
 chal_data[63]  notch_south M5    212.892
-chal_data[64]  notch_west  M4    140.172
-chal_data[65]  notch_west  M4    140.364
-chal_data[66]  notch_west  M4    140.556
-chal_data[67]  notch_west  M4    140.748
-chal_data[68]  notch_west  M4    140.940
-chal_data[69]  notch_west  M4    141.132
-chal_data[70]  notch_west  M4    141.372
-chal_data[71]  notch_west  M4    141.564
-chal_data[72]  notch_west  M4    141.756
-chal_data[73]  notch_west  M4    141.948
-chal_data[74]  notch_west  M4    142.140
-chal_data[75]  notch_west  M4    142.332
-chal_data[76]  notch_west  M4    142.572
-chal_data[77]  notch_west  M4    142.764
-chal_data[78]  notch_west  M4    142.956
-chal_data[79]  notch_west  M4    143.148
-chal_data[80]  notch_west  M4    143.340
-chal_data[81]  notch_west  M4    143.532
-chal_data[82]  notch_west  M4    143.772
-chal_data[83]  notch_west  M4    143.964
-chal_data[84]  notch_west  M4    144.156
-chal_data[85]  notch_west  M4    144.348
-chal_data[86]  notch_west  M4    144.540
-chal_data[87]  notch_west  M4    144.732
-chal_data[88]  notch_west  M4    144.972
-chal_data[89]  notch_west  M4    145.164
-chal_data[90]  notch_west  M4    145.356
-chal_data[91]  notch_west  M4    145.548
-chal_data[92]  notch_west  M4    145.740
-chal_data[93]  notch_west  M4    145.932
-chal_data[94]  notch_west  M4    146.172
-chal_data[95]  notch_west  M4    146.364
-chal_data[96]  notch_west  M4    146.556
-chal_data[97]  notch_west  M4    146.748
-chal_data[98]  notch_west  M4    146.940
-chal_data[99]  notch_west  M4    147.132
-chal_data[100] notch_west  M4    147.372
-chal_data[101] notch_west  M4    147.564
-chal_data[102] notch_west  M4    147.756
-chal_data[103] notch_west  M4    147.948
-chal_data[104] notch_west  M4    148.140
-chal_data[105] notch_west  M4    148.332
-chal_data[106] notch_west  M4    148.572
-chal_data[107] notch_west  M4    148.764
-chal_data[108] notch_west  M4    148.956
-chal_data[109] notch_west  M4    149.148
-chal_data[110] notch_west  M4    149.340
-chal_data[111] notch_west  M4    149.532
-chal_data[112] notch_west  M4    149.772
-chal_data[113] notch_west  M4    149.964
-chal_data[114] notch_west  M4    150.156
-chal_data[115] notch_west  M4    150.348
-chal_data[116] notch_west  M4    150.540
-chal_data[117] notch_west  M4    150.732
-chal_data[118] notch_west  M4    150.972
-chal_data[119] notch_west  M4    151.164
-chal_data[120] notch_west  M4    151.356
-chal_data[121] notch_west  M4    151.548
-chal_data[122] notch_west  M4    151.740
-chal_data[123] notch_west  M4    151.932
-chal_data[124] notch_west  M4    152.172
-chal_data[125] notch_west  M4    152.364
-chal_data[126] notch_west  M4    152.556
-chal_data[127] notch_west  M4    152.748
+chal_data[64]  notch_west  M4    140.412
+chal_data[65]  notch_west  M4    140.604
+chal_data[66]  notch_west  M4    140.796
+chal_data[67]  notch_west  M4    141.036
+chal_data[68]  notch_west  M4    141.228
+chal_data[69]  notch_west  M4    141.420
+chal_data[70]  notch_west  M4    141.612
+chal_data[71]  notch_west  M4    141.804
+chal_data[72]  notch_west  M4    141.996
+chal_data[73]  notch_west  M4    142.236
+chal_data[74]  notch_west  M4    142.428
+chal_data[75]  notch_west  M4    142.620
+chal_data[76]  notch_west  M4    142.812
+chal_data[77]  notch_west  M4    143.004
+chal_data[78]  notch_west  M4    143.196
+chal_data[79]  notch_west  M4    143.436
+chal_data[80]  notch_west  M4    143.628
+chal_data[81]  notch_west  M4    143.820
+chal_data[82]  notch_west  M4    144.012
+chal_data[83]  notch_west  M4    144.204
+chal_data[84]  notch_west  M4    144.396
+chal_data[85]  notch_west  M4    144.636
+chal_data[86]  notch_west  M4    144.828
+chal_data[87]  notch_west  M4    145.020
+chal_data[88]  notch_west  M4    145.212
+chal_data[89]  notch_west  M4    145.404
+chal_data[90]  notch_west  M4    145.596
+chal_data[91]  notch_west  M4    145.836
+chal_data[92]  notch_west  M4    146.028
+chal_data[93]  notch_west  M4    146.220
+chal_data[94]  notch_west  M4    146.412
+chal_data[95]  notch_west  M4    146.604
+chal_data[96]  notch_west  M4    146.796
+chal_data[97]  notch_west  M4    147.036
+chal_data[98]  notch_west  M4    147.228
+chal_data[99]  notch_west  M4    147.420
+chal_data[100] notch_west  M4    147.612
+chal_data[101] notch_west  M4    147.804
+chal_data[102] notch_west  M4    147.996
+chal_data[103] notch_west  M4    148.236
+chal_data[104] notch_west  M4    148.428
+chal_data[105] notch_west  M4    148.620
+chal_data[106] notch_west  M4    148.812
+chal_data[107] notch_west  M4    149.004
+chal_data[108] notch_west  M4    149.196
+chal_data[109] notch_west  M4    149.436
+chal_data[110] notch_west  M4    149.628
+chal_data[111] notch_west  M4    149.820
+chal_data[112] notch_west  M4    150.012
+chal_data[113] notch_west  M4    150.204
+chal_data[114] notch_west  M4    150.396
+chal_data[115] notch_west  M4    150.636
+chal_data[116] notch_west  M4    150.828
+chal_data[117] notch_west  M4    151.020
+chal_data[118] notch_west  M4    151.212
+chal_data[119] notch_west  M4    151.404
+chal_data[120] notch_west  M4    151.596
+chal_data[121] notch_west  M4    151.836
+chal_data[122] notch_west  M4    152.028
+chal_data[123] notch_west  M4    152.220
+chal_data[124] notch_west  M4    152.412
+chal_data[125] notch_west  M4    152.604
+chal_data[126] notch_west  M4    152.796
+chal_data[127] notch_west  M4    153.036
 ============== =========== ===== =============
 
 .. pin table end
