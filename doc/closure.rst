@@ -84,3 +84,67 @@ Not checked
 - IR drop is static, with ideal supplies at the bumps. No electromigration or dynamic drop was run.
 - Equivalence and the RTL check hold ``scan_en`` and ``test_mode`` low, and leave ``scan_out`` out.
 - Three control mutants survive in unchanged code, and each leaves every port unchanged.
+
+B0
+--
+
+Start
+~~~~~
+
+B0 starts from a copy of A0's final routed database. Under B0's constraints (10 ps of hold
+uncertainty on every clock, 120 ps on every data net, setup unchanged) A0 met hold, with +3.2 ps at FF
+and +8.5 ps at SS on the flow's extraction, because A0's hold repair had padded to B0's 10 ps already.
+296 pins were over 120 ps, up to 125 ps. The clock tree, the macros and the flip-flops are frozen, and
+the ECO may add at most 2,541 instances (3% of A0 without taps and fill) and move a cell by at most
+2 um.
+
+Violations and their causes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===================================================== ================================================
+class              cause                                                 fix
+================== ===================================================== ================================================
+transition         drivers sized for A0's 160 ps limit on nets whose     559 drivers upsized in place, legalized within
+                   drivers B0 may resize                                 0.92 um, 1,118 nets routed again
+hold               none missed at 10 ps                                  A0's hold cells are delay cells that B0 could
+                                                                         lengthen in place; none needed it
+================== ===================================================== ================================================
+
+Nets whose drivers B0 freezes (flip-flops, macros, clock gates) were repaired to 120 ps already in
+A0, so no buffer was needed.
+
+Signed-off figures
+~~~~~~~~~~~~~~~~~~
+
+SIGNOFF PASS, 29 checks with its own configuration (signoff/sce_slice_b0.toml), both modes at SS, TT
+and FF, from the same ``make signoff`` as A0 (figures in runs/signoff.csv, run record in
+runs/b0_signoff.rst):
+
+=================================== ==================================== =============================
+figure                              value                                limit
+=================================== ==================================== =============================
+setup slack, func SS                +44.6 ps                             0, 30 ps uncertainty
+hold slack, func FF and SS          +3.2 ps, +8.8 ps                     0, 10 ps uncertainty
+worst data transition               116.7 ps                             120 ps
+instances added                     0                                    2,541
+cells resized, largest move         559, 0.92 um                         2 um
+frozen cells changed                0 of 13,417 macros, flip-flops,      0
+                                    clock gates and clock cells
+static IR drop                      VDD 2.43%, VSS 2.41%                 3%
+router violations, DRC              0, 0
+SLVT share, hold-cell area          7.3%, 2.67%                          32%, 10%
+=================================== ==================================== =============================
+
+The project's checks passed on B0: four-state reset, a shift through the eight scan chains of B0's
+netlist, SLVT share and hold-cell area, and the ECO check.
+
+Not checked
+~~~~~~~~~~~
+
+- What holds for A0 holds for B0: typical-only SRAM views, a sample of DRC windows, LVS without device
+  extraction, one set of RC rules, static IR only.
+- The ECO's hold repair by new delay cells and its retry of the router on a pin without access were
+  not needed on this A0, so they have not run on a real case. A trial at a 20 ps hold margin added
+  1,858 cells and stopped when 17 cells could not be legalized within 2 um (First B0 ECO).
+- The ECO reads the flow's extraction of A0, whose slew figures differ from sign-off's by up to 17 ps,
+  so it repairs to 2% under the limit.

@@ -59,3 +59,48 @@ n6    A0 with M6 straps at twice the pitch                         0.38    -22.7
   within the reserve. About a third lie along the south edge under the east suffix pairs, where the
   round accumulator's write data reaches the write-data registers low in the channels, the rest at
   the channel mouths of pairs 1 and 2. Detailed routing of the A0 run ended with no violation.
+
+First layout and the reworked A0
+--------------------------------
+
+The first layout is the signed-off one of f822943 (First full sign-off), the reworked A0 the one that
+``make signoff`` signed off on the layout of 4844278. Overflow for the first layout is run e0, its
+floorplan at the stock reserve, since that layout itself was routed with a reduced reserve.
+
+====================================== ====================== ======================
+figure                                 first layout           reworked A0
+====================================== ====================== ======================
+placement density                      0.60                   0.38
+global route overflow, first/final     467/503 (e0)           70/53, none beyond
+                                                              the reserve
+wire length                            920,802 um             959,380 um
+placed WNS before setup repair         -130.5 ps              -40.3 ps
+placed TNS before setup repair         -24,936 ps             -807 ps
+WNS after setup repair at placement    +21.0 ps               +39.4 ps
+placer's timing cells                  20,820                 25,056
+design repair buffers at placement     1,660                  1,398
+hold cells (at SRAM inputs)            5,952 (287)            4,691 (491)
+clock insertion delay at SS, skew      309 to 328 ps, 19 ps   350 to 368 ps, 18 ps
+                                       at the tree            at the tree
+sign-off clock skew                    34.8 ps                27.6 ps
+setup slack, hold slack at sign-off    +40.8 ps, +6.7 ps      +50.2 ps, +8.2 ps
+power at SS, workload                  136.4 mW               135.6 mW
+IR drop, five points a bump            VDD 2.22%, VSS 2.35%   VDD 2.43%, VSS 2.41%
+IR drop, one point a bump              VDD 3.95%, VSS 3.46%   VDD 4.10%, VSS 3.43%
+standard cells routed                  82,898                 84,690
+====================================== ====================== ======================
+
+- The placement (doc/images/sce_slice_placed.png) now fills the region under the notch, where the
+  multiplier lanes and the APB stand. The congestion pictures (doc/images/sce_slice_congestion_first.png
+  for e0, doc/images/sce_slice_congestion.png for A0) mark each gcell edge over the adjusted capacity on
+  the first global route. Both are drawn by ``scripts/congestion_picture.py`` (``make
+  congestion_picture``).
+- The one-point IR figures come from a partial sign-off run (``--only ir``) on the A0 layout, with each
+  bump's five points replaced by the middle one. The worst drop sits at the south macro row's clock
+  buffer under suffix pair 2, at the south edge, in both runs. The five-point model stays the judged
+  one; the one-point figure bounds a pad that lands on its strap over much less than 16 um.
+- The drop under the west arm did not fall: the SRAMs draw 112 of the 136 mW, and they did not move.
+- The north row's lead rose to 38 to 43 ps, but the south row's branch could only choose between a
+  32.9 ps and a 66.3 ps lead, and took the nearer to 40 ps, so its inputs still need delay cells. The
+  hold cells at SRAM inputs rose from 287 to 491 all the same. Which row they stand at was not counted,
+  and the rise is not explained. It is open.
