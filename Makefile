@@ -110,5 +110,5 @@ congestion_picture: $(RESULTS_DIR)/7_grt.odb scripts/congestion_picture.py
 
 .PHONY: picture congestion_picture
 include checks.mk
-include handoff.mk
 include eco/b0.mk
+include handoff.mk

@@ -12,7 +12,7 @@ VIEWS_LIB_MODE = func
 VIEWS_LAYOUT_a0 = $(RESULTS_DIR)/final/sce_slice
 VIEWS_LAYOUT_b0 = build/b0/final/sce_slice_b0
 VIEWS_SDC_a0 = $(SDC_FILE)
-VIEWS_SDC_b0 ?= $(SDC_FILE)
+VIEWS_SDC_b0 ?= $(B0_SDC)
 
 ifneq ($(and $(VIEWS_DIR),$(word 2,$(REVISION))),)
 $(error VIEWS_DIR holds one revision's views, and REVISION is $(REVISION))

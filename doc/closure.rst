@@ -145,6 +145,7 @@ Not checked
   extraction, one set of RC rules, static IR only.
 - The ECO's hold repair by new delay cells and its retry of the router on a pin without access were
   not needed on this A0, so they have not run on a real case. A trial at a 20 ps hold margin added
-  1,858 cells and stopped when 17 cells could not be legalized within 2 um (First B0 ECO).
+  1,858 cells and stopped when 17 cells could not be legalized within 2 um, so a B0 that needs heavy
+  hold repair would stop rather than finish.
 - The ECO reads the flow's extraction of A0, whose slew figures differ from sign-off's by up to 17 ps,
   so it repairs to 2% under the limit.

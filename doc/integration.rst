@@ -587,28 +587,24 @@ LEF has obstructions on M1 to M9, none in the notch and none on a pin's way to i
 west and notch pins follow the committed order. It fails on any miss. ``make pin-table`` checks the
 order of the A0 layout and rewrites the table above.
 
-Figures from the current A0
----------------------------
+Figures of the signed-off layouts
+---------------------------------
 
-These figures move with the layout. They come from the sign-off of the A0 layout at commit f822943
-(First full sign-off, Results and IR drop) unless the run column says otherwise, and will be replaced
-once the new floorplan is signed off.
+These figures move with the layout. They come from ``make signoff`` on the layout of commit 4844278
+(Closure), A0's sign-off run unless the run column says otherwise.
 
 =================================== ===================================== =======================================
 figure                              value                                 run
 =================================== ===================================== =======================================
-die box                             297.32 x 230.31 um                    A0 sign-off, f822943
-notch                               98.33 x 91.26 um                      A0 sign-off, f822943
-L-shaped die area                   59,503 um2                            outline of the same A0 layout
-clk mean insertion delay, SS/TT/FF  295.1 / 228.3 / 193.1 ps              A0 sign-off, f822943
-pclk mean insertion delay, SS/TT/FF 53.0 / 40.0 / 33.5 ps                 A0 sign-off, f822943
-clock skew, clk port skew           34.8 ps, 10.6 ps to the mean          A0 sign-off, f822943
-static IR drop, five points a bump  VDD 2.22%, VSS 2.35%                  A0 sign-off, f822943
-static IR drop, one point a bump    VDD 3.95%, VSS 3.46%                  partial sign-off run on the same layout
-setup slack, hold slack             +40.8 ps (func, SS), +6.7 ps (FF)     A0 sign-off, f822943
-total wire capacitance              161.6 pF in sign-off, 173.7 pF in     A0 sign-off, f822943, and ``make
-                                    the views' SPEF                       views`` on the same layout
+die box                             297.32 x 230.85 um                    A0 sign-off
+notch                               98.33 x 91.53 um                      floorplan check of the same layout
+clk mean insertion delay, SS/TT/FF  318.9 / 251.8 / 216.6 ps              A0 sign-off
+pclk mean insertion delay, SS/TT/FF 54.2 / 41.5 / 35.3 ps                 A0 sign-off
+clock skew, clk port skew           27.6 ps, 10.9 ps to the mean (FF)     A0 sign-off
+static IR drop, five points a bump  VDD 2.43%, VSS 2.41%                  A0 and B0 sign-off
+static IR drop, one point a bump    VDD 4.10%, VSS 3.43%                  partial sign-off run (``--only ir``)
+                                                                          on the A0 layout
+setup slack, hold slack, A0         +50.2 ps (func, SS), +8.2 ps (FF)     A0 sign-off
+setup slack, hold slack, B0         +44.6 ps (func, SS), +3.2 ps (FF, 10  B0 sign-off
+                                    ps uncertainty)
 =================================== ===================================== =======================================
-
-Sign-off extracts the wires with its own tool, so the views' SPEF carries 7.5% more wire capacitance
-than the extraction that the slack figures rest on.
