@@ -357,6 +357,9 @@ total                                    55,543    81,597    78,294 81,961 84,69
   uncertainty, so that B0 can close by resizing.
 - The routed A0 holds 84,690 standard cells, 9,825 taps and endcaps and 16 SRAM macros. Its standard
   cell area is 11,236 um2 at global route, 1.36 times the synthesized area.
+- The outline follows the synthesized area at 53% utilization. The early selects added 182 registers,
+  and the die box grew from 68,477 to 68,637 um2, which leaves 363 um2 to the goal of 69,000 um2, or
+  about 160 um2 of further synthesized cells. Any further register is counted against that.
 
 Sign-off and the B0 ECO
 -----------------------

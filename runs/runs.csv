@@ -9,7 +9,7 @@ route_first,clock_tree,30.01,0,10.01,,,33571,"RTL of 55,528 cells; macros on the
 route_first,global_route,23.52,0,10.49,73,,33840,"-6.75 / -44.67 before repair; overflow is gcell edges over the adjusted capacity, all with free tracks"
 route_first,detailed_route,29.96,0,7.43,,0,33840,"extracted; signals on M2 to M7"
 route_first,final,29.33,0,7.45,,0,33840,"extracted, after fill; 82,898 cells, 5,952 hold cells (287 at SRAM inputs)"
-a0_rework,placement,39.36,0,-6.40,0.100,,,"early selects, density 0.38 from the cell density, suffix row one halo up; -40.28 ps and -807 ps TNS before setup repair"
+a0_rework,placement,39.36,0,-6.40,0.100,,,"layout of 4844278; early selects, density 0.38 from the cell density, suffix row one halo up; -40.28 ps and -807 ps TNS before setup repair"
 a0_rework,clock_tree,29.38,0,10.02,,,,"north macro row 38-43 ps ahead at FF, south row 32-36 ps; 724 port buffers"
 a0_rework,global_route,36.61,0,10.79,53,,,"-1.46 before repair; overflow 70/61/53 gcell edges over the adjusted capacity at the stock reserve, none beyond it"
 a0_rework,detailed_route,41.47,0,8.22,,0,,"extracted; signals on M2 to M7"
