@@ -17,7 +17,10 @@ adjusted capacity (`make congestion_picture`).
 
 ## Release 1.0
 
-Release 1.0 hands over two revisions, each built by the flow from committed files:
+Release 1.0 is commit c13c00e. From a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` built
+and signed off both revisions with the release bars in 61 minutes: SIGNOFF PASS for A0 (29 checks) and
+for B0 (30 checks), with the project's checks passing on both (runs/release_1_0.rst). It hands over two
+revisions, each built by the flow from committed files:
 
 - A0, from the RTL: GDS, LEF, Liberty for SS, TT and FF, SPEF for each corner, netlist and the SDC of
   each mode (`make views REVISION=a0`).
@@ -31,7 +34,8 @@ integrator needs, and doc/closure.rst the closure of each revision.
 
 Figures come from `make signoff` on the layout of commit 4844278: A0's sign-off run gave SIGNOFF PASS
 (28 checks, both modes at SS, TT and FF, recorded in runs/signoff.csv), and B0's SIGNOFF PASS (29 checks, with its own configuration signoff/sce_slice_b0.toml). Placement
-figures are from the same run's placement stage.
+figures are from the same run's placement stage. The release run at c13c00e rebuilt the same layouts
+and matched these figures within the record check's 2%.
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
