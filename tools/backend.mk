@@ -13,3 +13,11 @@ backend_stage = laypnr -threads $(THREADS) -no_init -no_splash --run-record $(LO
 
 # STAGE CHECKS
 export POST_STAGE_TCL = tools/backend_checks.tcl
+
+# HOLD REPAIR
+# Hold repair takes only the ends that miss its margin. Without -hold_missed_only it also pads ends that
+# meet the margin (RSZ-9495): on A0 at global route that gave 4,333 delay cells for 770 ends that missed,
+# against 1,175 with it. After routing it moves no cell either, since the post-route hold stage
+# legalizes the new cells itself.
+export HOLD_REPAIR_ARGS = -hold_missed_only
+export HOLD_STAGE_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
