@@ -13,11 +13,11 @@ foreach corner {SS FF} {
   read_spef -corner $corner $::env(A0_SPEF)
 }
 
-# Hold is repaired to 2 ps above the B0 uncertainty, because on A0 this extraction read the worst hold
-# end 0.7 ps better than sign-off's did. Transition is repaired to 2% under the limit, because sign-off's
-# extraction read a net at 120.02 ps that this one put at 119.97 ps. Delay cells are lengthened only
-# where setup keeps 10 ps.
-set hold_margin 2
+# Hold is repaired to the flow's shared margin (flow/corners.tcl) over B0's uncertainty, since the
+# ECO reads the same extraction as A0's stages. Transition is repaired to 2% under the limit, because
+# sign-off's extraction read a net at 120.02 ps that this one put at 119.97 ps. Delay cells are
+# lengthened only where setup keeps 10 ps. A cell that exists moves at most 2 um, and a new delay cell
+# stands within 2 um of the pin that it drives.
 set slew_margin_pct 2
 set setup_margin 10
 set max_move_um 2
@@ -98,6 +98,194 @@ set start [dict create]
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# VIOLATIONS BY CLASS
+# A hold end is an SRAM input, an output port or a register pin (clock gate enables count with the
+# registers). A net over the transition limit is classed by its driver.
+proc end_kind {name} {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return port
+  }
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    return sram
+  }
+  return register
+}
+
+proc hold_ends {corner limit} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scene $corner -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $ends
+}
+
+proc hold_classes {corner limit} {
+  set counts [dict create register 0 sram 0 port 0]
+  foreach end [hold_ends $corner $limit] {
+    dict incr counts [end_kind [lindex $end 0]]
+  }
+  return $counts
+}
+
+proc driver_kind {net} {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  if {![llength $driver]} {
+    return port
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    return sram
+  }
+  if {[string match ICG* $name]} {
+    return clock_gate
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return register
+    }
+  }
+  if {[string match HB* $name]} {
+    return delay_cell
+  }
+  if {[regexp {^(BUF|INV)} $name]} {
+    return buffer
+  }
+  return logic
+}
+
+proc slew_classes {corner} {
+  with_output_to_variable text { report_check_types -max_slew -violators -scenes $corner }
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    if {[string first / $name] < 0} {
+      dict set nets [get_full_name [get_nets -of_objects [get_ports $name]]] 1
+    } else {
+      dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+    }
+  }
+  set counts [dict create register 0 sram 0 clock_gate 0 port 0 delay_cell 0 buffer 0 logic 0]
+  foreach net [dict keys $nets] {
+    dict incr counts [driver_kind $net]
+  }
+  return $counts
+}
+
+set classes_before [dict create]
+foreach corner {SS FF} {
+  dict set classes_before hold_$corner [hold_classes $corner 0]
+  dict set classes_before hold_margin_$corner [hold_classes $corner $hold_margin]
+  dict set classes_before slew_$corner [slew_classes $corner]
+}
+
+# ROOM NEAR HOLD ENDS
+# For each end that misses hold under B0 at either corner, the free sites in the rows within 2 um of it,
+# counted in gaps that take at least the smallest delay cell. Fill is already out.
+# A row of the floorplan can be cut into several segments by the macros, so each segment is kept.
+set site_width 0
+set rows {}
+set row_heights [dict create]
+foreach row [$block getRows] {
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
+  dict set row_heights [$box yMin] [$box yMax]
+}
+# Rows are of one height, so the rows that a cell covers follow from its box.
+set row_y0 [tcl::mathfunc::min {*}[dict keys $row_heights]]
+set row_height [expr {[dict get $row_heights $row_y0] - $row_y0}]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set first [expr {([$box yMin] - $row_y0) / $row_height}]
+  set last [expr {([$box yMax] - $row_y0 - 1) / $row_height}]
+  for {set index $first} {$index <= $last} {incr index} {
+    dict lappend row_cells [expr {$row_y0 + $index * $row_height}] [list [$box xMin] [$box xMax]]
+  }
+}
+dict for {y cells} $row_cells {
+  dict set row_cells $y [lsort -integer -index 0 $cells]
+}
+set smallest_delay_sites [expr {int(round(0.216 * $dbu / $site_width))}]
+
+proc free_sites {x y reach} {
+  global rows row_cells site_width smallest_delay_sites
+  set total 0
+  foreach segment $rows {
+    lassign $segment row_y row_x0 row_x1 row_y1
+    if {$row_y1 <= $y - $reach || $row_y >= $y + $reach || $row_x1 <= $x - $reach || $row_x0 >= $x + $reach} {
+      continue
+    }
+    set x0 [expr {max($row_x0, $x - $reach)}]
+    set x1 [expr {min($row_x1, $x + $reach)}]
+    set edge $x0
+    set cells {}
+    if {[dict exists $row_cells $row_y]} {
+      set cells [dict get $row_cells $row_y]
+    }
+    foreach cell [concat $cells [list [list $x1 $x1]]] {
+      lassign $cell cell_x0 cell_x1
+      if {$cell_x1 <= $edge} {
+        continue
+      }
+      set gap [expr {(min($cell_x0, $x1) - $edge) / $site_width}]
+      if {$gap >= $smallest_delay_sites} {
+        incr total $gap
+      }
+      set edge [expr {max($edge, $cell_x1)}]
+      if {$edge >= $x1} {
+        break
+      }
+    }
+  }
+  return $total
+}
+
+proc pin_point {name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL"} {
+    set box [$iterm getBBox]
+  } else {
+    set box [[$block findBTerm $name] getBBox]
+  }
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set failing [dict create]
+foreach corner {SS FF} {
+  foreach end [hold_ends $corner 0] {
+    dict set failing [lindex $end 0] 1
+  }
+}
+set room {}
+foreach end [dict keys $failing] {
+  lassign [pin_point $end] x y
+  lappend room [list $end [end_kind $end] [free_sites $x $y [expr {$max_move_um * $dbu}]]]
+}
+set room [lsort -integer -index 2 $room]
+set report [open $reports_dir/b0_hold_room.rpt w]
+puts $report "free sites within $max_move_um um of each end that misses hold under B0 (gaps of $smallest_delay_sites sites or more)"
+if {[llength $room]} {
+  set counts [lmap entry $room {lindex $entry 2}]
+  puts $report [format "ends %d, fewest %d, tenth percentile %d, median %d, with no gap of %d sites: %d" [llength $room] \
+    [lindex $counts 0] [lindex $counts [expr {[llength $counts] / 10}]] [lindex $counts [expr {[llength $counts] / 2}]] \
+    $smallest_delay_sites [llength [lsearch -all -integer -exact $counts 0]]]
+  foreach entry $room {
+    puts $report [format "%-60s %-9s %6d" {*}$entry]
+  }
+} else {
+  puts $report "ends 0"
+}
+close $report
 global_route -start_incremental
 
 # HOLD: DELAY CELLS IN PLACE
@@ -141,12 +329,55 @@ proc lengthen_delay_cells {hold_margin setup_margin} {
 set lengthened [dict create]
 lengthen_delay_cells $hold_margin $setup_margin
 
+# A new delay cell is put beside the pin that it drives, the end of its path, so that legalization
+# below keeps it within reach of that pin. Cells in a chain follow it, the last one first.
+set delay_targets [dict create]
+proc place_new_delay_cells {} {
+  global start delay_targets
+  set block [ord::get_db_block]
+  set new {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]] && [string match HB* [[$inst getMaster] getName]]} {
+      lappend new $inst
+    }
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $new {
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        }
+      }
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      set box [[lindex $loads 0] getBBox]
+      set master [$inst getMaster]
+      set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+      $inst setLocation $x $y
+      dict set delay_targets [$inst getName] [list $x $y [[lindex $loads 0] getName]]
+    }
+  }
+}
+
 # HOLD: NEW DELAY CELLS
 # Only ends that still miss the margin get new cells, and no cell moves during repair. The layout tool's
 # options for both come from ECO_HOLD_ARGS. Legalization below places the new cells.
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set_dont_use $delay_cells
+place_new_delay_cells
 
 # TRANSITION: RESIZING
 # The driver of each net over the limit takes the smallest stronger cell of the same function and Vt
@@ -253,19 +484,25 @@ lengthen_delay_cells $hold_margin $setup_margin
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set_dont_use $delay_cells
+place_new_delay_cells
 set_max_transition $slew_limit [current_design]
 
 # LEGALIZATION
-# Repairs may have moved cells, so every start cell goes back to its A0 place first. New cells are
-# legalized first with every start cell locked, then resized cells within the bound with only the
-# unchanged ones locked.
+# Repairs may have moved cells, so every start cell goes back to its A0 place first. Then every unchanged
+# cell is locked, and the new and resized cells are legalized together, each at most the bound away from
+# its place: a resized cell from its A0 place, a new delay cell from the pin that it drives, and a new
+# buffer from where repair put it.
 set changed {}
 set resized_cells {}
+set new_cells {}
 set restored 0
+set targets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name]} {
     lappend changed $inst
+    lappend new_cells $inst
+    dict set targets $name [$inst getLocation]
     continue
   }
   lassign [dict get $start $name] master location
@@ -276,52 +513,63 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $master} {
     lappend changed $inst
     lappend resized_cells $inst
+    dict set targets $name $location
   }
 }
+set added [llength $new_cells]
+set cap [expr {int(0.03 * $a0_count)}]
+if {$added > $cap} {
+  error "the ECO adds $added instances, over its cap of $cap"
+}
 
-proc lock_start_cells {start keep_free} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name] && ![dict exists $keep_free $name] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $targets [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  return $locked
 }
-
-set locked [lock_start_cells $start {}]
-detailed_placement -report_file_name $reports_dir/b0_unplaced.rpt
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set free [dict create]
-foreach inst $resized_cells {
-  dict set free [$inst getName] 1
-}
-set locked [lock_start_cells $start $free]
 detailed_placement -max_displacement $max_move_um -report_file_name $reports_dir/b0_unplaced.rpt
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+proc distance {inst location} {
+  lassign $location x y
+  lassign [$inst getLocation] new_x new_y
+  expr {double(abs($new_x - $x) + abs($new_y - $y)) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
 set resized [llength $resized_cells]
 set moved 0
 set max_move 0.0
 foreach inst $resized_cells {
-  set name [$inst getName]
-  lassign [dict get $start $name] master location
-  lassign $location x y
-  lassign [$inst getLocation] new_x new_y
-  set move [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu}]
+  set move [distance $inst [dict get $targets [$inst getName]]]
   if {$move > 0} {
     incr moved
   }
   set max_move [expr {max($max_move, $move)}]
 }
+set new_max_move 0.0
+set far {}
+foreach inst $new_cells {
+  set move [distance $inst [dict get $targets [$inst getName]]]
+  set new_max_move [expr {max($new_max_move, $move)}]
+  if {$move > $max_move_um} {
+    lassign [dict get $targets [$inst getName]] x y
+    lappend far [list [$inst getName] [[$inst getMaster] getName] [format %.3f $move] [free_sites $x $y [expr {$max_move_um * $dbu}]]]
+  }
+}
+set report [open $reports_dir/b0_far_cells.rpt w]
+puts $report "new cells legalized over $max_move_um um from their place: [llength $far] (name, master, distance in um, free sites within reach of the place before legalization)"
+foreach entry $far {
+  puts $report [join $entry "  "]
+}
+close $report
 if {$max_move > $max_move_um} {
   error "legalization moved a resized cell by $max_move um, over $max_move_um um"
+}
+if {[llength $far]} {
+  error "[llength $far] new cells stand over $max_move_um um from their place ($reports_dir/b0_far_cells.rpt)"
 }
 check_placement -verbose -report_file_name $reports_dir/b0_placement.rpt
 
@@ -413,17 +661,50 @@ report_cell_usage > $reports_dir/b0_cell_usage.rpt
 set after [timing_state]
 
 # SUMMARY
-set added [expr {[llength $changed] - $resized}]
+set classes_after [dict create]
+foreach corner {SS FF} {
+  dict set classes_after hold_$corner [hold_classes $corner 0]
+  dict set classes_after slew_$corner [slew_classes $corner]
+}
+set delay_added 0
+foreach inst $new_cells {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    incr delay_added
+  }
+}
 set report [open $reports_dir/b0_summary.rpt w]
 puts $report [format "%-22s %10s %10s" figure A0 B0]
 foreach key {hold_SS_ps hold_FF_ps setup_ps max_slew_ps slew_violations} {
   puts $report [format "%-22s %10s %10s" $key [dict get $before $key] [dict get $after $key]]
 }
 puts $report [format "%-22s %10d %10d" instances $a0_count [counted_instances]]
-puts $report "instances added: $added, cap [expr {int(0.03 * $a0_count)}] (3% of A0, taps and fill aside)"
-puts $report "cells resized: $resized ([dict size $lengthened] delay cells lengthened, $upsized drivers upsized for slew)"
-puts $report "resized cells moved: $moved, largest move [format %.3f $max_move] um ($restored start cells put back after repair)"
+puts $report "\nviolations under B0 before and after the ECO, by class"
+foreach corner {SS FF} {
+  foreach {label key} [list "hold ends under 0 ps" hold_$corner] {
+    puts $report [format "%s %-22s before %s  after %s" $corner $label [dict get $classes_before $key] [dict get $classes_after $key]]
+  }
+  puts $report [format "%s %-22s before %s" $corner "hold ends under $hold_margin ps" [dict get $classes_before hold_margin_$corner]]
+  puts $report [format "%s %-22s before %s  after %s" $corner "nets over the slew limit" [dict get $classes_before slew_$corner] [dict get $classes_after slew_$corner]]
+}
+puts $report "\nfixes"
+puts $report "delay cells lengthened in place: [dict size $lengthened]"
+puts $report "drivers upsized for slew: $upsized"
+puts $report "other cells resized by hold repair: [expr {$resized - [dict size $lengthened] - $upsized}]"
+puts $report "delay cells added: $delay_added"
+puts $report "buffers added: [expr {$added - $delay_added}]"
+puts $report "instances added: $added, cap $cap (3% of A0, taps and fill aside)"
+puts $report "cells resized: $resized; resized cells moved: $moved, largest move [format %.3f $max_move] um ($restored start cells put back after repair)"
+puts $report "new cells: largest distance from their place [format %.3f $new_max_move] um"
 puts $report "nets rerouted: [dict size $touched_nets]"
 puts $report "router violations: $router_violations"
 puts $report "runtime: [expr {[clock seconds] - $started}] s"
 close $report
+
+# A violation left after the ECO fails the stage.
+set left [expr {[sta::max_slew_violation_count]}]
+foreach corner {SS FF} {
+  incr left [llength [hold_ends $corner 0]]
+}
+if {$left} {
+  error "$left hold or transition violations remain after the ECO ($reports_dir/b0_summary.rpt)"
+}

@@ -24,9 +24,14 @@ route: $(RESULTS_DIR)/8_route.odb
 $(RESULTS_DIR)/8_route.odb: $(RESULTS_DIR)/7_grt.odb $(BACKEND_SCRIPTS) flow/route.tcl
 	$(call backend_stage,route)
 
+# POST-ROUTE HOLD
+hold: $(RESULTS_DIR)/8_hold.odb
+$(RESULTS_DIR)/8_hold.odb: $(RESULTS_DIR)/8_route.odb $(BACKEND_SCRIPTS) flow/hold.tcl
+	$(call backend_stage,hold)
+
 # FILL AND FINAL VIEWS
 finish: $(RESULTS_DIR)/9_final.odb
-$(RESULTS_DIR)/9_final.odb: $(RESULTS_DIR)/8_route.odb $(BACKEND_SCRIPTS) flow/finish.tcl
+$(RESULTS_DIR)/9_final.odb: $(RESULTS_DIR)/8_hold.odb $(BACKEND_SCRIPTS) flow/finish.tcl
 	$(call backend_stage,finish)
 
 # GDS
@@ -61,4 +66,29 @@ signoff: $(FINAL_DIR)/sce_slice.gds
 	$(MAKE) cell-check LAYOUT=$(FINAL_DIR)/sce_slice.def
 	$(MAKE) signoff-b0
 
-.PHONY: cts grt route finish gds routed_picture layout signoff
+.PHONY: cts grt route hold finish gds routed_picture layout signoff
+
+# HOLD CORRELATION
+# The flow's hold slack on global routes and on its own extraction of the final layout, against the
+# figures of the last sign-off run of that layout.
+HOLD_SIGNOFF_DIR ?= build/signoff/sce_slice
+hold-correlation:
+	HOLD_SOURCE=grt HOLD_OUT=$(REPORTS_DIR)/hold_ends_grt.tsv $(call backend_stage,hold_ends)
+	HOLD_SOURCE=spef HOLD_SPEF=$(FINAL_DIR)/sce_slice.spef HOLD_OUT=$(REPORTS_DIR)/hold_ends_spef.tsv $(call backend_stage,hold_ends)
+	python3 scripts/hold_correlation.py --signoff $(HOLD_SIGNOFF_DIR)/timing/func \
+	  --flow extraction=$(REPORTS_DIR)/hold_ends_spef.tsv --flow global=$(REPORTS_DIR)/hold_ends_grt.tsv \
+	  > $(REPORTS_DIR)/hold_correlation.rpt; status=$$?; cat $(REPORTS_DIR)/hold_correlation.rpt; exit $$status
+
+.PHONY: hold-correlation
+
+# SRAM INPUT HOLD
+# Hold at the SRAM inputs of the final layout on its extraction, and of the clock tree stage on
+# placement estimates, by row and macro.
+sram-hold:
+	SRAM_HOLD_SOURCE=cts SRAM_HOLD_OUT=$(REPORTS_DIR)/sram_hold_cts $(call backend_stage,sram_hold)
+	SRAM_HOLD_SOURCE=spef SRAM_HOLD_SPEF=$(FINAL_DIR)/sce_slice.spef SRAM_HOLD_OUT=$(REPORTS_DIR)/sram_hold_final $(call backend_stage,sram_hold)
+	python3 scripts/sram_hold.py "clock tree stage, placement estimates=$(REPORTS_DIR)/sram_hold_cts" \
+	  "final layout, flow extraction=$(REPORTS_DIR)/sram_hold_final" > $(REPORTS_DIR)/sram_hold.rpt; \
+	  status=$$?; cat $(REPORTS_DIR)/sram_hold.rpt; exit $$status
+
+.PHONY: sram-hold

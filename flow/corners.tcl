@@ -29,8 +29,17 @@ proc load_stage {name} {
   set_routing_layers -signal M2-M7 -clock M2-M7
 }
 
-# The HB delay cells, which the platform bars, are freed for hold repair alone.
+# The HB delay cells, which the platform bars, are freed for hold repair alone. A0 uses the three
+# shorter ones, so that every delay cell that A0 places has a longer one of the same footprint family
+# and Vt, which the B0 ECO can put in its place. The ECO may use all four.
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+set a0_delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
+
+# HOLD MARGIN
+# Hold is repaired to this margin above the SDC's hold uncertainty, in A0 and in the B0 ECO alike. On
+# the 1,000 worst hold ends of the release 1.0 layout, the flow's extraction read at most 3.5 ps (FF)
+# and 2.2 ps (SS) more slack than sign-off's (hold correlation run record), so the margin is 4 ps.
+set hold_margin 4
 
 proc save_stage {name} {
   write_db $::results_dir/$name.odb
@@ -140,6 +149,79 @@ proc report_hold_cells {file} {
   set report [open $file w]
   foreach kind {macro other} {
     puts $report [format "%-6s %6d cells %8.2f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
+  }
+  close $report
+}
+
+# MACRO CLOCK LEAD
+# The lead of a macro's clock over its channel registers, the registers that drive its inputs through
+# buffers and inverters alone, is measured at FF with the parasitics that the stage has loaded.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Registers that drive a macro input, through buffers and inverters only.
+proc channel_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match {*DF*} $master]} {
+        dict set found [$inst getName] 1
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  dict keys $found
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival [get_pins $pin] FF]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc report_macro_lead {file} {
+  set block [ord::get_db_block]
+  set report [open $file w]
+  puts $report [format "%-40s %9s %9s %8s" macro flops_ff macro_ff lead_ps]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set flops [lmap register [channel_registers $inst] {string cat $register /CLK}]
+    set flop_arrival [mean_arrival $flops]
+    set arrival [clock_arrival [get_pins [$inst getName]/clk] FF]
+    puts $report [format "%-40s %9.1f %9.1f %8.1f" [$inst getName]/clk $flop_arrival $arrival [expr {$flop_arrival - $arrival}]]
   }
   close $report
 }

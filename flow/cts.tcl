@@ -37,51 +37,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-proc clock_arrival {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clk arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2.0}
-}
 
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
-# Registers that drive a macro input, through buffers and inverters only.
-proc channel_registers {macro} {
-  set found {}
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
-      continue
-    }
-    set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver $candidate
-        }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match {*DF*} $master]} {
-        dict set found [$inst getName] 1
-        break
-      }
-      if {![regexp {^(BUF|INV|HB)} $master]} {
-        break
-      }
-      set net [[$inst findITerm A] getNet]
-    }
-  }
-  dict keys $found
-}
 
 # MACRO BRANCH
 # Each macro row gets a tree of its own, rooted in a buffer that hangs on an ungated net of the register
@@ -114,13 +71,6 @@ proc ungated_ancestors {pin} {
   return $found
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [clock_arrival [get_pins $pin] FF]}]
-  }
-  expr {$total / [llength $pins]}
-}
 
 set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
 set rows [dict create north {} south {}]
@@ -210,14 +160,12 @@ close $report
 repair_design
 repair_frozen_drivers
 
-# SETUP AND HOLD REPAIR
-# Hold is repaired with the HB delay cells, which the platform bars, so that the B0 ECO can resize them
-# in place. The 10 ps margin covers the B0 hold uncertainty, which is 5 ps above the A0 one.
+# SETUP REPAIR
+# Hold is not repaired here. With placement estimates the register tree reads about 13 ps earlier
+# against the macro branch than it does once routed, so hold at the SRAM inputs reads short: in the
+# release 1.0 run, repair at this stage put 480 hold cells on SRAM inputs whose routed paths needed
+# about 20 (SRAM hold run record). Hold is repaired on global routes and again on the extraction.
 repair_timing -setup -skip_pin_swap -setup_margin 10
-
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-set_dont_use $delay_cells
 
 detailed_placement
 check_placement

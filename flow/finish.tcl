@@ -1,5 +1,5 @@
 source flow/corners.tcl
-load_stage 8_route
+load_stage 8_hold
 
 # FILL
 # Each gap takes cells of its neighbours' Vt. Decap cells fill most of it: with fillers alone the
@@ -25,7 +25,9 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $final_dir/sce
 # FINAL TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/sce_slice.spef
-read_spef $final_dir/sce_slice.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $final_dir/sce_slice.spef
+}
 foreach corner {SS FF} {
   report_clock_latency -scenes $corner > $reports_dir/9_latency_$corner.rpt
   report_checks -path_delay max -scenes $corner -format end > $reports_dir/9_setup_$corner.rpt
@@ -40,6 +42,7 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $reports_dir/9_ho
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/9_electrical.rpt
 report_design_area > $reports_dir/9_area.rpt
 report_hold_cells $reports_dir/9_hold_cells.rpt
+report_macro_lead $reports_dir/9_macro_clock.rpt
 set over [slew_violators_at 120]
 set report [open $reports_dir/9_slew_120.rpt w]
 puts $report "nets over 120 ps driven by flops, macros and clock gates: [llength [dict get $over frozen]] [dict get $over frozen]"

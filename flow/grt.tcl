@@ -24,9 +24,18 @@ global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-set_dont_use $delay_cells
+# Hold is repaired to the shared margin over A0's own uncertainty, at the ends that miss it and no
+# others (the layout tool's options for that come from HOLD_REPAIR_ARGS). The post-route hold stage
+# repairs the ends that the detailed routes then leave short. The delay cells take setup slack on some
+# paths, so setup is repaired once more, with no buffer taken out.
+set hold_options {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+  set hold_options $::env(HOLD_REPAIR_ARGS)
+}
+unset_dont_use $a0_delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 {*}$hold_options
+set_dont_use $a0_delay_cells
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_final.rpt -allow_congestion
 check_placement
@@ -48,6 +57,8 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $reports_dir/7_ho
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/7_electrical.rpt
 report_design_area > $reports_dir/7_area.rpt
 report_cell_usage > $reports_dir/7_cell_usage.rpt
+report_hold_cells $reports_dir/7_hold_cells.rpt
+report_macro_lead $reports_dir/7_macro_clock.rpt
 
 save_stage 7_grt
 
