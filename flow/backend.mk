@@ -69,14 +69,18 @@ signoff: $(FINAL_DIR)/sce_slice.gds
 .PHONY: cts grt route hold finish gds routed_picture layout signoff
 
 # HOLD CORRELATION
-# The flow's hold slack on global routes and on its own extraction of the final layout, against the
-# figures of the last sign-off run of that layout.
+# The flow's hold slack on global routes, on its own extraction of the final layout and on sign-off's
+# extraction of it (sign-off writes one for all corners), against the figures of the last sign-off run
+# of that layout.
 HOLD_SIGNOFF_DIR ?= build/signoff/sce_slice
 hold-correlation:
 	HOLD_SOURCE=grt HOLD_OUT=$(REPORTS_DIR)/hold_ends_grt.tsv $(call backend_stage,hold_ends)
 	HOLD_SOURCE=spef HOLD_SPEF=$(FINAL_DIR)/sce_slice.spef HOLD_OUT=$(REPORTS_DIR)/hold_ends_spef.tsv $(call backend_stage,hold_ends)
+	HOLD_SOURCE=spef HOLD_SPEF=$(HOLD_SIGNOFF_DIR)/parasitics/FF.spef HOLD_OUT=$(REPORTS_DIR)/hold_ends_signoff_rc.tsv \
+	  $(call backend_stage,hold_ends)
 	python3 scripts/hold_correlation.py --signoff $(HOLD_SIGNOFF_DIR)/timing/func \
 	  --flow extraction=$(REPORTS_DIR)/hold_ends_spef.tsv --flow global=$(REPORTS_DIR)/hold_ends_grt.tsv \
+	  --flow signoff_rc=$(REPORTS_DIR)/hold_ends_signoff_rc.tsv \
 	  > $(REPORTS_DIR)/hold_correlation.rpt; status=$$?; cat $(REPORTS_DIR)/hold_correlation.rpt; exit $$status
 
 .PHONY: hold-correlation

@@ -2,9 +2,9 @@ source flow/corners.tcl
 
 # SRAM INPUT HOLD
 # For every SRAM input, the worst hold path at FF: its slack, the hold cells on it and their delay, the
-# launching register and its distance, the clock arrival at both ends and the hold requirement (the
-# required time less the macro's clock arrival: the view's input hold, the uncertainty, less the common
-# path credit). Each hold cell is counted at the macro where its chain of hold cells ends. The layout is
+# launching register and its distance, the clock arrival at both ends as the hold check takes them (early
+# at the register, late at the macro) and the hold requirement (the required time less the macro's late
+# clock arrival: the view's input hold and the uncertainty, less the common path credit). Each hold cell is counted at the macro where its chain of hold cells ends. The layout is
 # timed on an extraction of the final layout (SRAM_HOLD_SOURCE = spef, with SRAM_HOLD_SPEF) or, for the
 # clock tree stage, on placement estimates (SRAM_HOLD_SOURCE = cts).
 set source $::env(SRAM_HOLD_SOURCE)
@@ -21,6 +21,14 @@ if {$source eq "cts"} {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+proc rising_arrival {pin side} {
+  with_output_to_variable text { report_arrival -scene FF -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  return [set $side]
+}
 
 proc macro_of_hold_cell {inst depth} {
   foreach iterm [$inst getITerms] {
@@ -62,7 +70,7 @@ foreach inst [$block getInsts] {
   }
   set macro [$inst getName]
   puts $cells "$macro\t[expr {[dict exists $counts $macro] ? [dict get $counts $macro] : 0}]"
-  set macro_clock [clock_arrival [get_pins $macro/clk] FF]
+  set macro_clock [rising_arrival [get_pins $macro/clk] late]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
       continue
@@ -88,14 +96,19 @@ foreach inst [$block getInsts] {
     set start [get_full_name [get_property $path startpoint]]
     set distance -1
     set start_inst [$block findInst [file dirname $start]]
+    set start_clock ""
     if {$start_inst ne "NULL"} {
+      set clock_pin [get_pins -quiet [file dirname $start]/CLK]
+      if {[llength $clock_pin]} {
+        set start_clock [format %.2f [rising_arrival $clock_pin early]]
+      }
       lassign [$start_inst getLocation] x y
       set box [$iterm getBBox]
       set distance [format %.1f [expr {double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu}]]
     }
     set required [get_property $path required]
     puts $out [join [list $pin [format %.2f [get_property $path slack]] $count [format %.2f $delay] $start \
-      [format %.2f [get_property [lindex $points 0] arrival]] [format %.2f $macro_clock] \
+      $start_clock [format %.2f $macro_clock] \
       [format %.2f [get_property $path arrival]] [format %.2f [expr {$required - $macro_clock}]] $distance] \t]
   }
 }

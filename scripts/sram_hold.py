@@ -4,7 +4,8 @@
 For each table (PREFIX_pins.tsv and PREFIX_cells.tsv) it prints, by row and by macro: the hold cells
 that end on the macro, the inputs whose worst path holds any, the worst slack, and the slack that the
 worst paths would have without their hold cells (raw), with the clock lead of the launching registers
-over the macro. Then the five worst paths of each row: launch register, distance, clock arrivals at both
+over the macro (early at the register, late at the macro, as the hold check takes them). Then the five
+worst paths of each row: launch register, distance, clock arrivals at both
 ends, the hold requirement and the slack.
 """
 import argparse
@@ -38,6 +39,8 @@ def summarize(label, prefix):
     pins = read_table(prefix + "_pins.tsv", PIN_COLUMNS)
     cells = {row["macro"]: int(row["hold_cells"]) for row in read_table(prefix + "_cells.tsv", ["macro", "hold_cells"])}
     for pin in pins:
+        if not pin["start_clock_ps"]:
+            sys.exit("%s: %s starts at %s, which has no clock" % (prefix, pin["pin"], pin["start"]))
         for key in ("slack_ps", "hold_cell_delay_ps", "start_clock_ps", "macro_clock_ps", "requirement_ps", "distance_um"):
             pin[key] = float(pin[key])
         pin["hold_cells"] = int(pin["hold_cells"])
