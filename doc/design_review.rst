@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. The F rows are
 the faults that the first routed layout showed. The D rows come from a second review, made apart from
-the change, of the plan as changed for them (early selects and the new floorplan). Each row gives the
+the change, of the plan as changed for them (early selects and the new floorplan). The G rows are what
+the B0 stepping's owner found in release 1.0: A0 built to B0's hold margin and an ECO whose hold path
+had not run. Each row gives the
 failing case, its severity, the change or the reason for none, and the run that covers it. Bench runs
 are named by their ``+test`` plusarg.
 
@@ -90,4 +92,21 @@ D6      the status section says the RTL is frozen at the first       minor    re
         early selects and the new floorplan replace that database,            new routed database
         so neither A0 sign-off nor the B0 count has a result for the
         design as it stands
+G1      A0's hold repair padded every end to 10 ps, B0's             serious  hold repaired to 4 ps over A0's 5 ps, the measured           hold correlation and A0 hold run records,
+        uncertainty, at the clock tree stage and on global routes,            difference between the flow's extraction and sign-off's;     ``make signoff`` (A0 hold cells, hold
+        so A0 spent 4,691 hold cells on a margin its own limits               on global routes and again after routing, only at ends       slack), release 1.1
+        do not ask for, and B0's ECO had nothing to repair                    that miss; delay cells HB1 to HB3 only, so each can be
+                                                                              lengthened; room near failing ends measured by the ECO
+G2      the ECO's hold path (lengthen in place, then new delay       serious  on the new A0 the ECO finds B0's hold and transition         B0 ECO run record of release 1.1,
+        cells within 2 um, then the incremental route) had never              violations by class at SS and FF, lengthens, adds delay      ``make eco-check``, B0 sign-off
+        run on a real case, and a violation left over could pass              cells beside their ends, legalizes within 2 um, and fails
+        unseen                                                                on any cell placed farther, over the cap, or any
+                                                                              violation left
+G3      hold cells at SRAM inputs rose from 287 to 491 and the       minor    cause: the tree stage repaired hold on placement             SRAM hold run record (``make sram-hold``)
+        south row's clock lead read 32 to 36 ps against the                   estimates that read the register tree 15 ps early against
+        planned 40, with no cause found                                       the macro branch; hold is no longer repaired there, and
+                                                                              SRAM inputs take 0 hold cells
+G4      the closure summaries gave slack figures but no path         minor    excerpts of sign-off's worst setup path at SS and worst      worst path run record of release 1.1
+                                                                              hold paths at FF and SS for A0 and B0, with what             (scripts/worst_paths.py)
+                                                                              dominates and what to try next
 ======= ============================================================ ======== ============================================================ ==========================================

@@ -176,8 +176,9 @@ pclk             pclk    10 ns        APB side of the bridge, asynchronous to cl
 - Clock gates (``sce_clock_gate``, ICGx1 with its test enable on ``scan_en``) sit on the builder, the
   round accumulator, the prefix checkpoints, idle multiplier lanes and the ingest staging.
 - The macros' clock pins hang on their own branch of the tree, about 40 ps ahead of their channel
-  flip-flops at FF. Their 50 ps input hold is then met without hold cells, and read paths gain the same
-  time.
+  flip-flops at FF in mean arrivals. Their 50 ps input hold is then met without hold cells, and read
+  paths gain the same time. The branch is tuned on placement estimates; routed, the lead is 36 to 49 ps
+  in mean arrivals, and the hold check, with its early and late derates, sees 12 to 20 ps of it.
 
 Timing budgets
 --------------
@@ -330,33 +331,35 @@ class                                    synthesis placement setup  tree   route
 ======================================== ========= ========= ====== ====== ====== =======================
 registers, clock gates, tie cells        12,345    12,364    12,364 12,364 12,364 the RTL
 synthesis logic                          32,960    32,960    32,960 32,960 32,960 the RTL
-inverters on a scan flop's QN            5,288     5,028     4,848  4,777  4,772  register polarity
-other synthesis inverters and buffers    4,950     4,791     4,724  4,691  4,681  the RTL
-timing buffers                                     6,248     5,856  5,913  5,998  the clock period
-timing inverters after an inverter                 10,067    8,968  8,691  8,493  the clock period
-other timing inverters                             8,741     7,711  7,656  7,749  the clock period
-design repair buffers                              1,398     856    823    1,201  slew and load limits
+inverters on a scan flop's QN            5,288     5,028     4,848  4,777  4,746  register polarity
+other synthesis inverters and buffers    4,950     4,791     4,724  4,691  4,667  the RTL
+timing buffers                                     6,248     5,856  5,913  5,888  the clock period
+timing inverters after an inverter                 10,067    8,968  8,691  8,200  the clock period
+other timing inverters                             8,741     7,711  7,656  7,457  the clock period
+design repair buffers                              1,398     856    823    1,161  slew and load limits
 port buffers                                                        724    724    port budgets
 clock tree buffers                                                  1,057  1,057  clock skew and slew
-hold cells                                                   7      2,305  4,691  hold at SS and FF
-total                                    55,543    81,597    78,294 81,961 84,690
+hold cells                                                   7      8      1,206  hold at SS and FF
+total                                    55,543    81,597    78,294 79,664 80,430
 ======================================== ========= ========= ====== ====== ====== =======================
 
 - The scan flip-flops of ASAP7 have only an inverted output, and synthesis keeps each register's true
   value so that the equivalence check pairs registers by name. That costs about 5,000 inverters.
 - The timing-driven placer adds 25,056 cells for the clock period, three quarters of them inverters,
-  and 8,493 of those stand after another inverter: they are inverter pairs that serve as repeaters on
-  the long wires of the spread placement and on wide selects. Setup repair and the later stages take
-  5,500 of them out and add 2,700.
+  and 8,200 of those still stand after another inverter in the routed layout: they are inverter pairs
+  that serve as repeaters on the long wires of the spread placement and on wide selects. Setup repair
+  and the later stages take 6,200 of them out and add 2,700.
 - Two trials turned these off. Without inverters in the placer's repair (buffers only), the routed
   design had 3,800 fewer cells, but placed WNS before setup repair fell from -40 to -71 ps and setup at
   global route from +37 to +18 ps. Without the placer's repair, on the frozen RTL, placed WNS before
   setup repair was -499 ps against -201 ps with it. Both are in the floorplan run record.
 - Every class answers a limit of the specification, so no repair was turned off. Design repair also
-  holds the nets of drivers that B0 freezes to B0's 120 ps, and hold repair pads to 10 ps, B0's hold
-  uncertainty, so that B0 can close by resizing.
-- The routed A0 holds 84,690 standard cells, 9,825 taps and endcaps and 16 SRAM macros. Its standard
-  cell area is 11,236 um2 at global route, 1.36 times the synthesized area.
+  holds the nets of drivers that B0 freezes to B0's 120 ps (design review R4). Hold repair pads to
+  A0's own limit (Sign-off and the B0 ECO).
+- The routed A0 holds 80,430 standard cells, 9,825 taps and endcaps and 16 SRAM macros. Its standard
+  cell area is 10,941 um2 at global route, 1.33 times the synthesized area. Release 1.0 held 84,690,
+  4,260 more, almost all of them hold cells (4,691 against 1,206) that repair at the clock tree stage
+  and padding beyond the margin had placed.
 - The outline follows the synthesized area at 53% utilization. The early selects added 182 registers,
   and the die box grew from 68,477 to 68,637 um2, which leaves 363 um2 to the goal of 69,000 um2, or
   about 160 um2 of further synthesized cells. Any further register is counted against that.
@@ -367,10 +370,31 @@ Sign-off and the B0 ECO
 A0 is signed off with ``signoff`` on the base limits. B0 is a script on A0's routed database with
 hold uncertainty 10 ps at both corners and data transition at most 120 ps, setup uncertainty
 unchanged. The clock tree, macros and flip-flops are frozen. B0 adds at most 3% more instances than
-A0 holds, counted without taps and fill (about 2,540), and moves no cell by more than 2 um. B0 mends
+A0 holds, counted without taps and fill (about 2,400), and moves no cell by more than 2 um. B0 mends
 hold first by resizing delay cells in place and only then with new ones, and transition by resizing
 before buffering. The ECO is a scripted stage (``eco/``) on a copy of A0's routed database, with its
 own sign-off configuration, and ``make signoff`` builds and signs off A0 and then B0.
+
+A0 is closed at A0's own limits. What it keeps for B0 is room, not B0's margin:
+
+- Hold margin. Hold is repaired to 4 ps over the SDC's hold uncertainty, in A0 (5 ps) and in the ECO
+  (10 ps) alike. The figure is measured: on the 1,000 worst hold ends of the release 1.0 layout, the
+  flow's extraction read at most 3.5 ps (FF) and 2.2 ps (SS) more slack than sign-off's
+  (``make hold-correlation``, hold correlation run record). B0's uncertainty plays no part in A0's
+  margin. flow/corners.tcl holds the figure for every stage that repairs hold.
+- Where hold is repaired. Global routes read up to 15.9 ps more hold slack than sign-off on the same
+  ends, so A0 repairs hold on global routes and again after detailed routing, on the flow's
+  extraction (the post-route hold stage), each time at the ends that miss the margin and no others.
+  The clock tree stage repairs none: its placement estimates read the register tree's clock about
+  15 ps early against the macro branch, which put 480 needless hold cells on SRAM inputs in release
+  1.0 (SRAM hold run record).
+- Delay cells that can be lengthened. A0's hold repair uses the three shorter delay cells (HB1 to HB3)
+  only, so each one has a longer cell of the same Vt, one site (0.054 um) wider, that the ECO can put
+  in its place where setup keeps 10 ps.
+- Whitespace. The placement density (0.38 of the free rows) leaves about half of every region's sites
+  free, the macro channels included, and no hold cell is packed in advance. The ECO measures it where
+  it is needed: for every end that misses hold under B0's constraints, the free sites within 2 um in
+  gaps that take a delay cell.
 
 Status
 ------
