@@ -178,10 +178,26 @@ proc slew_classes {corner} {
   return $counts
 }
 
+# Ends under the margin whose worst path holds a delay cell that may be lengthened in place.
+proc ends_with_delay_cell {corner limit} {
+  set count 0
+  foreach path [find_timing_paths -path_delay min -scene $corner -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] && [regexp {^HB[1-3]xp67_} [get_property $cell ref_name]]} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
 set classes_before [dict create]
 foreach corner {SS FF} {
   dict set classes_before hold_$corner [hold_classes $corner 0]
   dict set classes_before hold_margin_$corner [hold_classes $corner $hold_margin]
+  dict set classes_before delay_cell_$corner [ends_with_delay_cell $corner $hold_margin]
   dict set classes_before slew_$corner [slew_classes $corner]
 }
 
@@ -683,7 +699,8 @@ foreach corner {SS FF} {
   foreach {label key} [list "hold ends under 0 ps" hold_$corner] {
     puts $report [format "%s %-22s before %s  after %s" $corner $label [dict get $classes_before $key] [dict get $classes_after $key]]
   }
-  puts $report [format "%s %-22s before %s" $corner "hold ends under $hold_margin ps" [dict get $classes_before hold_margin_$corner]]
+  puts $report [format "%s %-22s before %s (%d with a delay cell on the worst path)" $corner "hold ends under $hold_margin ps" \
+    [dict get $classes_before hold_margin_$corner] [dict get $classes_before delay_cell_$corner]]
   puts $report [format "%s %-22s before %s  after %s" $corner "nets over the slew limit" [dict get $classes_before slew_$corner] [dict get $classes_after slew_$corner]]
 }
 puts $report "\nfixes"

@@ -4,7 +4,9 @@
 The flow's figures come from flow/hold_ends.tcl (one file per parasitics source). Sign-off's come from
 the slack rows of its timing facts (timing/func/CORNER/sta.tsv, in ns). For the N worst ends of each
 corner at sign-off, the script prints how much more slack the flow read than sign-off did: the largest
-difference, the 99th percentile and the mean. Only ends under 40 ps at sign-off are taken. The flow
+difference, the 99th percentile and the mean. Rows named <X do the same for the ends that the flow
+reads under X ps, which are the ends that repair brings to its margin. Only ends under 40 ps at
+sign-off are taken. The flow
 writes ends within 80 ps of failing, so one of them missing from its file means a difference of over
 40 ps, and the script fails.
 """
@@ -48,8 +50,11 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off's timing/func folder")
     parser.add_argument("--flow", action="append", required=True, metavar="NAME=FILE")
     parser.add_argument("--worst", type=int, action="append", default=None)
+    parser.add_argument("--flow-under", type=float, action="append", default=None,
+                        help="also compare the ends that the flow reads under this slack (ps)")
     args = parser.parse_args()
     counts = args.worst or [50, 200, 1000]
+    args.flow_under = args.flow_under or [10.0, 15.0]
     signoff = {}
     for corner in ("SS", "FF"):
         signoff.update(read_signoff("%s/%s/sta.tsv" % (args.signoff, corner), corner))
@@ -71,6 +76,15 @@ def main():
                                                                 diffs[-1], p99, sum(diffs) / len(diffs)))
                 for key in missing:
                     sys.exit("%s: %s end %s at %.2f ps in sign-off is missing" % (path, corner, key[1], signoff[key]))
+            # The ends that the flow itself reads close to failing: those that repair brings to its margin.
+            for limit in args.flow_under:
+                keys = [key for key in flow if key[0] == corner and flow[key] < limit and key in signoff]
+                if not keys:
+                    continue
+                diffs = sorted(flow[key] - signoff[key] for key in keys)
+                p99 = diffs[int(0.99 * (len(diffs) - 1))]
+                print("%-6s %6s %-10s %6d %7d %9.2f %9.2f %9.2f" % (corner, "<%g" % limit, name, len(diffs), 0,
+                                                                diffs[-1], p99, sum(diffs) / len(diffs)))
 
 
 if __name__ == "__main__":
