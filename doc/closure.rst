@@ -32,12 +32,17 @@ congestion         every macro bus along it                              suffix 
                                                                          band), the south pins spread under the notch:
                                                                          467 edges over capacity became 70, all within
                                                                          the reserve (Floorplan rework)
-hold at SRAM       the macro rows' clock branches could tap only nets    the branch may tap the clock port's own net:
-inputs             inside the register tree, too late for the north      north row 38 to 43 ps ahead at FF, south row 32
-                   row                                                   to 36 ps
-hold elsewhere     zero minimum port budgets and short register paths    hold repair with delay cells to a 10 ps margin,
-                   at FF                                                 which B0's hold uncertainty needs: 4,691 cells,
-                                                                         2.60% of cell area
+hold at SRAM       the macro rows' clock branches could tap only nets    the branch may tap the clock port's own net.
+inputs             inside the register tree, too late for the north      Hold repaired at the tree stage on placement
+                   row; then hold repair at the clock tree stage on      estimates read the register tree 15 ps early
+                   placement estimates                                   and put 491 cells there: no hold repair at that
+                                                                         stage, 0 cells (SRAM hold run record)
+hold elsewhere     zero minimum port budgets and short register paths    hold repair with delay cells HB1 to HB3 to 4 ps
+                   at FF                                                 over the 5 ps uncertainty, the measured
+                                                                         difference of the flow's extraction to
+                                                                         sign-off's, on global routes and after routing,
+                                                                         only at ends that miss: 1,206 cells, 0.80% of
+                                                                         cell area (4,691 and 2.60% in release 1.0)
 transition         long nets of the spread placement                     design repair to 160 ps, and to B0's 120 ps on
                                                                          nets whose drivers B0 freezes
 size               QN-only scan flops and the placer's repeaters on      accounted for by class and limit (Bowbells-SCE
@@ -48,27 +53,32 @@ Signed-off figures
 ~~~~~~~~~~~~~~~~~~
 
 SIGNOFF PASS, 28 checks, both modes at SS, TT and FF, from ``make signoff`` on the layout of commit
-4844278 (the figures are in runs/signoff.csv):
+72f6d33 (the figures are in runs/signoff.csv; release 1.0's in brackets):
 
 =================================== ==================================== =============================
 figure                              value                                limit
 =================================== ==================================== =============================
-setup slack, func SS                +50.2 ps                             0
-hold slack, func FF and SS          +8.2 ps, +13.8 ps                    0
+setup slack, func SS                +27.9 ps (+50.2)                     0
+hold slack, func FF and SS          +2.2 ps, +7.7 ps (+8.2, +13.8)       0, 5 ps uncertainty
+hold cells, area                    1,206, 0.80% (4,691, 2.60%)          10% of cell area
 placed WNS before setup repair      -40.3 ps                             -47 ps
-global route overflow               70, 61, 53 gcell edges over the      no overflow (open)
+global route overflow               84, 66, 50 gcell edges over the      no overflow (open)
                                     adjusted capacity, none beyond the
-                                    reserve
-clock insertion delay, SS           319 ps mean, 27.6 ps skew
-clock slew, TT                      39.1 ps                              60 ps
-static IR drop                      VDD 2.43%, VSS 2.41%                 3%
-power at SS, workload               135.6 mW (112.1 mW in the SRAMs)
+                                    reserve (70, 61, 53)
+clock insertion delay, SS           320 ps mean, 25.5 ps skew
+clock slew, TT                      38.8 ps                              60 ps
+static IR drop                      VDD 2.45%, VSS 2.41%                 3%
+power at SS, workload               135.7 mW (135.6)
 router violations, DRC              0, 0
-cells                               84,690 standard cells, 16 SRAMs
+cells                               80,430 standard cells, 16 SRAMs      (84,690)
 die area                            68,637 um2                           69,000 um2
-SLVT share, hold-cell area          7.3%, 2.60%                          32%, 10%
+SLVT share                          10.2% (7.3%)                         32%
 pass_cycles x NUM_MUL / 4           100,086                              160,000
 =================================== ==================================== =============================
+
+Setup fell by 22 ps because the delay cells now come after the global route's setup repair, which then
+ends near its 5 ps target; the A0 hold run record has the trials. The worst setup, hold FF and hold SS
+paths are excerpted in the worst path run record.
 
 The project's checks passed on the same layout: four-state reset, a shift through all eight scan
 chains of the routed netlist, SLVT share and hold-cell area.
@@ -84,6 +94,10 @@ Not checked
 - IR drop is static, with ideal supplies at the bumps. No electromigration or dynamic drop was run.
 - Equivalence and the RTL check hold ``scan_en`` and ``test_mode`` low, and leave ``scan_out`` out.
 - Three control mutants survive in unchanged code, and each leaves every port unchanged.
+- Hold is repaired to 4 ps over the uncertainty on the flow's extraction, which on this layout is at
+  most 3.1 ps optimistic at FF on the ends near that margin, but up to 7.5 ps in the suffix store's
+  channels on ends with more slack (hold correlation run record). An end there that repair brings to
+  the margin could miss at sign-off; none did.
 
 B0
 --
@@ -91,12 +105,12 @@ B0
 Start
 ~~~~~
 
-B0 starts from a copy of A0's final routed database. Under B0's constraints (10 ps of hold
-uncertainty on every clock, 120 ps on every data net, setup unchanged) A0 met hold, with +3.2 ps at FF
-and +8.5 ps at SS on the flow's extraction, because A0's hold repair had padded to B0's 10 ps already.
-296 pins were over 120 ps, up to 125 ps. The clock tree, the macros and the flip-flops are frozen, and
-the ECO may add at most 2,541 instances (3% of A0 without taps and fill) and move a cell by at most
-2 um.
+B0 starts from a copy of A0's final routed database. A0 is closed at its own 5 ps hold uncertainty,
+so under B0's constraints (10 ps of hold uncertainty on every clock, 120 ps on every data net, setup
+unchanged) it misses hold: 22 register ends fail at FF (worst -0.94 ps on the flow's extraction) and
+288 are under the ECO's 4 ps margin, 2 at SS; no SRAM input or port is among them. One net, driven by
+a buffer, is at 120.8 ps. The clock tree, the macros and the flip-flops are frozen, and the ECO may add
+at most 2,413 instances (3% of A0 without taps and fill) and move a cell by at most 2 um.
 
 Violations and their causes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,35 +118,41 @@ Violations and their causes
 ================== ===================================================== ================================================
 class              cause                                                 fix
 ================== ===================================================== ================================================
-transition         drivers sized for A0's 160 ps limit on nets whose     559 drivers upsized in place, legalized within
-                   drivers B0 may resize                                 0.92 um, 1,118 nets routed again
-hold               none missed at 10 ps                                  A0's hold cells are delay cells that B0 could
-                                                                         lengthen in place; none needed it
+hold at registers  B0's 5 ps more uncertainty on ends that met A0's      3 delay cells lengthened in place (the only
+                   margin with less than 5 ps to spare, mostly scan      ones on failing paths), then 295 new delay cells
+                   hops between units with a later capture branch        beside their ends, legalized within 0.61 um
+                                                                         with every other cell locked, and 4 cells
+                                                                         resized by hold repair
+hold at SRAM       none: the worst SRAM input keeps 11.4 ps under B0     none needed
+inputs and ports
+transition         one buffer-driven net at 120.8 ps; nets whose         driver upsized in place; no buffer needed
+                   drivers B0 freezes were held to 120 ps in A0
 ================== ===================================================== ================================================
 
-Nets whose drivers B0 freezes (flip-flops, macros, clock gates) were repaired to 120 ps already in
-A0, so no buffer was needed.
+295 instances were added against the cap of 2,413, no existing cell moved, and 606 nets were routed
+again with no router violation (B0 ECO run record of release 1.1).
 
 Signed-off figures
 ~~~~~~~~~~~~~~~~~~
 
 SIGNOFF PASS, 29 checks with its own configuration (signoff/sce_slice_b0.toml), both modes at SS, TT
-and FF, from the same ``make signoff`` as A0 (figures in runs/signoff.csv, run record in
-runs/b0_signoff.rst):
+and FF, from the same ``make signoff`` as A0 (figures in runs/signoff.csv, run record in the B0 ECO
+run record of release 1.1):
 
 =================================== ==================================== =============================
 figure                              value                                limit
 =================================== ==================================== =============================
-setup slack, func SS                +44.6 ps                             0, 30 ps uncertainty
-hold slack, func FF and SS          +3.2 ps, +8.8 ps                     0, 10 ps uncertainty
-worst data transition               116.7 ps                             120 ps
-instances added                     0                                    2,541
-cells resized, largest move         559, 0.92 um                         2 um
+setup slack, func SS                +20.6 ps                             0, 30 ps uncertainty
+hold slack, func FF and SS          +1.8 ps, +7.1 ps                     0, 10 ps uncertainty
+worst data transition               111.1 ps                             120 ps
+instances added                     295                                  2,413
+cells resized, largest move         8, 0 um; new cells within 0.61 um    2 um
+                                    of their ends
 frozen cells changed                0 of 13,417 macros, flip-flops,      0
                                     clock gates and clock cells
-static IR drop                      VDD 2.43%, VSS 2.41%                 3%
+static IR drop                      VDD 2.45%, VSS 2.41%                 3%
 router violations, DRC              0, 0
-SLVT share, hold-cell area          7.3%, 2.67%                          32%, 10%
+SLVT share, hold-cell area          10.2%, 0.95%                         32%, 10%
 =================================== ==================================== =============================
 
 The project's checks passed on B0: four-state reset, a shift through the eight scan chains of B0's
@@ -143,9 +163,11 @@ Not checked
 
 - What holds for A0 holds for B0: typical-only SRAM views, a sample of DRC windows, LVS without device
   extraction, one set of RC rules, static IR only.
-- The ECO's hold repair by new delay cells and its retry of the router on a pin without access were
-  not needed on this A0, so they have not run on a real case. A trial at a 20 ps hold margin added
-  1,858 cells and stopped when 17 cells could not be legalized within 2 um, so a B0 that needs heavy
-  hold repair would stop rather than finish.
-- The ECO reads the flow's extraction of A0, whose slew figures differ from sign-off's by up to 17 ps,
-  so it repairs to 2% under the limit.
+- The ECO's buffering for transition and its retry of the router on a pin without access were not
+  needed on this A0, so they have not run on a real case.
+- The ECO's 4 ps hold margin covers the flow's extraction on the ends near the margin (at most 3.1 ps
+  optimistic at FF), but in the suffix store's channels the extraction reads up to 7.5 ps more than
+  sign-off on ends with more slack (hold correlation run record). An end there that the ECO brings to
+  the margin could miss at sign-off; none did.
+- The ECO reads the flow's extraction of A0, whose slew figures differ from sign-off's, so it repairs
+  to 2% under the limit.

@@ -590,7 +590,7 @@ order of the A0 layout and rewrites the table above.
 Figures of the signed-off layouts
 ---------------------------------
 
-These figures move with the layout. They come from ``make signoff`` on the layout of commit 4844278
+These figures move with the layout. They come from ``make signoff`` on the layout of commit 72f6d33
 (Closure), A0's sign-off run unless the run column says otherwise.
 
 =================================== ===================================== =======================================
@@ -598,13 +598,13 @@ figure                              value                                 run
 =================================== ===================================== =======================================
 die box                             297.32 x 230.85 um                    A0 sign-off
 notch                               98.33 x 91.53 um                      floorplan check of the same layout
-clk mean insertion delay, SS/TT/FF  318.9 / 251.8 / 216.6 ps              A0 sign-off
-pclk mean insertion delay, SS/TT/FF 54.2 / 41.5 / 35.3 ps                 A0 sign-off
-clock skew, clk port skew           27.6 ps, 10.9 ps to the mean (FF)     A0 sign-off
-static IR drop, five points a bump  VDD 2.43%, VSS 2.41%                  A0 and B0 sign-off
+clk mean insertion delay, SS/TT/FF  319.8 / 252.4 / 217.1 ps              A0 sign-off
+pclk mean insertion delay, SS/TT/FF 54.2 / 41.6 / 35.4 ps                 A0 sign-off
+clock skew, clk port skew           25.5 ps, 10.9 ps to the mean (FF)     A0 sign-off
+static IR drop, five points a bump  VDD 2.45%, VSS 2.41%                  A0 and B0 sign-off
 static IR drop, one point a bump    VDD 4.10%, VSS 3.43%                  partial sign-off run (``--only ir``)
-                                                                          on the A0 layout
-setup slack, hold slack, A0         +50.2 ps (func, SS), +8.2 ps (FF)     A0 sign-off
-setup slack, hold slack, B0         +44.6 ps (func, SS), +3.2 ps (FF, 10  B0 sign-off
+                                                                          on the release 1.0 A0 layout
+setup slack, hold slack, A0         +27.9 ps (func, SS), +2.2 ps (FF)     A0 sign-off
+setup slack, hold slack, B0         +20.6 ps (func, SS), +1.8 ps (FF, 10  B0 sign-off
                                     ps uncertainty)
 =================================== ===================================== =======================================

@@ -4,7 +4,8 @@
 The report is one of sign-off's path reports (timing/MODE/CORNER/setup.rpt or hold.rpt), in ns. The
 script takes the path with the least slack, optionally within one path group, and prints its start,
 end, group and slack, then, in ps: the launch clock's latency at the start register, the data path
-from that clock pin to the end pin, the wire into the end pin (sign-off's reports list output pins
+from that clock pin (or, for a port, from the port after its external delay) to the end pin, the wire
+into the end pin (sign-off's reports list output pins
 only, so every other wire counts with the cell that it feeds), the capture clock's latency and edge,
 the uncertainty, the common path credit and the library's setup or hold time. The data path's lines
 follow, as the report gives them. A report with no path, or a path it cannot read, fails.
@@ -40,9 +41,13 @@ def parse(block, source):
     if arrival_at is None or required_at is None:
         sys.exit("%s: path to %s has no arrival or required time" % (source, path["end"]))
     launch = None
-    cells = wires = 0.0
+    cells = wires = external = 0.0
     data_lines = []
     for line in lines[:arrival_at]:
+        if line.rstrip().endswith("input external delay"):
+            external = float(line.split()[0]) * 1000.0
+            data_lines.append(line)
+            continue
         pin = re.match(r"^\s*(?:(\d+)\s+(" + NUMBER + r")\s+)?(" + NUMBER + r")\s+(" + NUMBER + r")\s+(" + NUMBER
                        + r")\s+[\^v]\s+(\S+)\s+\((\S+)\)", line)
         if not pin:
@@ -79,7 +84,7 @@ def parse(block, source):
             capture = float(re.findall(NUMBER, line)[-1]) * 1000.0
         elif line.strip().endswith("max_delay") or line.strip().endswith("min_delay"):
             capture = float(words[1]) * 1000.0
-    path.update(edge=edge, launch=launch, cells=cells, wires=wires, capture=capture, uncertainty=uncertainty, credit=credit,
+    path.update(external=external, edge=edge, launch=launch, cells=cells, wires=wires, capture=capture, uncertainty=uncertainty, credit=credit,
                 library=library, lines=data_lines)
     return path
 
@@ -100,6 +105,9 @@ def main():
     print("start   %s" % worst["start"])
     print("end     %s" % worst["end"])
     print("group   %s (%s), slack %.1f ps" % (worst["group"], worst["type"], worst["slack"]))
+    if worst["external"]:
+        print("the start is a port: its external delay of %.1f ps counts from the launch clock's latency at the "
+              "SDC's reference register" % worst["external"])
     print("launch clock latency %.1f, data path %.1f (end wire %.1f), capture clock latency %.1f after the edge "
           "at %.1f, skew %+.1f, uncertainty %.1f, common path %.1f, library %.1f (ps)" % (
               worst["launch"], worst["cells"] + worst["wires"], worst["wires"], worst["capture"] - worst["edge"],

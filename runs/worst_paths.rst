@@ -1,0 +1,173 @@
+Worst paths of the signed-off layouts
+=====================================
+
+``scripts/worst_paths.py`` takes the worst path of one of sign-off's path reports (the func mode's
+setup report at SS and hold reports at FF and SS) and gives its start, end and slack, and how its time
+splits between the launch clock's latency, the data path, the capture clock's latency and the rest of
+the check. Sign-off's reports list output pins only, so each wire counts with the cell that it feeds,
+except the wire into the end pin. Latencies are in ps from the clock edge; skew is the capture latency
+less the launch latency.
+
+A0, release 1.1 layout (commit 72f6d33)
+---------------------------------------
+
+From the sign-off run of ``make signoff`` on that layout (SIGNOFF PASS, 28 checks).
+
+Setup at SS
+~~~~~~~~~~~
+
+::
+
+    start   u_prefix.ck_xr[64]$_DFF_P_
+    end     u_prefix.ck_bl[76]$_DFF_P_
+    group   clk (max), slack 27.9 ps
+    launch clock latency 350.8, data path 819.8 (end wire 0.1), capture clock latency 299.0 after the edge at 937.0, skew -51.8, uncertainty -30.0, common path 27.7, library -35.2 (ps)
+        0.0315    0.0009    0.3508 ^ u_prefix.ck_xr[64]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+        4    3.5166    0.0690    0.1102    0.4610 ^ u_prefix.ck_xr[64]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+        6    3.6533    0.0476    0.0362    0.4972 v rebuffer27712/Y (INVx1_ASAP7_75t_L)
+        1    2.1393    0.0283    0.0519    0.5491 v _061931_/Y (AO32x1_ASAP7_75t_L)
+        3    2.6408    0.0870    0.0492    0.5982 ^ _062013_/CON (FAx1_ASAP7_75t_L)
+        2    1.4638    0.0575    0.0309    0.6292 v _062013_/SN (FAx1_ASAP7_75t_L)
+        2    1.3137    0.0153    0.0359    0.6650 v _062072_/Y (OR2x2_ASAP7_75t_L)
+        4    3.2844    0.0250    0.0387    0.7037 v _062074_/Y (MAJx2_ASAP7_75t_L)
+        2    2.0594    0.0292    0.0542    0.7579 v _062078_/Y (AO331x1_ASAP7_75t_L)
+        2    3.3550    0.0231    0.0382    0.7961 v _062082_/Y (OA21x2_ASAP7_75t_L)
+        2    2.1198    0.0353    0.0235    0.8196 ^ _071619_/Y (OAI21x1_ASAP7_75t_L)
+        2    1.2644    0.0186    0.0236    0.8432 ^ _071620_/Y (AO21x1_ASAP7_75t_SL)
+        4    3.4301    0.0236    0.0258    0.8690 ^ _071622_/Y (AO21x2_ASAP7_75t_SL)
+        4    2.5724    0.0314    0.0276    0.8966 ^ _079153_/Y (AO21x1_ASAP7_75t_SL)
+        4    2.5153    0.0309    0.0269    0.9235 ^ _079154_/Y (AO21x1_ASAP7_75t_SL)
+        3    2.1291    0.0290    0.0317    0.9552 ^ _079155_/Y (AO32x1_ASAP7_75t_SL)
+        3    2.2664    0.0309    0.0338    0.9890 ^ _079156_/Y (AND3x1_ASAP7_75t_SL)
+        4    3.8892    0.0384    0.0195    1.0086 v _094178_/Y (OAI21x1_ASAP7_75t_SL)
+        7    7.0025    0.0332    0.0373    1.0459 v rebuffer36873/Y (BUFx2_ASAP7_75t_SL)
+        1    0.6648    0.0147    0.0354    1.0812 v _094598_/Y (OA22x2_ASAP7_75t_L)
+        2    1.6257    0.0217    0.0311    1.1123 v _094607_/Y (AO21x1_ASAP7_75t_L)
+        1    0.6484    0.0208    0.0477    1.1601 v _094623_/Y (OA332x1_ASAP7_75t_L)
+        1    0.7037    0.0143    0.0104    1.1704 ^ _094624_/Y (INVx1_ASAP7_75t_SL)
+        0.0143    0.0001    1.1705 ^ u_prefix.ck_bl[76]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+
+- Dominant part: the data path, 820 ps through a 24-cell carry chain of the checkpoint logic (the
+  challenge's modular product, ck_xr to ck_bl). The clock costs 24 ps more: the launch register sits
+  behind the prefix unit's group 2 clock gate and the capture register behind its group 0 gate, and
+  the group 2 branch arrives 51.8 ps later, of which the common path gives back 27.7 ps. The launch
+  register is an x1 RVT scan flop that drives four loads with 110 ps from clock to output.
+- Next: balance the prefix unit's gated branches against each other (the tree builder balances gated
+  branches only coarsely), for example with a delay on the group 0 branch's root, and let setup repair
+  size the launching flop. A register stage inside the modular product would cost a clock of the
+  21-cycle challenge budget (18 used at NUM_MUL 3).
+
+Hold at FF
+~~~~~~~~~~
+
+::
+
+    start   u_suffix_builder.result_count[1]$_DFFE_PP_
+    end     u_cycle_store.index_held[3][127]$_DFF_P_
+    group   clk (min), slack 2.2 ps
+    launch clock latency 199.4, data path 42.0 (end wire 0.2), capture clock latency 238.1 after the edge at 0.0, skew +38.7, uncertainty 5.0, common path -10.5, library 6.7 (ps)
+        0.0170    0.0016    0.1994 ^ u_suffix_builder.result_count[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+        3    2.3981    0.0229    0.0418    0.2413 v u_suffix_builder.result_count[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+        0.0229    0.0002    0.2415 v u_cycle_store.index_held[3][127]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+
+- Dominant part: the clock. The path is a scan hop from a suffix builder register to a
+  cycle store register, QN straight to SI in 42 ps, and the capture register's branch is 38.7 ps later than
+  the launch register's; the common path gives back 10.5 ps.
+- Next: order the scan chains so that a hop between units joins registers on the same clock branch, or
+  stitch by clock leaf as well as by place; B0's ECO gives such hops a delay cell.
+
+Hold at SS
+~~~~~~~~~~
+
+::
+
+    start   u_prefix.limb_select[0][4]$_DFF_P_
+    end     u_round_acc.g_queue[0].value[47]$_DFF_P_
+    group   clk (min), slack 7.7 ps
+    launch clock latency 294.8, data path 52.9 (end wire 0.3), capture clock latency 350.1 after the edge at 0.0, skew +55.3, uncertainty 5.0, common path -21.3, library 6.4 (ps)
+        0.0333    0.0029    0.2948 ^ u_prefix.limb_select[0][4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+        2    2.2931    0.0341    0.0526    0.3475 v u_prefix.limb_select[0][4]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+        0.0341    0.0003    0.3478 v u_round_acc.g_queue[0].value[47]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+
+- Dominant part: the clock again, on a scan hop from the prefix unit to the round accumulator: the
+  capture branch is 55.3 ps later than the launch branch, and the data path is 52.9 ps.
+- Next: as at FF, scan order by clock branch.
+
+B0 on that A0
+-------------
+
+From B0's sign-off run in the same ``make signoff`` (SIGNOFF PASS, 29 checks), with B0's 10 ps hold
+uncertainty.
+
+Setup at SS
+~~~~~~~~~~~
+
+::
+
+    start   rec_valid
+    end     u_ingest.count[3]$_DFFE_PP_
+    group   clk (max), slack 20.6 ps
+    the start is a port: its external delay of 470.0 ps counts from the launch clock's latency at the SDC's reference register
+    launch clock latency 343.5, data path 348.7 (end wire 0.1), capture clock latency 292.9 after the edge at 937.0, skew -50.6, uncertainty -30.0, common path 0.0, library -17.2 (ps)
+        0.0349    0.0007    0.3435 ^ u_suffix_store.wdata[309]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+        0.4700    0.8135 ^ input external delay
+        1    0.3933    0.0126    0.0009    0.8144 ^ rec_valid (in)
+        1    3.1314    0.0753    0.0552    0.8696 ^ input34749/Y (HB1xp67_ASAP7_75t_R)
+        4   12.7637    0.0429    0.0364    0.9059 ^ _065828_/Y (AND2x4_ASAP7_75t_SL)
+        3   11.7067    0.0283    0.0354    0.9413 ^ rebuffer36498/Y (BUFx6f_ASAP7_75t_SL)
+        1    0.5819    0.0186    0.0446    0.9860 ^ _074120_/Y (AND5x1_ASAP7_75t_SL)
+        1    0.6391    0.0190    0.0364    1.0224 ^ _074121_/Y (AND5x1_ASAP7_75t_SL)
+        1    1.2908    0.0231    0.0312    1.0536 ^ _074309_/Y (AND4x1_ASAP7_75t_SL)
+        3    7.5467    0.0350    0.0191    1.0727 v rebuffer35777/Y (INVx2_ASAP7_75t_SL)
+        11    8.3474    0.0405    0.0402    1.1129 v _081527_/Y (AND2x2_ASAP7_75t_SL)
+        1    0.6800    0.0123    0.0233    1.1362 v _081531_/Y (AND4x1_ASAP7_75t_SL)
+        1    0.7075    0.0133    0.0259    1.1621 v _081532_/Y (AO21x1_ASAP7_75t_L)
+        0.0133    0.0001    1.1622 v u_ingest.count[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+
+- Dominant part: the port budget. ``rec_valid`` arrives 470 ps after the SDC's reference register's
+  clock (half the period, as the interface gives it), the capture register's clock is 50.6 ps earlier
+  than that reference, and the ingest counter's enable takes 349 ps through eight cells. The ECO's
+  hold repair made the port buffer a delay cell (55 ps where A0's BUFx3 took less), which is why B0's
+  worst setup path differs from A0's.
+- Next: put the hold delay for ``rec_valid``'s short path on the branch that needs it rather than on
+  the port buffer that feeds the counter's enable, and flatten the enable's AND tree; the budget
+  itself is the interface's.
+
+Hold at FF
+~~~~~~~~~~
+
+::
+
+    start   u_suffix_builder.g_slot[2].u[113]$_DFF_P_
+    end     u_cycle_store.index_addr[3][1]$_DFF_P_
+    group   clk (min), slack 1.8 ps
+    launch clock latency 200.2, data path 39.1 (end wire 0.3), capture clock latency 232.9 after the edge at 0.0, skew +32.7, uncertainty 10.0, common path -10.5, library 5.3 (ps)
+        0.0121    0.0007    0.2002 ^ u_suffix_builder.g_slot[2].u[113]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+        2    1.9416    0.0207    0.0388    0.2391 v u_suffix_builder.g_slot[2].u[113]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+        0.0208    0.0003    0.2394 v u_cycle_store.index_addr[3][1]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+
+- Dominant part: the clock. Another scan hop from the suffix builder into the cycle store, QN straight
+  to SI in 39 ps, with the capture branch 32.7 ps later; the ECO brought it to its 4 ps margin on its
+  own extraction, and sign-off reads +1.8 ps.
+- Next: scan order by clock branch, as for A0; in the ECO, a margin that also covers these channel
+  ends (hold correlation run record).
+
+Hold at SS
+~~~~~~~~~~
+
+::
+
+    start   u_round_acc.phase[3]$_DFFE_PP_
+    end     u_prefix.ck_xr[21]$_DFF_P_
+    group   clk (min), slack 7.1 ps
+    launch clock latency 292.9, data path 66.4 (end wire 0.7), capture clock latency 351.4 after the edge at 0.0, skew +58.5, uncertainty 10.0, common path -21.3, library 12.2 (ps)
+        0.0278    0.0011    0.2929 ^ u_round_acc.phase[3]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
+        1    0.9059    0.0226    0.0440    0.3369 v u_round_acc.phase[3]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_SL)
+        2    2.1901    0.0177    0.0111    0.3481 ^ rebuffer24884/Y (INVx2_ASAP7_75t_SL)
+        4    7.1977    0.0191    0.0106    0.3587 v _065186_/Y (INVx4_ASAP7_75t_SL)
+        0.0192    0.0007    0.3594 v u_prefix.ck_xr[21]$_DFF_P_/SI (SDFHx2_ASAP7_75t_R)
+
+- Dominant part: the clock, on a scan hop from the round accumulator into the prefix unit: the capture
+  branch (behind a prefix clock gate) is 58.5 ps later than the launch branch.
+- Next: balance the prefix unit's gated branches against the free tree, which would help A0's worst
+  setup path too.

@@ -15,11 +15,14 @@ output under the notch. doc/images/sce_slice_placed.png shows the placed cells a
 doc/images/sce_slice_congestion.png the gcell edges that the first global route left over the
 adjusted capacity (`make congestion_picture`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit c13c00e. From a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` built
-and signed off both revisions with the release bars in 61 minutes: SIGNOFF PASS for A0 (29 checks) and
-for B0 (30 checks), with the project's checks passing on both (runs/release_1_0.rst). It hands over two
+Release 1.0 is commit c13c00e (runs/release_1_0.rst). Its A0 repaired hold to B0's 10 ps, so its B0
+ECO needed no hold repair.
+
+Release 1.1 closes A0 at its own limits and lets the B0 ECO take B0's hold and transition. It is being
+made from this commit: `make signoff SIGNOFF_FLAGS=--release` from a clean clone, then `make views` for
+both revisions. Until its record is in runs/, release 1.0 is the released one. It hands over two
 revisions, each built by the flow from committed files:
 
 - A0, from the RTL: GDS, LEF, Liberty for SS, TT and FF, SPEF for each corner, netlist and the SDC of
@@ -32,45 +35,55 @@ integrator needs, and doc/closure.rst the closure of each revision.
 
 ## Targets and results
 
-Figures come from `make signoff` on the layout of commit 4844278: A0's sign-off run gave SIGNOFF PASS
-(28 checks, both modes at SS, TT and FF, recorded in runs/signoff.csv), and B0's SIGNOFF PASS (29 checks, with its own configuration signoff/sce_slice_b0.toml). Placement
-figures are from the same run's placement stage. The release run at c13c00e rebuilt the same layouts
-and matched these figures within the record check's 2%.
+Figures come from `make signoff` on the layout of commit 72f6d33: A0's sign-off run gave SIGNOFF PASS
+(28 checks, both modes at SS, TT and FF, recorded in runs/signoff.csv), and B0's SIGNOFF PASS (29
+checks, with its own configuration signoff/sce_slice_b0.toml). Placement figures are from the same
+run's placement stage. Release 1.0's figures are in brackets where they moved.
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS 0.63 V 100 C, 30 ps setup uncertainty | setup +50.2 ps | setup +44.6 ps | sign-off slack |
-| hold | A0 5 ps, B0 10 ps uncertainty, SS and FF | +8.2 ps at FF | +3.2 ps at FF | sign-off slack |
-| data transition | A0 160 ps, B0 120 ps | no violation | no violation (worst 116.7 ps) | sign-off electrical |
-| placed timing | WNS before setup repair no worse than -47 ps | -40.3 ps (+39.4 ps after) | | placement stage |
-| global route | no overflow at the stock reserve | 70 gcell edges over, all within the reserve (open) | | global route stage |
+| clock | 0.937 ns (1.067 GHz) at SS 0.63 V 100 C, 30 ps setup uncertainty | setup +27.9 ps (+50.2) | setup +20.6 ps (+44.6) | sign-off slack |
+| hold | A0 5 ps, B0 10 ps uncertainty, SS and FF | +2.2 ps at FF, +7.7 ps at SS (+8.2, +13.8) | +1.8 ps at FF, +7.1 ps at SS (+3.2, +8.8) | sign-off slack |
+| data transition | A0 160 ps, B0 120 ps | no violation | no violation (worst 111.1 ps) | sign-off electrical |
+| placed timing | WNS before setup repair no worse than -47 ps | -40.3 ps | | placement stage |
+| global route | no overflow at the stock reserve | 84 gcell edges over on the first pass, 50 at the end, all within the reserve (open) | | global route stage |
 | throughput | pass_cycles x multipliers / 4 at most 160,000 | 133,448 x 3 / 4 = 100,086 | same RTL | bench `+test=workload` |
 | die area | at most 69,000 um2, 53% utilization of the L | 68,637 um2 (297.32 x 230.85 um), 53.00% | same | sign-off size, `make check_floorplan` |
-| size | measured account (doc/plan.rst Size) | 55,543 synthesized, 84,690 routed | +0 instances | sign-off size, `scripts/cell_account.py` |
-| SLVT share | at most 32% of cells | 7.3% | 7.3% | `make cell-check` |
-| hold-buffer area | under 10% of cell area | 2.60% (4,691 cells) | 2.67% | `make cell-check` |
-| static IR drop | 3% per rail at SS, 4 mW per macro | VDD 2.43%, VSS 2.41% | VDD 2.43%, VSS 2.41% | sign-off ir |
-| clock slew | 60 ps at TT | 39.1 ps | CLKno violation (worst 116.7 ps) | sign-off clocks |
+| size | measured account (doc/plan.rst Size) | 55,543 synthesized, 80,430 routed (84,690) | +295 instances | sign-off size, `scripts/cell_account.py` |
+| SLVT share | at most 32% of cells | 10.2% (7.3%) | 10.2% | `make cell-check` |
+| hold-buffer area | under 10% of cell area | 0.80%, 1,206 cells (2.60%, 4,691) | 0.95%, 1,501 cells | `make cell-check` |
+| static IR drop | 3% per rail at SS, 4 mW per macro | VDD 2.45%, VSS 2.41% | VDD 2.45%, VSS 2.41% | sign-off ir |
+| clock slew | 60 ps at TT | 38.8 ps | same tree | sign-off clocks |
 | DRC and LVS | no class of error beyond a stock block's | clean | clean | sign-off drc, lvs |
 | challenge to checkpoints | at most 21 cycles | assertion live in every run, NUM_MUL 3 to 6 | same RTL | RTL assertion |
-| B0 growth and moves | at most 3% more instances (2,541), 2 um | | 0 added, 559 resized, 0.92 um largest move | `make eco-check` |
+| B0 growth and moves | at most 3% more instances (2,413), 2 um | | 295 added, 8 resized, 0 um moved, new cells within 0.61 um of their ends | `make eco-check`, ECO stage |
 
 IR drop is judged with each bump fed as five points along 16 um of its M9 strap, the footprint of a
-bump's pad. With one point per bump the A0 rails read 4.10% and 3.43% (runs/floorplan_rework.rst).
+bump's pad. With one point per bump the release 1.0 A0 rails read 4.10% and 3.43%
+(runs/floorplan_rework.rst); that run was not repeated on this layout.
 
 ## Status
 
 Closed:
 - Specification (doc/plan.rst, doc/algorithm.rst, doc/interface.rst) and review table
-  (doc/design_review.rst, with the F and D rows of the rework).
+  (doc/design_review.rst, with the F, D and G rows).
 - Reference model with self-checks and an independent direct evaluation (`make model-check`).
 - Full RTL at every lane count from 3 to 6 with the early selects, and the self-checking testbench:
   twelve runs pass at NUM_MUL 3 to 6, with coverage and mutant bars met (`make function-ci`,
   `make bench-num-mul`).
 - Flow from synthesis to GDS on the reworked L-shaped floorplan, with scan in eight chains. A0 and B0
   signed off by one `make signoff`.
-- The B0 ECO as a scripted stage (eco/), its own configuration (signoff/sce_slice_b0.toml) and the ECO
-  check (`make eco-check`: growth, moves, frozen cells).
+- A0 closed at its own hold limit: hold repaired to 4 ps over its 5 ps uncertainty, the measured
+  difference between the flow's extraction and sign-off's (`make hold-correlation`,
+  runs/hold_correlation.rst), on global routes and again after routing, with none at the clock tree
+  stage (runs/a0_hold.rst).
+- Hold at the SRAM inputs: the cause of the 491 cells of release 1.0 found (repair on placement
+  estimates at the clock tree stage) and removed; 0 now (`make sram-hold`, runs/sram_hold.rst).
+- The B0 ECO as a scripted stage (eco/) that takes B0's hold and transition violations by class,
+  lengthens delay cells, adds delay cells beside their ends within 2 um and fails on anything left;
+  its own configuration (signoff/sce_slice_b0.toml) and the ECO check (`make eco-check`: growth, moves,
+  frozen cells). Its record on this A0: runs/b0_eco_1_1.rst.
+- The worst setup and hold paths of both signed-off layouts (runs/worst_paths.rst).
 - Hand-off views (`make views`), the generated pin table and the integration notes.
 - The project's own checks: SLVT share and hold-cell area (`make cell-check`), a four-state run in
   which no handshake or APB output is unknown after reset (`make xcheck`), a shift through all eight
@@ -78,11 +91,13 @@ Closed:
   pin order check. Each was seen to fail on a broken copy, and all pass on both layouts.
 
 Open:
-- Global routing at the stock reserve leaves 70 gcell edges over the adjusted capacity on the first
-  pass and 53 at the end, each within the reserve. Detailed routing ends clean. Eleven floorplan trials
-  did not clear it (runs/floorplan_rework.rst).
-- The hold cells at SRAM inputs rose from 287 to 491, and the south macro row's clock lead is 32 to 36
-  ps against the planned 40.
+- Release 1.1's own run from a clean clone and its views are not yet recorded.
+- Global routing at the stock reserve leaves 84 gcell edges over the adjusted capacity on the first
+  pass and 50 at the end, each within the reserve. Detailed routing ends clean. Eleven floorplan trials
+  on release 1.0 did not clear it (runs/floorplan_rework.rst).
+- The flow's extraction reads up to 7.5 ps more hold slack than sign-off's in the suffix store's
+  channels, above the 4 ps margin, on ends that repair has not needed to touch; near the margin it is
+  within 3.1 ps (runs/hold_correlation.rst).
 - Three control mutants survive in unchanged code. Each leaves every port unchanged.
 - Equivalence in CI compares the placed netlist with the word-level copy of the RTL that synthesis
   writes, since the direct comparison gave no answer in 13 minutes (runs/equiv_first_rtl.rst).
@@ -101,6 +116,8 @@ lists for synthesis, layout, simulation and equivalence. tools/ holds every comm
 | `make bench` | `signoff run signoff/sce_slice.toml --only lock,design,bench` |
 | `make detail_place` | synthesis, floorplan, power grid, scan and placement into build/flow |
 | `make signoff` | A0 to GDS and its whole sign-off, the project's checks, then the B0 ECO, B0's sign-off and checks; `SIGNOFF_FLAGS` (default `--record`) goes to both sign-off runs |
+| `make hold-correlation` | after a sign-off run: the flow's hold slack on global routes and on its extraction against sign-off's, end by end |
+| `make sram-hold` | hold at the SRAM inputs by row and macro, at the clock tree stage and on the final layout |
 | `make b0` | the B0 ECO on a copy of A0's final database, to GDS and picture in build/b0 |
 | `make views` | hand-off views of A0 and B0 outside the checkout |
 | `make cases` | regenerates tests/cases from the model |
