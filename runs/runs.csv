@@ -14,3 +14,9 @@ a0_rework,clock_tree,29.38,0,10.02,,,,"north macro row 38-43 ps ahead at FF, sou
 a0_rework,global_route,36.61,0,10.79,53,,,"-1.46 before repair; overflow 70/61/53 gcell edges over the adjusted capacity at the stock reserve, none beyond it"
 a0_rework,detailed_route,41.47,0,8.22,,0,,"extracted; signals on M2 to M7"
 a0_rework,final,41.25,0,8.20,,0,11237,"extracted, after fill; 84,690 cells, 4,691 hold cells (491 at SRAM inputs)"
+a0_1_1,placement,39.36,0,-6.40,0.100,,,"layout of 72f6d33; placement as a0_rework"
+a0_1_1,clock_tree,29.37,0,-55.42,,,,"no hold repair at this stage; the tree and macro branch as a0_rework"
+a0_1_1,global_route,6.59,0,4.28,50,,,"-5.76 before repair; hold to 4 ps only at the 770 ends that missed (1,175 delay cells), setup repaired again after; overflow 84/66/50 gcell edges over the adjusted capacity, none beyond the reserve"
+a0_1_1,detailed_route,18.52,0,-2.80,,0,,"extracted; 17 ends under the 4 ps margin (16 at FF)"
+a0_1_1,post_route_hold,18.52,0,4.09,,0,,"extracted after the post-route hold stage: 18 delay cells, 36 nets routed again; hold +4.97 SS, +4.09 FF"
+a0_1_1,final,18.29,0,4.06,,0,10942,"extracted, after fill; 80,430 cells, 1,206 hold cells (0 at SRAM inputs); sign-off setup +27.9, hold +2.19 FF"
