@@ -390,11 +390,16 @@ A0 is closed at A0's own limits. What it keeps for B0 is room, not B0's margin:
   1.0 (SRAM hold run record).
 - Delay cells that can be lengthened. A0's hold repair uses the three shorter delay cells (HB1 to HB3)
   only, so each one has a longer cell of the same Vt, one site (0.054 um) wider, that the ECO can put
-  in its place where setup keeps 10 ps.
+  in its place where setup keeps 10 ps. The release 1.1 A0 holds 294 HB1, 701 HB2, 214 HB3 and no HB4.
+  Few of them sit on the paths that B0 needs to mend, since A0 pads only the ends that miss its own
+  margin: 3 of the 288 ends under the ECO's margin at FF had one, and the ECO lengthened all three.
 - Whitespace. The placement density (0.38 of the free rows) leaves about half of every region's sites
   free, the macro channels included, and no hold cell is packed in advance. The ECO measures it where
   it is needed: for every end that misses hold under B0's constraints, the free sites within 2 um in
-  gaps that take a delay cell.
+  gaps that take a delay cell. On the release 1.1 A0, the 22 ends that miss hold under B0 have 558 to
+  812 such sites (median 688); the tightest, in the cycle store's channel, has about 30 um of
+  free row within reach. The ECO placed its 295 new delay cells within 0.61 um of their ends (B0 ECO
+  run record of release 1.1).
 
 Status
 ------
