@@ -20,10 +20,11 @@ adjusted capacity (`make congestion_picture`).
 Release 1.0 is commit c13c00e (runs/release_1_0.rst). Its A0 repaired hold to B0's 10 ps, so its B0
 ECO needed no hold repair.
 
-Release 1.1 closes A0 at its own limits and lets the B0 ECO take B0's hold and transition. It is being
-made from this commit: `make signoff SIGNOFF_FLAGS=--release` from a clean clone, then `make views` for
-both revisions. Until its record is in runs/, release 1.0 is the released one. It hands over two
-revisions, each built by the flow from committed files:
+Release 1.1 is commit d5370ff. It closes A0 at its own limits and lets the B0 ECO take B0's hold and
+transition. From a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` built and signed off both
+revisions with the release bars in 63 minutes: SIGNOFF PASS for A0 (29 checks) and for B0 (30 checks),
+with the project's checks passing on both, and `make views` built the views of both (48 checks passed;
+runs/release_1_1.rst). It hands over two revisions, each built by the flow from committed files:
 
 - A0, from the RTL: GDS, LEF, Liberty for SS, TT and FF, SPEF for each corner, netlist and the SDC of
   each mode (`make views REVISION=a0`).
@@ -38,7 +39,8 @@ integrator needs, and doc/closure.rst the closure of each revision.
 Figures come from `make signoff` on the layout of commit 72f6d33: A0's sign-off run gave SIGNOFF PASS
 (28 checks, both modes at SS, TT and FF, recorded in runs/signoff.csv), and B0's SIGNOFF PASS (29
 checks, with its own configuration signoff/sce_slice_b0.toml). Placement figures are from the same
-run's placement stage. Release 1.0's figures are in brackets where they moved.
+run's placement stage. The release run at d5370ff rebuilt the same layouts (the same DEF files) and gave
+the same figures. Release 1.0's figures are in brackets where they moved.
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
@@ -91,7 +93,6 @@ Closed:
   pin order check. Each was seen to fail on a broken copy, and all pass on both layouts.
 
 Open:
-- Release 1.1's own run from a clean clone and its views are not yet recorded.
 - Global routing at the stock reserve leaves 84 gcell edges over the adjusted capacity on the first
   pass and 50 at the end, each within the reserve. Detailed routing ends clean. Eleven floorplan trials
   on release 1.0 did not clear it (runs/floorplan_rework.rst).
