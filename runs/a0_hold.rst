@@ -35,7 +35,7 @@ g4    g2, and hold repair only at ends that miss the   1,206  0     +6.6    +18.
 - g1: without the tree stage's repair, the SRAM inputs took 194 hold cells instead of 491 (SRAM hold
   run record). Global route setup fell to +9.7 ps, because the 4,333 delay cells came after the last
   setup repair and took its slack. Hold at FF stayed at +7.3 ps on a 4 ps margin: the repair, by
-  default, also pads ends that meet the margin (the layout tool's message RSZ-9495), so B0 still found
+  default, also pads ends that meet the margin (Tools, Notes), so B0 still found
   only 6 ends under its margin.
 - g3: the hold repair's own setup margin changed nothing; the layout was identical to g1.
 - g2: a second setup repair after hold, which may not take buffers out, brought global route setup

@@ -120,6 +120,6 @@ Not exercised
 -------------
 
 - The ECO's buffering for transition: the one net over the limit was cleared by resizing its driver.
-- The router's retry on a pin without access (DRT-1231): the route ran clean at once.
+- The router's retry on a pin without access (Tools, Notes): the route ran clean at once.
 - A new cell that cannot be legalized within 2 um: none was. The stage fails on one, naming it with
   the free sites around its place (build/b0/reports/b0_far_cells.rpt).

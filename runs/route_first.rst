@@ -31,13 +31,8 @@ taps and 139,816 fill cells.
 - No net driven by a flop, macro or clock gate is over 120 ps. 215 other nets lie between 120 and
   160 ps.
 
-::
-
-    [INFO CTS-0901]  Latency 308.6 - 327.7 ps, skew 19.1 ps, largest slew at a register 51.9 ps, wire 36165 um
-    [WARNING CTS-0928] By the timer the registers of clk lie 71.1 ps apart, over all ways and edges, derates included.
-    [INFO GRT-9010] 73 gcell edges exceed the adjusted capacity by 73 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (171.0, 92.3) (173.3, 94.6) um: 110% of what detailed routing can fill; 2.8% of the die is above 100%.
-    [INFO DRT-0199]   Number of violations = 0.
+The layout tool's own lines for the tree, the global route and the detailed route of this run are in
+tools/logs/route_first.txt.
 
 Macro clock branch
 ------------------
