@@ -42,6 +42,9 @@ eco-check:
 B0_SIGNOFF_CONFIG = signoff/sce_slice_b0.toml
 signoff-b0: b0
 	env -u SCE_MODE signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+	$(MAKE) clock-skew CLOCK_NAME="B0, sign-off extraction" CLOCK_LAYOUT=$(B0_FINAL)/sce_slice_b0.odb \
+	  SDC_FILE=$(B0_SDC) CLOCK_REPORT=$(B0_DIR)/reports/clock_skew LOGS_DIR=$(B0_DIR)/logs \
+	  CLOCK_SPEF_SS=build/signoff/sce_slice_b0/parasitics/SS.spef CLOCK_SPEF_FF=build/signoff/sce_slice_b0/parasitics/FF.spef
 	$(MAKE) xcheck
 	$(MAKE) scan-check NETLIST=$(B0_FINAL)/sce_slice_b0.v
 	$(MAKE) cell-check LAYOUT=$(B0_FINAL)/sce_slice_b0.def

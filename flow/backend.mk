@@ -61,6 +61,8 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
 signoff: $(FINAL_DIR)/sce_slice.gds
 	env -u SCE_MODE signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+	$(MAKE) clock-skew CLOCK_NAME="A0, sign-off extraction" \
+	  CLOCK_SPEF_SS=build/signoff/sce_slice/parasitics/SS.spef CLOCK_SPEF_FF=build/signoff/sce_slice/parasitics/FF.spef
 	$(MAKE) xcheck
 	$(MAKE) scan-check NETLIST=$(FINAL_DIR)/sce_slice.v
 	$(MAKE) cell-check LAYOUT=$(FINAL_DIR)/sce_slice.def
@@ -84,6 +86,23 @@ hold-correlation:
 	  > $(REPORTS_DIR)/hold_correlation.rpt; status=$$?; cat $(REPORTS_DIR)/hold_correlation.rpt; exit $$status
 
 .PHONY: hold-correlation
+
+# CLOCK SKEW
+# Clock branch arrivals and the local skew of timed register pairs of a final layout, against the
+# register tree's budget (plan, Clocks, resets and modes). make signoff reads sign-off's extraction of
+# each corner; by default the flow's own is read at both.
+CLOCK_SKEW_BUDGET = --branch 10 7 --local 30 20 --tree 40 28
+CLOCK_LAYOUT ?= $(RESULTS_DIR)/9_final.odb
+CLOCK_SPEF_SS ?= $(FINAL_DIR)/sce_slice.spef
+CLOCK_SPEF_FF ?= $(CLOCK_SPEF_SS)
+CLOCK_REPORT ?= $(REPORTS_DIR)/clock_skew
+clock-skew:
+	CLOCK_DB=$(CLOCK_LAYOUT) CLOCK_SPEF_SS=$(CLOCK_SPEF_SS) CLOCK_SPEF_FF=$(CLOCK_SPEF_FF) CLOCK_OUT=$(CLOCK_REPORT) \
+	  $(call backend_stage,clock_skew)
+	python3 scripts/clock_skew.py $(CLOCK_REPORT) --name "$(CLOCK_NAME)" $(CLOCK_SKEW_BUDGET) > $(CLOCK_REPORT).rpt; \
+	  status=$$?; cat $(CLOCK_REPORT).rpt; exit $$status
+
+.PHONY: clock-skew
 
 # SRAM INPUT HOLD
 # Hold at the SRAM inputs of the final layout on its extraction, and of the clock tree stage on
