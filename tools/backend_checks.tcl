@@ -8,7 +8,9 @@ set stage_checks {
   route {placement power_grid clocked routed route_violations antennas setup limits}
   hold {placement power_grid clocked routed route_violations antennas setup hold limits}
   finish {placement power_grid clocked routed route_violations antennas setup hold limits}
+  extract {placement power_grid clocked routed route_violations antennas setup hold limits}
   hold_ends {placement clocked}
+  path_nets {placement clocked}
   sram_hold {placement clocked}
 }
 check_run [dict get $stage_checks [check_run]]
