@@ -80,10 +80,28 @@ hold-correlation:
 	  $(call backend_stage,hold_ends)
 	python3 scripts/hold_correlation.py --signoff $(HOLD_SIGNOFF_DIR)/timing/func \
 	  --flow extraction=$(REPORTS_DIR)/hold_ends_spef.tsv --flow global=$(REPORTS_DIR)/hold_ends_grt.tsv \
-	  --flow signoff_rc=$(REPORTS_DIR)/hold_ends_signoff_rc.tsv \
+	  --flow signoff_rc=$(REPORTS_DIR)/hold_ends_signoff_rc.tsv --def $(FINAL_DIR)/sce_slice.def --lef $(ADDITIONAL_LEFS) \
 	  > $(REPORTS_DIR)/hold_correlation.rpt; status=$$?; cat $(REPORTS_DIR)/hold_correlation.rpt; exit $$status
 
 .PHONY: hold-correlation
+
+# PARASITICS AGAINST SIGN-OFF
+# The nets of the hold paths to the ends in PATH_ENDS (data, launch and capture clocks), and their
+# parasitics in the flow's final extraction against sign-off's, with the fit by layer and via over all
+# routed nets of the layout.
+PATH_ENDS ?= $(REPORTS_DIR)/path_ends.txt
+FLOW_SPEF ?= $(FINAL_DIR)/sce_slice.spef
+parasitics-compare:
+	PATH_ENDS=$(PATH_ENDS) PATH_SPEF=$(FLOW_SPEF) PATH_NETS_OUT=$(REPORTS_DIR)/path_nets.txt $(call backend_stage,path_nets)
+	python3 scripts/parasitics_compare.py --nets $(REPORTS_DIR)/path_nets.txt flow=$(FLOW_SPEF) \
+	  signoff=$(HOLD_SIGNOFF_DIR)/parasitics/FF.spef > $(REPORTS_DIR)/parasitics_paths.rpt
+	awk '/^NETS/ {on = 1; next} /^END NETS/ {on = 0} on && $$1 == "-" {name = $$2} on && /ROUTED/ && name {print name; name = ""}' \
+	  $(FINAL_DIR)/sce_slice.def | sed 's/\\//g' > $(REPORTS_DIR)/routed_nets.txt
+	python3 scripts/parasitics_compare.py --quiet --nets $(REPORTS_DIR)/routed_nets.txt --def $(FINAL_DIR)/sce_slice.def \
+	  flow=$(FLOW_SPEF) signoff=$(HOLD_SIGNOFF_DIR)/parasitics/FF.spef > $(REPORTS_DIR)/parasitics_layers.rpt
+	cat $(REPORTS_DIR)/parasitics_layers.rpt
+
+.PHONY: parasitics-compare
 
 # SRAM INPUT HOLD
 # Hold at the SRAM inputs of the final layout on its extraction, and of the clock tree stage on
