@@ -660,11 +660,7 @@ write_def $final_dir/sce_slice_b0.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $final_dir/sce_slice_b0.v
 
 # FINAL TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/sce_slice_b0.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $final_dir/sce_slice_b0.spef
-}
+extract_layout $final_dir/sce_slice_b0.spef
 foreach corner {SS FF} {
   report_checks -path_delay max -scenes $corner -format end > $reports_dir/b0_setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -format end > $reports_dir/b0_hold_$corner.rpt

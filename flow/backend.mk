@@ -66,7 +66,13 @@ signoff: $(FINAL_DIR)/sce_slice.gds
 	$(MAKE) cell-check LAYOUT=$(FINAL_DIR)/sce_slice.def
 	$(MAKE) signoff-b0
 
-.PHONY: cts grt route hold finish gds routed_picture layout signoff
+# EXTRACTION AGAIN
+# Extracts the final layout once more with the flow's present settings, in place of the finish stage's
+# file, for a layout built before they changed.
+extract: $(RESULTS_DIR)/9_final.odb
+	$(call backend_stage,extract)
+
+.PHONY: cts grt route hold finish gds routed_picture layout signoff extract
 
 # HOLD CORRELATION
 # The flow's hold slack on global routes, on its own extraction of the final layout and on sign-off's

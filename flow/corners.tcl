@@ -225,3 +225,16 @@ proc report_macro_lead {file} {
   }
   close $report
 }
+
+# EXTRACTION
+# The extraction counts one metal layer of surroundings. At the default depth the layout tool read M2 to
+# M5 wires 5 to 16% above sign-off's extraction of the same layout, which slowed short data nets and
+# clock leaves, while M6 and M7 trunks read slightly low; the net by net figures are in the extraction
+# correlation run record. Sign-off extracts once for all corners, so one file is read for SS and FF.
+proc extract_layout {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -context_depth 1
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}

@@ -23,11 +23,7 @@ write_def $final_dir/sce_slice.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $final_dir/sce_slice.v
 
 # FINAL TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/sce_slice.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $final_dir/sce_slice.spef
-}
+extract_layout $final_dir/sce_slice.spef
 foreach corner {SS FF} {
   report_clock_latency -scenes $corner > $reports_dir/9_latency_$corner.rpt
   report_checks -path_delay max -scenes $corner -format end > $reports_dir/9_setup_$corner.rpt

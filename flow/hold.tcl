@@ -94,11 +94,7 @@ global_connect
 save_stage 8_hold
 
 # EXTRACTION AND TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/8_hold.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $results_dir/8_hold.spef
-}
+extract_layout $results_dir/8_hold.spef
 set after [hold_state $hold_margin]
 foreach corner {SS FF} {
   report_checks -path_delay max -scenes $corner -format end > $reports_dir/8_hold_stage_setup_$corner.rpt

@@ -8,13 +8,8 @@ detailed_route -output_drc $reports_dir/8_route_drc.rpt -bottom_routing_layer M2
 save_stage 8_route
 
 # EXTRACTION AND TIMING
-# The extraction is written out and read for each corner, as sign-off reads it. The post-route hold stage
-# repairs on the same file.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/8_route.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $results_dir/8_route.spef
-}
+# The post-route hold stage repairs on the same file.
+extract_layout $results_dir/8_route.spef
 foreach corner {SS FF} {
   report_clock_latency -scenes $corner > $reports_dir/8_latency_$corner.rpt
   report_checks -path_delay max -scenes $corner -format end > $reports_dir/8_setup_$corner.rpt
