@@ -20,3 +20,4 @@ a0_1_1,global_route,6.59,0,4.28,50,,,"-5.76 before repair; hold to 4 ps only at 
 a0_1_1,detailed_route,18.52,0,-2.80,,0,,"extracted; 17 ends under the 4 ps margin (16 at FF)"
 a0_1_1,post_route_hold,18.52,0,4.09,,0,,"extracted after the post-route hold stage: 18 delay cells, 36 nets routed again; hold +4.97 SS, +4.09 FF"
 a0_1_1,final,18.29,0,4.06,,0,10942,"extracted, after fill; 80,430 cells, 1,206 hold cells (0 at SRAM inputs); sign-off setup +27.9, hold +2.19 FF"
+a0_1_1,extraction,24.26,,3.49,,,,"release 1.1 final layout extracted again at one metal layer of surroundings (make extract, commit d293000); sign-off setup +27.9, hold +2.19 FF"
