@@ -13,9 +13,9 @@ foreach corner {SS FF} {
   read_spef -corner $corner $::env(A0_SPEF)
 }
 
-# Hold is repaired to the flow's shared margin of 4 ps (flow/corners.tcl) over B0's 10 ps uncertainty,
-# since the ECO reads the same extraction as A0's stages: on release 1.0 it read up to 3.5 ps more hold
-# slack than sign-off's on the worst ends (hold correlation run record). Transition is repaired to 2% under the limit, because
+# Hold is repaired to the flow's shared margin of 5 ps (flow/corners.tcl) over B0's 10 ps uncertainty,
+# since the ECO reads the same extraction as A0's stages: on release 1.1 it read up to 4.75 ps more hold
+# slack than sign-off's on the 1,000 worst ends (extraction correlation run record). Transition is repaired to 2% under the limit, because
 # sign-off's extraction read a net at 120.02 ps that this one put at 119.97 ps. Delay cells are
 # lengthened only where setup keeps 10 ps. A cell that exists moves at most 2 um, and a new delay cell
 # stands within 2 um of the pin that it drives.

@@ -37,9 +37,10 @@ set a0_delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp
 
 # HOLD MARGIN
 # Hold is repaired to this margin above the SDC's hold uncertainty, in A0 and in the B0 ECO alike. On
-# the 1,000 worst hold ends of the release 1.0 layout, the flow's extraction read at most 3.5 ps (FF)
-# and 2.2 ps (SS) more slack than sign-off's (hold correlation run record), so the margin is 4 ps.
-set hold_margin 4
+# the 1,000 worst hold ends of the release 1.1 layout, the flow's extraction with one layer of
+# surroundings (EXTRACTION below) read at most 4.75 ps more slack than sign-off's (extraction
+# correlation run record), so the margin is 5 ps.
+set hold_margin 5
 
 proc save_stage {name} {
   write_db $::results_dir/$name.odb

@@ -24,9 +24,9 @@ global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-# Hold is repaired to the shared margin of 4 ps (flow/corners.tcl) over A0's own 5 ps uncertainty: on
-# release 1.0 the flow's extraction read up to 3.5 ps more hold slack than sign-off's on the worst ends
-# (hold correlation run record). It is repaired at the ends that miss the margin and no
+# Hold is repaired to the shared margin of 5 ps (flow/corners.tcl) over A0's own 5 ps uncertainty: on
+# release 1.1 the flow's extraction read up to 4.75 ps more hold slack than sign-off's on the 1,000 worst
+# ends (extraction correlation run record). It is repaired at the ends that miss the margin and no
 # others (the layout tool's options for that come from HOLD_REPAIR_ARGS). The post-route hold stage
 # repairs the ends that the detailed routes then leave short. The delay cells take setup slack on some
 # paths, so setup is repaired once more, with no buffer taken out.
