@@ -13,6 +13,12 @@ foreach corner {SS FF} {
   read_spef -corner $corner $::env(A0_SPEF)
 }
 
+# A trial of the repairs can take a tighter transition limit than B0's from ECO_TRIAL_SLEW_LIMIT (ps).
+# The delivered B0 never sets it.
+if {[info exists ::env(ECO_TRIAL_SLEW_LIMIT)]} {
+  set_max_transition $::env(ECO_TRIAL_SLEW_LIMIT) [current_design]
+}
+
 # Hold is repaired to the flow's shared margin of 4 ps (flow/corners.tcl) over B0's 10 ps uncertainty,
 # since the ECO reads the same extraction as A0's stages: on release 1.0 it read up to 3.5 ps more hold
 # slack than sign-off's on the worst ends (hold correlation run record). Transition is repaired to 2% under the limit, because
@@ -610,8 +616,13 @@ global_route -end_incremental -allow_congestion
 
 # The router can stop on a pin without access on a net that was not touched. Nets named in that stop,
 # whose code ECO_ROUTE_RETRY gives, lose their wires too, and the route runs once more.
+# ECO_FIRST_ROUTE_ARGS is for trials of the retry alone.
 set route_options [list -output_drc $reports_dir/b0_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
-if {[catch {detailed_route {*}$route_options} message]} {
+set first_options $route_options
+if {[info exists ::env(ECO_FIRST_ROUTE_ARGS)]} {
+  lappend first_options {*}$::env(ECO_FIRST_ROUTE_ARGS)
+}
+if {[catch {detailed_route {*}$first_options} message]} {
   if {![info exists ::env(ECO_ROUTE_RETRY)] || [string first $::env(ECO_ROUTE_RETRY) $message] < 0} {
     error $message
   }
