@@ -13,3 +13,9 @@ export ECO_HOLD_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
 # The router can stop on a pin without access on a net that the ECO did not touch (DRT-1231). The ECO
 # then destroys that net's wires and routes once more.
 export ECO_ROUTE_RETRY = DRT-1231
+
+# Trial of the retry alone: the first route stops after one round without the exact solver (-quick), so
+# it leaves violations for the retry. The delivered B0 never sets ECO_TRIAL_RETRY.
+ifdef ECO_TRIAL_RETRY
+export ECO_FIRST_ROUTE_ARGS = -droute_end_iter 1 -quick
+endif
