@@ -103,7 +103,7 @@ dict for {name value} $frozen {
 remove_fillers
 set start [dict create]
 foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # VIOLATIONS BY CLASS
@@ -511,10 +511,10 @@ place_new_delay_cells
 set_max_transition $slew_limit [current_design]
 
 # LEGALIZATION
-# Repairs may have moved cells, so every start cell goes back to its A0 place first. Then every unchanged
-# cell is locked, and the new and resized cells are legalized together, each at most the bound away from
-# its place: a resized cell from its A0 place, a new delay cell from the pin that it drives, and a new
-# buffer from where repair put it.
+# Repairs may have moved cells, so every start cell goes back to its A0 place and orientation first. Then
+# every unchanged cell is locked, and the new and resized cells are legalized together, each at most the
+# bound away from its place: a resized cell from its A0 place, a new delay cell from the pin that it
+# drives, and a new buffer from where repair put it.
 set changed {}
 set resized_cells {}
 set new_cells {}
@@ -528,8 +528,9 @@ foreach inst [$block getInsts] {
     dict set targets $name [$inst getLocation]
     continue
   }
-  lassign [dict get $start $name] master location
-  if {[$inst getLocation] ne $location} {
+  lassign [dict get $start $name] master location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    $inst setLocationOrient $orient
     $inst setLocation {*}$location
     incr restored
   }
