@@ -450,7 +450,9 @@ proc net_over_limit {net} {
   string match *VIOLATED* $text
 }
 
+set upsized_cells [dict create]
 proc upsize_slew_drivers {} {
+  global upsized_cells
   set resized 0
   for {set round 0} {$round < 4} {incr round} {
     set progress 0
@@ -478,6 +480,7 @@ proc upsize_slew_drivers {} {
       }
       if {$cleared} {
         incr resized
+        dict set upsized_cells $name 1
         set progress 1
       } else {
         replace_cell $name $master
@@ -495,11 +498,26 @@ proc upsize_slew_drivers {} {
 set slew_limit [dict get $before slew_limit_ps]
 set_max_transition [expr {$slew_limit * (1 - $slew_margin_pct / 100.0)}] [current_design]
 unset_dont_use $delay_cells
-set upsized [upsize_slew_drivers]
+upsize_slew_drivers
 set_dont_use $delay_cells
+set early_upsized $upsized_cells
 
 # TRANSITION: BUFFERING
+proc masters {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+set unbuffered [masters]
 repair_design
+set buffering_resized [dict create]
+dict for {name master} [masters] {
+  if {[dict exists $unbuffered $name] && [dict get $unbuffered $name] ne $master} {
+    dict set buffering_resized $name 1
+  }
+}
 
 # HOLD AFTER TRANSITION
 # Stronger drivers speed up short paths too, so hold is checked again with the same two steps.
@@ -515,7 +533,6 @@ set_max_transition $slew_limit [current_design]
 # every unchanged cell is locked, and the new and resized cells are legalized together, each at most the
 # bound away from its place: a resized cell from its A0 place, a new delay cell from the pin that it
 # drives, and a new buffer from where repair put it.
-set changed {}
 set resized_cells {}
 set new_cells {}
 set restored 0
@@ -523,7 +540,6 @@ set targets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name]} {
-    lappend changed $inst
     lappend new_cells $inst
     dict set targets $name [$inst getLocation]
     continue
@@ -535,7 +551,6 @@ foreach inst [$block getInsts] {
     incr restored
   }
   if {[[$inst getMaster] getName] ne $master} {
-    lappend changed $inst
     lappend resized_cells $inst
     dict set targets $name $location
   }
@@ -546,16 +561,19 @@ if {$added > $cap} {
   error "the ECO adds $added instances, over its cap of $cap"
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $targets [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize {} {
+  global targets max_move_um reports_dir
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $targets [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement -max_displacement $max_move_um -report_file_name $reports_dir/b0_unplaced.rpt
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  detailed_placement -max_displacement $max_move_um -report_file_name $reports_dir/b0_unplaced.rpt
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 proc distance {inst location} {
@@ -563,48 +581,65 @@ proc distance {inst location} {
   lassign [$inst getLocation] new_x new_y
   expr {double(abs($new_x - $x) + abs($new_y - $y)) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
-set resized [llength $resized_cells]
-set moved 0
-set max_move 0.0
-foreach inst $resized_cells {
-  set move [distance $inst [dict get $targets [$inst getName]]]
-  if {$move > 0} {
-    incr moved
+
+proc check_moves {} {
+  global resized_cells new_cells targets max_move_um reports_dir dbu moved max_move new_max_move
+  set moved 0
+  set max_move 0.0
+  foreach inst $resized_cells {
+    set move [distance $inst [dict get $targets [$inst getName]]]
+    if {$move > 0} {
+      incr moved
+    }
+    set max_move [expr {max($max_move, $move)}]
   }
-  set max_move [expr {max($max_move, $move)}]
-}
-set new_max_move 0.0
-set far {}
-foreach inst $new_cells {
-  set move [distance $inst [dict get $targets [$inst getName]]]
-  set new_max_move [expr {max($new_max_move, $move)}]
-  if {$move > $max_move_um} {
-    lassign [dict get $targets [$inst getName]] x y
-    lappend far [list [$inst getName] [[$inst getMaster] getName] [format %.3f $move] [free_sites $x $y [expr {$max_move_um * $dbu}]]]
+  set new_max_move 0.0
+  set far {}
+  foreach inst $new_cells {
+    set move [distance $inst [dict get $targets [$inst getName]]]
+    set new_max_move [expr {max($new_max_move, $move)}]
+    if {$move > $max_move_um} {
+      lassign [dict get $targets [$inst getName]] x y
+      lappend far [list [$inst getName] [[$inst getMaster] getName] [format %.3f $move] [free_sites $x $y [expr {$max_move_um * $dbu}]]]
+    }
   }
+  set report [open $reports_dir/b0_far_cells.rpt w]
+  puts $report "new cells legalized over $max_move_um um from their place: [llength $far] (name, master, distance in um, free sites within reach of the place before legalization)"
+  foreach entry $far {
+    puts $report [join $entry "  "]
+  }
+  close $report
+  if {$max_move > $max_move_um} {
+    error "legalization moved a resized cell by $max_move um, over $max_move_um um"
+  }
+  if {[llength $far]} {
+    error "[llength $far] new cells stand over $max_move_um um from their place ($reports_dir/b0_far_cells.rpt)"
+  }
+  check_placement -verbose -report_file_name $reports_dir/b0_placement.rpt
 }
-set report [open $reports_dir/b0_far_cells.rpt w]
-puts $report "new cells legalized over $max_move_um um from their place: [llength $far] (name, master, distance in um, free sites within reach of the place before legalization)"
-foreach entry $far {
-  puts $report [join $entry "  "]
-}
-close $report
-if {$max_move > $max_move_um} {
-  error "legalization moved a resized cell by $max_move um, over $max_move_um um"
-}
-if {[llength $far]} {
-  error "[llength $far] new cells stand over $max_move_um um from their place ($reports_dir/b0_far_cells.rpt)"
-}
-check_placement -verbose -report_file_name $reports_dir/b0_placement.rpt
+
+legalize
+check_moves
 
 # INCREMENTAL ROUTE
-# Only the nets of new and resized cells lose their wires. The router keeps every other wire.
+# Only the nets of new cells lose their wires. Resized cells keep theirs, and the router joins them to
+# the new pins. Nets routed again from scratch lose A0's upper layers: in the 90 ps trial one 62 um net
+# went from M4 and M6 to M2, and the slew at its load rose from 81.6 to 100.5 ps.
 set touched_nets [dict create]
-foreach inst $changed {
+foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set touched_nets [$net getName] $net
+    }
+  }
+}
+set resized_nets [dict create]
+foreach inst $resized_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched_nets [$net getName]]} {
+      dict set resized_nets [$net getName] 1
     }
   }
 }
@@ -615,42 +650,114 @@ dict for {name net} $touched_nets {
 }
 global_route -end_incremental -allow_congestion
 
-# The router can stop on a pin without access on a net that was not touched. Nets named in that stop,
-# whose code ECO_ROUTE_RETRY gives, lose their wires too, and the route runs once more.
+# DETAILED ROUTE
+# A route that ends with violations left has the signal nets named in its report lose their wires, and
+# runs once more. Nets under dont_touch, which hold the frozen clock, are never among them. A stop on a
+# pin without access is not retried, because the router finds access from cells, fixed metal and
+# blockages, never from wires, and a route after destroying wires stops on the same pin.
 # ECO_FIRST_ROUTE_ARGS is for trials of the retry alone.
-set route_options [list -output_drc $reports_dir/b0_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
-set first_options $route_options
-if {[info exists ::env(ECO_FIRST_ROUTE_ARGS)]} {
-  lappend first_options {*}$::env(ECO_FIRST_ROUTE_ARGS)
-}
-if {[catch {detailed_route {*}$first_options} message]} {
-  if {![info exists ::env(ECO_ROUTE_RETRY)] || [string first $::env(ECO_ROUTE_RETRY) $message] < 0} {
-    error $message
+proc router_violations {file} {
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set count [regexp -all -line {^\s*violation type} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "unread router report $file"
   }
-  set stuck 0
-  foreach word [regexp -all -inline {[^\s,;:'"()]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [string first / $word] > 0} {
-      set iterm [$block findITerm $word]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend nets $name
+  }
+  list $count [lsort -unique $nets]
+}
+
+proc named_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
     }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  }
+  return NULL
+}
+
+set retried_nets 0
+set route_record [dict create]
+proc route_eco {name extra} {
+  global reports_dir retried_nets route_record
+  set report $reports_dir/b0_${name}_drc.rpt
+  set options [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
+  detailed_route -output_drc $report {*}$options {*}$extra
+  lassign [router_violations $report] count names
+  dict set route_record $name "$count violations on [llength $names] nets"
+  if {!$count} {
+    return 0
+  }
+  set unwired 0
+  foreach net_name $names {
+    set net [named_net $net_name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr stuck
+    }
+    incr unwired
+  }
+  if {!$unwired} {
+    error "the router's violations name no net that the ECO may route again ($report)"
+  }
+  incr retried_nets $unwired
+  file rename -force $report [file rootname $report]_first.rpt
+  detailed_route -output_drc $report {*}$options
+  lindex [router_violations $report] 0
+}
+
+set first_route_options {}
+if {[info exists ::env(ECO_FIRST_ROUTE_ARGS)]} {
+  set first_route_options $::env(ECO_FIRST_ROUTE_ARGS)
+}
+set first_violations [route_eco route $first_route_options]
+
+# TRANSITION ON THE ECO'S EXTRACTION
+# Repairs are judged on A0's wires and on estimates of the new nets, and new wires beside a net change its
+# load too, so a clean route can still leave a net over the margin. The route is extracted, the driver of
+# every such net is upsized in place as before and legalized within the bound, and the route runs once
+# more. It runs in any case, since the database is written from a route that no extraction has followed.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/b0_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $results_dir/b0_route.spef
+}
+set_max_transition [expr {$slew_limit * (1 - $slew_margin_pct / 100.0)}] [current_design]
+set routed_masters [masters]
+unset_dont_use $delay_cells
+upsize_slew_drivers
+set_dont_use $delay_cells
+set_max_transition $slew_limit [current_design]
+set late_upsized {}
+dict for {name master} [masters] {
+  if {[dict get $routed_masters $name] ne $master} {
+    set inst [$block findInst $name]
+    lappend late_upsized $inst
+    if {![dict exists $targets $name]} {
+      lappend resized_cells $inst
+      dict set targets $name [lindex [dict get $start $name] 1]
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched_nets [$net getName]]} {
+        dict set resized_nets [$net getName] 1
+      }
     }
   }
-  if {!$stuck} {
-    error $message
-  }
-  detailed_route {*}$route_options
 }
-set drc_report [open $reports_dir/b0_route_drc.rpt]
-set drc_text [read $drc_report]
-close $drc_report
-set router_violations [regexp -all -line {^\s*violation type} $drc_text]
-if {$router_violations == 0 && [string trim $drc_text] ne ""} {
-  error "unread router report $reports_dir/b0_route_drc.rpt"
+if {[llength $late_upsized]} {
+  legalize
+  check_moves
 }
+set router_violations [route_eco reroute {}]
 
 # FILL
 set fillers {}
@@ -716,16 +823,34 @@ foreach corner {SS FF} {
     [dict get $classes_before hold_margin_$corner] [dict get $classes_before delay_cell_$corner]]
   puts $report [format "%s %-22s before %s  after %s" $corner "nets over the slew limit" [dict get $classes_before slew_$corner] [dict get $classes_after slew_$corner]]
 }
-puts $report "\nfixes"
-puts $report "delay cells lengthened in place: [dict size $lengthened]"
-puts $report "drivers upsized for slew: $upsized"
-puts $report "other cells resized by hold repair: [expr {$resized - [dict size $lengthened] - $upsized}]"
+set resized [llength $resized_cells]
+set counts [dict create lengthened 0 upsized 0 buffering 0 hold 0]
+foreach inst $resized_cells {
+  set name [$inst getName]
+  if {[dict exists $lengthened $name]} {
+    dict incr counts lengthened
+  } elseif {[dict exists $early_upsized $name]} {
+    dict incr counts upsized
+  } elseif {[dict exists $buffering_resized $name]} {
+    dict incr counts buffering
+  } elseif {[lsearch -exact $late_upsized $inst] < 0} {
+    dict incr counts hold
+  }
+}
+puts $report "\nfixes, transition limit $slew_limit ps, repaired to $slew_margin_pct% under it"
+puts $report "delay cells lengthened in place: [dict get $counts lengthened]"
+puts $report "drivers upsized for slew: [dict get $counts upsized]"
+puts $report "cells resized by buffering: [dict get $counts buffering]"
+puts $report "other cells resized by hold repair: [dict get $counts hold]"
+puts $report "drivers upsized on the ECO's extraction: [llength $late_upsized]"
 puts $report "delay cells added: $delay_added"
 puts $report "buffers added: [expr {$added - $delay_added}]"
 puts $report "instances added: $added, cap $cap (3% of A0, taps and fill aside)"
 puts $report "cells resized: $resized; resized cells moved: $moved, largest move [format %.3f $max_move] um ($restored start cells put back after repair)"
 puts $report "new cells: largest distance from their place [format %.3f $new_max_move] um"
-puts $report "nets rerouted: [dict size $touched_nets]"
+puts $report "nets routed anew: [dict size $touched_nets]; nets of resized cells kept and joined to their new pins: [dict size $resized_nets]"
+puts $report "first route: [dict get $route_record route]; nets routed again by the retry: $retried_nets; violations left: $first_violations"
+puts $report "route after the extraction: [dict get $route_record reroute]"
 puts $report "router violations: $router_violations"
 puts $report "runtime: [expr {[clock seconds] - $started}] s"
 close $report
