@@ -10,9 +10,10 @@ export ECO_CHECKS_TCL = tools/eco_checks.tcl
 # repair, because the ECO legalizes within its own bound afterwards.
 export ECO_HOLD_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
 
-# The router can stop on a pin without access on a net that the ECO did not touch (DRT-1231). The ECO
-# then destroys that net's wires and routes once more.
-export ECO_ROUTE_RETRY = DRT-1231
+# The router stops on a pin without access with DRT-0073, whose caught error holds the code alone and
+# whose line names the pin. Its access comes from cells, fixed metal and blockages, never from wires, so
+# the ECO does not retry that stop. A route that ends with violations returns without an error (DRT-9910),
+# and the ECO retries the nets that its report names.
 
 # Trial of the retry alone: the first route stops after one round without the exact solver (-quick), so
 # it leaves violations for the retry. The delivered B0 never sets ECO_TRIAL_RETRY.
