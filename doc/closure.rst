@@ -163,8 +163,10 @@ Not checked
 
 - What holds for A0 holds for B0: typical-only SRAM views, a sample of DRC windows, LVS without device
   extraction, one set of RC rules, static IR only.
-- The ECO's buffering for transition and its retry of the router on a pin without access were not
-  needed on this A0, so they have not run on a real case.
+- The ECO's buffering for transition and its route retry were not needed on this A0. They have run
+  only in trials at 100 ps and 90 ps limits and on a first route cut short, which also led to the
+  ECO's later changes (B0 ECO trial run record). The B0 that those changes give has the same cells and
+  places as the signed-off one, with A0's wires kept on 16 nets, and has not been signed off.
 - The ECO's 4 ps hold margin covers the flow's extraction on the ends near the margin (at most 3.1 ps
   optimistic at FF), but in the suffix store's channels the extraction reads up to 7.5 ps more than
   sign-off on ends with more slack (hold correlation run record). An end there that the ECO brings to

@@ -93,6 +93,11 @@ Closed:
   pin order check. Each was seen to fail on a broken copy, and all pass on both layouts.
 
 Open:
+- The B0 ECO after release 1.1 keeps A0's wires on the nets of resized cells, upsizes again on its own
+  extraction and retries a route that leaves violations. Trials at 100 ps and 90 ps transition limits
+  drove these changes (runs/b0_eco_trial.rst). On the release 1.1 A0 it gives the same cells and places
+  as the signed-off B0, with setup +18.29 ps against +17.45 ps on the ECO's extraction, and has not yet
+  been signed off.
 - Global routing at the stock reserve leaves 84 gcell edges over the adjusted capacity on the first
   pass and 50 at the end, each within the reserve. Detailed routing ends clean. Eleven floorplan trials
   on release 1.0 did not clear it (runs/floorplan_rework.rst).
