@@ -3,6 +3,18 @@ load_stage 5_detail_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK GATES
+# The RTL's clock gates are RVT, whose delay grows from FF to SS by more than that of the SLVT tree
+# around them. In release 1.1 their branches arrived up to 11 ps after the free tree at SS and up to
+# 15 ps before it at FF, so no balance held at both corners. They take the SLVT gate of the next size
+# before the tree is built.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # PORT BUFFERS
 # Every port that switches meets a buffer first. test_mode is held by case analysis in the flow's mode,
 # which buffer_ports passes over, so its buffer is put in by hand.
@@ -30,6 +42,24 @@ set tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
   set tree_options $::env(CTS_ARGS)
 }
+
+# FREE TREE AIM
+# The builder balances the gated branches against the free tree on placement estimates, but routing
+# delays the gated ones more: they came out 4.6 ps later on the mean and up to 10.7 ps (suffix builder
+# gates, whose registers span up to 160 um). The free tree's registers therefore ask for 3 ps of
+# latency, which the builder makes as skew and then removes. Aims of 3.5 to 5 ps put some gated
+# branches up to 10 ps early (clock tree run record).
+set free_pins {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk"} {
+    lappend free_pins [$inst getName]/CLK
+  }
+}
+set_clock_latency 3 [get_pins $free_pins]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
 

@@ -13,11 +13,13 @@ report_worst_slack -min > $reports_dir/7_hold_wns_before_repair.rpt
 
 # REPAIR ON ROUTES
 # Setup is repaired first. The nets that it touched are routed again before slew and hold are repaired
-# on the new routes, so that the hold margin is not spent by the rerouting.
+# on the new routes, so that the hold margin is not spent by the rerouting. Setup is repaired to 30 ps,
+# the setup uncertainty: at 5 ps the worst paths ended near +24 ps after routing, at 30 ps near +57 ps,
+# for 5 um2 more cell area (clock tree run record).
 global_route -start_incremental
 repair_design
 repair_frozen_drivers
-repair_timing -setup -skip_pin_swap -setup_margin 5
+repair_timing -setup -skip_pin_swap -setup_margin 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_after_repair.rpt -allow_congestion
 
@@ -37,7 +39,7 @@ if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
 unset_dont_use $a0_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 {*}$hold_options
 set_dont_use $a0_delay_cells
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 5
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_final.rpt -allow_congestion
 check_placement
