@@ -174,7 +174,42 @@ pclk             pclk    10 ns        APB side of the bridge, asynchronous to cl
 - Full scan in eight chains: chains 0 to 6 on clk and chain 7 on pclk. ASAP7 scan flip-flops have only
   an inverted output, so chains invert. No chain ends on a synchronizer's first stage.
 - Clock gates (``sce_clock_gate``, ICGx1 with its test enable on ``scan_en``) sit on the builder, the
-  round accumulator, the prefix checkpoints, idle multiplier lanes and the ingest staging.
+  round accumulator, the prefix checkpoints, idle multiplier lanes and the ingest staging. The layout
+  places each as ICGx2 in SLVT, the same function in the tree's own threshold voltage.
+- The register tree has a skew budget, checked on the final layout of A0 and B0 with sign-off's
+  extraction by ``make clock-skew``, which ``make signoff`` runs. Arrivals are the mean of the early
+  and late arrival at a register's clock pin.
+
+  ================================================ ====== ====== ==========================================
+  figure                                            SS     FF     derived from
+  ================================================ ====== ====== ==========================================
+  local skew, any register pair joined by a timed   30 ps  20 ps  SS: the 30 ps setup uncertainty, so that
+  path                                                            skew costs a path no more than it. FF: the
+                                                                  shortest scan hop (about 39 ps from clock
+                                                                  to SI) less the SI hold time (about 7 ps)
+                                                                  and B0's 10 ps hold uncertainty
+  a gated branch's mean against the free tree's     10 ps  10 ps  a third of the SS local budget, leaving
+                                                                  the rest to the spread inside two
+                                                                  branches. The offsets lie in the wires
+                                                                  under the gates, which are as slow at FF
+                                                                  as at SS, so the figure holds at both
+  whole clk tree, latest less earliest register     40 ps  40 ps  about 20 ps either side of the mean, from
+                                                                  which the port budgets count: under half
+                                                                  of sign-off's 47 ps port bar (5% of the
+                                                                  period) at every corner
+  ================================================ ====== ====== ==========================================
+
+  The macro branch keeps its planned lead and is left out. Sign-off's own clock skew figure is the
+  spread of one clock's register arrivals (the last row), the largest over modes and corners. It
+  counts no pairs and no branches, and shows neither the gated branches' offsets nor local skew.
+- The tree meets the budget in three ways. Each clock gate is an SLVT cell like the tree's buffers, so
+  its branch keeps its place against the free tree from SS to FF (the RTL's RVT gate arrived 11 ps late
+  at SS and 15 ps early at FF). The builder is asked for 3 ps more latency on the free tree's
+  registers than on the gated ones, because routing delays the gated branches, whose registers span up
+  to 160 um, by about 5 ps more than the builder's estimates. Every level of the tree above the
+  registers gets the double-width rule, the gated branches' own levels included.
+- The scan chains follow the clock branches, so a shift hop crosses branches only where one branch
+  ends and the next begins (36 hops of 12,300).
 - The macros' clock pins hang on their own branch of the tree, about 40 ps ahead of their channel
   flip-flops at FF in mean arrivals. Their 50 ps input hold is then met without hold cells, and read
   paths gain the same time. The branch is tuned on placement estimates; routed, the lead is 36 to 49 ps

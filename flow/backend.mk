@@ -97,7 +97,7 @@ hold-correlation:
 # Clock branch arrivals and the local skew of timed register pairs of a final layout, against the
 # register tree's budget (plan, Clocks, resets and modes). make signoff reads sign-off's extraction of
 # each corner; by default the flow's own is read at both.
-CLOCK_SKEW_BUDGET = --branch 10 7 --local 30 20 --tree 40 28
+CLOCK_SKEW_BUDGET = --branch 10 10 --local 30 20 --tree 40 40
 CLOCK_LAYOUT ?= $(RESULTS_DIR)/9_final.odb
 CLOCK_SPEF_SS ?= $(FINAL_DIR)/sce_slice.spef
 CLOCK_SPEF_FF ?= $(CLOCK_SPEF_SS)

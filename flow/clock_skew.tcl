@@ -154,3 +154,12 @@ foreach inst [$block getInsts] {
   }
 }
 close $out
+
+# CLOCK POWER
+# Power at SS with every input toggling once in ten clocks; the clock group holds the tree's cells and
+# nets, whose activity follows the clocks.
+set_power_activity -input -activity 0.1 -duty 0.5
+set out [open $::env(CLOCK_OUT).power.txt w]
+with_output_to_variable text { report_power -scene SS }
+puts $out $text
+close $out

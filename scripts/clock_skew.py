@@ -70,10 +70,25 @@ def load(prefix):
         masters[row["cell"]] = row["master"]
         if row["pin"] == "SI":
             scan_inputs[row["cell"]] = row["driver"]
+    power_path = prefix + ".power.txt"
+    try:
+        power_text = open(power_path).read()
+    except OSError as error:
+        raise TableError(str(error))
+    power = None
+    for line in power_text.splitlines():
+        fields = line.split()
+        if len(fields) >= 5 and fields[0] == "Clock":
+            try:
+                power = float(fields[4])
+            except ValueError:
+                raise TableError(f"{power_path}: unparsed clock power line '{line}'")
+    if power is None:
+        raise TableError(f"{power_path}: no clock power line")
     for name, entry in registers.items():
         if entry["leaf"] not in tree:
             raise TableError(f"{name}: its clock driver {entry['leaf']} is not in the tree table")
-    return registers, tree, drivers, masters, scan_inputs
+    return registers, tree, drivers, masters, scan_inputs, power
 
 
 def scan_hops(registers, drivers, masters, scan_inputs):
@@ -237,7 +252,7 @@ def main():
                         help="budget for the spread of one clock's register arrivals, ps")
     args = parser.parse_args()
     try:
-        registers, tree, drivers, masters, scan_inputs = load(args.prefix)
+        registers, tree, drivers, masters, scan_inputs, power = load(args.prefix)
         result = analyse(registers, tree, drivers, masters)
         hops, hop_cells = scan_hops(registers, drivers, masters, scan_inputs)
     except TableError as error:
@@ -289,6 +304,13 @@ def main():
         value, launch, capture, credit = data["hold"]
         print(f"with derates, hold sense (capture late, launch early, less the common path): {value:.1f} ps, "
               f"common path {credit:.1f}, {unescape(launch)} to {unescape(capture)}")
+    cells = defaultdict(int)
+    for entry in tree.values():
+        cells["gate" if entry["master"].startswith("ICG") else "buffer"] += 1
+    flop_arrivals = [r["SS"] for r in registers.values() if r["kind"] == "flop" and r["clock"] == "clk"]
+    print(f"\ntree: {cells['buffer']} buffers and {cells['gate']} clock gates; clk insertion at SS "
+          f"{statistics.mean(flop_arrivals):.1f} ps mean; clock power at SS {1000 * power:.2f} mW "
+          f"(inputs toggling once in ten clocks)")
     print(f"\nscan hops: {hops['same']} within a branch, {hops['between']} between branches, "
           f"{hops['port']} from a port or other cell; hold and delay cells between QN and SI: "
           f"{hop_cells['same']} on hops within a branch, {hop_cells['between']} on hops between branches")
