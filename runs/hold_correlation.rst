@@ -117,3 +117,61 @@ hold +2.19 ps at FF and +7.68 ps at SS):
   up to 3.5 ps under zero at sign-off; none did on this layout, and sign-off checks every end. This is
   listed as open.
 
+Release 1.2 layout
+------------------
+
+On the A0 layout of commit 88226c1, built with the extraction that counts one layer of surroundings
+(extraction correlation run record) and repaired to the 5 ps margin, after its sign-off run (SIGNOFF
+PASS, hold +6.36 ps at FF and +16.19 ps at SS). ``make hold-correlation`` now also splits the ends by
+region: the two macro rows, the band between them, the cells outside the rows, and ports. Rows for
+the whole design and the two macro rows:
+
+::
+
+    # SS sign-off worst: u_mul_array.sum_a[1][3]$_DFFE_PP_/SI 16.19 ps
+    SS         50 extraction all                    50       0      4.69      3.79      0.25
+    SS        200 extraction all                   128       0      6.20      4.81      0.34
+    SS       1000 extraction all                   128       0      6.20      4.81      0.34
+    SS         50 extraction u_cycle_store row      18       0      6.20      5.46      1.67
+    SS        200 extraction u_cycle_store row      18       0      6.20      5.46      1.67
+    SS       1000 extraction u_cycle_store row      18       0      6.20      5.46      1.67
+    SS         50 extraction u_suffix_store row     20       0      3.55      0.56      0.29
+    SS        200 extraction u_suffix_store row     20       0      3.55      0.56      0.29
+    SS       1000 extraction u_suffix_store row     20       0      3.55      0.56      0.29
+    SS         50 signoff_rc all                    50       0      3.79      3.78      0.06
+    SS        200 signoff_rc all                   128       0      3.79      3.75      0.12
+    SS       1000 signoff_rc all                   128       0      3.79      3.75      0.12
+    # FF sign-off worst: u_mul_array.sum_a[1][3]$_DFFE_PP_/SI 6.36 ps
+    FF         50 extraction all                    50       0      1.63      1.10      0.31
+    FF        200 extraction all                   200       0      1.63      1.52      0.56
+    FF       1000 extraction all                  1000       0      3.12      2.13      0.43
+    FF        <10 extraction all                    20       0      1.63      0.84      0.15
+    FF        <15 extraction all                   307       0      1.63      1.55      0.59
+    FF         50 extraction u_cycle_store row      50       0      1.63      1.52      0.93
+    FF        200 extraction u_cycle_store row     200       0      2.31      2.05      0.78
+    FF       1000 extraction u_cycle_store row    1000       0      2.60      2.00      0.40
+    FF        <10 extraction u_cycle_store row       4       0      1.63      0.69      0.84
+    FF        <15 extraction u_cycle_store row     116       0      1.63      1.52      0.87
+    FF         50 extraction u_suffix_store row     50       0      1.19      1.18      0.60
+    FF        200 extraction u_suffix_store row    200       0      3.12      2.90      0.38
+    FF       1000 extraction u_suffix_store row   1000       0      3.15      2.74      0.20
+    FF        <10 extraction u_suffix_store row      3       0      0.34     -0.21     -0.28
+    FF        <15 extraction u_suffix_store row     41       0      1.19      1.18      0.46
+    FF         50 signoff_rc all                    50       0      0.61      0.59      0.10
+    FF        200 signoff_rc all                   200       0      0.61      0.59      0.26
+    FF       1000 signoff_rc all                  1000       0      0.64      0.60      0.16
+    FF        <10 signoff_rc all                    20       0      0.59      0.53      0.05
+    FF        <15 signoff_rc all                   336       0      0.61      0.59      0.32
+
+At FF, over the 1,000 worst ends, the band between the rows reads at most 1.90 ps more than sign-off
+and the cells outside the rows 1.84 ps.
+
+- At FF, the corner that sets hold, the flow's extraction is at most 3.1 ps optimistic over the 1,000
+  worst ends (4.7 ps on release 1.1) and 1.6 ps on the ends that it reads under 15 ps. In the suffix
+  store row it is at most 3.15 ps (7.5 ps on release 1.1). The 5 ps margin covers every region.
+- At SS only 128 ends are under 40 ps, all with 16 ps or more at sign-off. Up to 6.2 ps there comes
+  from 18 ends in the cycle store row, of which 3.8 ps stays with sign-off's extraction read into the
+  flow's timer, so most of it is in the timer, not the extraction. It was not traced further, since
+  SS hold has 16 ps to spare.
+- The hold margin stays at 5 ps, derived from release 1.1's figure with the new extraction (4.75 ps);
+  this layout's figure at FF (3.1 ps) is lower.

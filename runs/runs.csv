@@ -21,3 +21,10 @@ a0_1_1,detailed_route,18.52,0,-2.80,,0,,"extracted; 17 ends under the 4 ps margi
 a0_1_1,post_route_hold,18.52,0,4.09,,0,,"extracted after the post-route hold stage: 18 delay cells, 36 nets routed again; hold +4.97 SS, +4.09 FF"
 a0_1_1,final,18.29,0,4.06,,0,10942,"extracted, after fill; 80,430 cells, 1,206 hold cells (0 at SRAM inputs); sign-off setup +27.9, hold +2.19 FF"
 a0_1_1,extraction,24.26,,3.49,,,,"release 1.1 final layout extracted again at one metal layer of surroundings (make extract, commit d293000); sign-off setup +27.9, hold +2.19 FF"
+a0_1_2,placement,46.94,0,-6.40,,,,"layout of 88226c1; scan chains ordered by clock branch (36 hops between branches); -30.09 before setup repair"
+a0_1_2,clock_tree,28.85,0,-55.95,,,,"SLVT ICGx2 gates, free tree aim 3 ps built as skew, double-width rule on every level; no hold repair at this stage"
+a0_1_2,global_route,45.22,0,5.45,135,,,"+1.83 before repair; setup repaired to 30 ps, hold to 5 ps only at ends that miss; overflow 181/140/135 gcell edges over the adjusted capacity, none beyond the reserve"
+a0_1_2,detailed_route,56.86,0,2.46,,0,,"extracted at one layer of surroundings; 2 ends under the 5 ps margin at FF"
+a0_1_2,post_route_hold,56.86,0,6.39,,0,,"1 delay cell, 2 nets routed again"
+a0_1_2,final,56.61,0,6.38,,0,11059,"extracted, after fill; 80,581 cells, 827 hold cells (78 at SRAM inputs); sign-off setup +58.8, hold +6.36 FF; make clock-skew within budget"
+b0_1_2,eco,56.61,0,5.13,,0,11061,"ECO at 88226c1 with transition repaired to 17% under 120 ps: 18 instances added, 81 upsized; sign-off setup +58.8, hold +4.71 FF, worst transition 101.8 ps (at a 2% margin sign-off read 125.6 ps on one net)"

@@ -1,34 +1,34 @@
 name,figure,value
 sce_slice,bench_multipliers,3
 sce_slice,bench_pass_cycles,133448
-sce_slice,cell_area_um2,10942
+sce_slice,cell_area_um2,11058.7
 sce_slice,core_area_um2,67501.1
 sce_slice,die_area_um2,68637.2
 sce_slice,excepted_endpoints,3584
 sce_slice,exceptions,12
-sce_slice,hold_slack_ns,0.002189
+sce_slice,hold_slack_ns,0.00636
 sce_slice,max_delays_ns,15.937
 sce_slice,pass_cycles_at_4_multipliers,100086
 sce_slice,period_ns,0.937
-sce_slice,power_mw,135.694
-sce_slice,setup_slack_ns,0.02793
+sce_slice,power_mw,136.957
+sce_slice,setup_slack_ns,0.058758
 sce_slice,synth_cells,55543
 sce_slice,timed_endpoints,54283
-sce_slice,wire_length_um,957395
-sce_slice_b0,b0_added_pct,0.366779
+sce_slice,wire_length_um,966446
+sce_slice_b0,b0_added_pct,0.0223378
 sce_slice_b0,bench_multipliers,3
 sce_slice_b0,bench_pass_cycles,133448
-sce_slice_b0,cell_area_um2,10959.1
+sce_slice_b0,cell_area_um2,11060.8
 sce_slice_b0,core_area_um2,67501.1
 sce_slice_b0,die_area_um2,68637.2
 sce_slice_b0,excepted_endpoints,3584
 sce_slice_b0,exceptions,12
-sce_slice_b0,hold_slack_ns,0.001755
+sce_slice_b0,hold_slack_ns,0.004714
 sce_slice_b0,max_delays_ns,15.937
 sce_slice_b0,pass_cycles_at_4_multipliers,100086
 sce_slice_b0,period_ns,0.937
-sce_slice_b0,power_mw,135.696
-sce_slice_b0,setup_slack_ns,0.020557
+sce_slice_b0,power_mw,136.959
+sce_slice_b0,setup_slack_ns,0.058758
 sce_slice_b0,synth_cells,55543
 sce_slice_b0,timed_endpoints,54283
-sce_slice_b0,wire_length_um,957439
+sce_slice_b0,wire_length_um,966410

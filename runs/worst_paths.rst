@@ -8,6 +8,137 @@ the check. Sign-off's reports list output pins only, so each wire counts with th
 except the wire into the end pin. Latencies are in ps from the clock edge; skew is the capture latency
 less the launch latency.
 
+A0, release 1.2 layout (commit 88226c1)
+---------------------------------------
+
+From the sign-off run of ``make signoff`` on that layout (SIGNOFF PASS, 28 checks).
+
+Setup at SS
+~~~~~~~~~~~
+
+::
+
+    start   u_mul_array.res_data[64]$_DFFE_PP_
+    end     u_prefix.ck_bl[93]$_DFF_P_
+    group   clk (max), slack 58.8 ps
+    launch clock latency 350.5, data path 787.0 (end wire 0.1), capture clock latency 301.5 after the edge at 937.0, skew -49.0, uncertainty -30.0, common path 21.2, library -33.2 (ps)
+        0.0285    0.0016    0.3505 ^ u_mul_array.res_data[64]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
+        1    0.7025    0.0203    0.0503    0.4008 ^ u_mul_array.res_data[64]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_SL)
+        5    9.3213    0.0374    0.0302    0.4311 ^ rebuffer31385/Y (BUFx3_ASAP7_75t_SL)
+        3    1.8395    0.0240    0.0159    0.4470 v rebuffer532/Y (INVx1_ASAP7_75t_SL)
+        3    2.0829    0.0249    0.0382    0.4852 v _062136_/Y (AO32x1_ASAP7_75t_SL)
+        2    2.2043    0.0179    0.0270    0.5122 v _062137_/Y (OR2x2_ASAP7_75t_SL)
+        2    1.1775    0.0627    0.0311    0.5433 ^ _062161_/CON (FAx1_ASAP7_75t_L)
+        1    1.5823    0.0282    0.0161    0.5594 v _062162_/Y (INVx1_ASAP7_75t_SL)
+        2    1.2733    0.0667    0.0477    0.6071 ^ _062163_/SN (FAx1_ASAP7_75t_SL)
+        2    1.4912    0.0285    0.0158    0.6229 v _062164_/Y (INVx1_ASAP7_75t_SL)
+        3    2.0183    0.0173    0.0338    0.6567 v _062274_/Y (OR2x2_ASAP7_75t_L)
+        3    1.8358    0.0221    0.0326    0.6893 v _062276_/Y (OR3x1_ASAP7_75t_SL)
+        3    1.9024    0.0245    0.0358    0.7251 v _062278_/Y (AO221x1_ASAP7_75t_SL)
+        2    1.2785    0.0134    0.0247    0.7498 v _062280_/Y (OR2x2_ASAP7_75t_SL)
+        3    2.4645    0.0177    0.0259    0.7757 v _062281_/Y (OR2x2_ASAP7_75t_SL)
+        3    2.0643    0.0291    0.0170    0.7927 ^ _062282_/Y (NOR2x1_ASAP7_75t_SL)
+        3    1.8985    0.0270    0.0299    0.8226 ^ _062283_/Y (AND3x1_ASAP7_75t_SL)
+        6    5.1622    0.0359    0.0379    0.8605 ^ _062286_/Y (AND3x2_ASAP7_75t_SL)
+        5    4.3119    0.0286    0.0303    0.8908 ^ _071418_/Y (AND2x2_ASAP7_75t_SL)
+        5    4.4298    0.0322    0.0374    0.9282 ^ _079164_/Y (AND3x2_ASAP7_75t_SL)
+        3    2.4761    0.0449    0.0560    0.9842 ^ _094204_/Y (AND3x1_ASAP7_75t_R)
+        3    2.2911    0.0220    0.0344    1.0186 ^ _094207_/Y (AND2x2_ASAP7_75t_L)
+        3    2.1363    0.0216    0.0136    1.0322 v _094211_/Y (NAND2x1_ASAP7_75t_SL)
+        2    1.1127    0.0125    0.0249    1.0571 v _094215_/Y (OR2x2_ASAP7_75t_SL)
+        1    0.5760    0.0096    0.0238    1.0810 v _094217_/Y (AND2x2_ASAP7_75t_L)
+        1    0.6000    0.0196    0.0406    1.1216 v _098153_/Y (OA332x1_ASAP7_75t_L)
+        1    0.7444    0.0169    0.0160    1.1376 ^ _098154_/Y (INVx1_ASAP7_75t_R)
+        0.0169    0.0001    1.1377 ^ u_prefix.ck_bl[93]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)
+
+- Dominant part: the data path, 787 ps through 25 cells of the challenge product's carry logic from a
+  multiplier result register into a prefix checkpoint. The clock costs 28 ps: 49 ps between the late
+  launch and the early capture, of which the common path gives back 21.2 ps. The two registers' mean
+  arrivals differ by 1.4 ps, so the rest is on-chip variation on the 170 ps or so of tree that the
+  two do not share.
+- Next: nothing is needed for the 50 ps target. More would come from a shorter tree (less variation)
+  or from placing the checkpoint registers under the same branch as the result registers.
+
+Hold at FF
+~~~~~~~~~~
+
+::
+
+    start   u_mul_array.res_data[83]$_DFFE_PP_
+    end     u_mul_array.sum_a[1][3]$_DFFE_PP_
+    group   clk (min), slack 6.4 ps
+    launch clock latency 197.2, data path 30.2 (end wire 0.5), capture clock latency 226.1 after the edge at 0.0, skew +28.9, uncertainty 5.0, common path -16.2, library 6.1 (ps)
+        0.0147    0.0008    0.1972 ^ u_mul_array.res_data[83]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
+        2    3.1150    0.0212    0.0297    0.2269 v u_mul_array.res_data[83]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_SL)
+        0.0213    0.0005    0.2274 v u_mul_array.sum_a[1][3]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+
+- Dominant part: the clock, on a scan hop inside the multiplier array between two free-tree registers
+  7 um apart on different leaf buffers: 28.9 ps between the early launch and the late capture, of
+  which the common path gives back 16.2 ps. The hop is within one branch; no worst hold path crosses
+  branches now.
+- Next: none for A0, which meets its limit with 6.4 ps; B0's ECO brings such ends to its margin.
+
+Hold at SS
+~~~~~~~~~~
+
+::
+
+    start   u_mul_array.res_data[83]$_DFFE_PP_
+    end     u_mul_array.sum_a[1][3]$_DFFE_PP_
+    group   clk (min), slack 16.2 ps
+    launch clock latency 301.8, data path 53.7 (end wire 0.4), capture clock latency 351.2 after the edge at 0.0, skew +49.4, uncertainty 5.0, common path -26.0, library 9.1 (ps)
+        0.0251    0.0007    0.3018 ^ u_mul_array.res_data[83]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
+        2    2.6502    0.0366    0.0533    0.3551 v u_mul_array.res_data[83]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_SL)
+        0.0366    0.0004    0.3555 v u_mul_array.sum_a[1][3]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+
+- The same hop, with 16.2 ps.
+
+B0 on the A0 of release 1.2
+---------------------------
+
+From B0's sign-off run of ``make signoff-b0`` at commit 88226c1 (SIGNOFF PASS, 29 checks), with B0's
+10 ps hold uncertainty.
+
+Setup at SS
+~~~~~~~~~~~
+
+The same path as A0's, +58.8 ps: the ECO touched none of its cells.
+
+Hold at FF
+~~~~~~~~~~
+
+::
+
+    start   u_cycle_store.weight_held[2][18]$_DFF_P_
+    end     u_cycle_store.index_held[3][105]$_DFF_P_
+    group   clk (min), slack 4.7 ps
+    launch clock latency 194.8, data path 43.2 (end wire 0.7), capture clock latency 228.2 after the edge at 0.0, skew +33.4, uncertainty 10.0, common path -10.0, library 5.1 (ps)
+        0.0137    0.0006    0.1948 ^ u_cycle_store.weight_held[2][18]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+        2    2.8565    0.0252    0.0425    0.2374 v u_cycle_store.weight_held[2][18]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+        0.0253    0.0007    0.2381 v u_cycle_store.index_held[3][105]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+
+- Dominant part: the clock, on a scan hop inside the cycle store between two free-tree registers
+  11 um apart on different leaf buffers: 33.4 ps between the early launch and the late capture, of
+  which the common path gives back 10.0 ps. Their mean arrivals differ by 4.0 ps at FF; the rest is
+  on-chip variation. The ECO brought the end to its 5 ps margin on its own extraction, and sign-off
+  reads +4.7 ps.
+- Next: none needed. Stitching by leaf buffer inside a branch would shorten such hops' skew further.
+
+Hold at SS
+~~~~~~~~~~
+
+::
+
+    start   u_mul_array.res_data[5]$_DFFE_PP_
+    end     u_mul_array.combine_carry[1][14]$_DFFE_PP_
+    group   clk (min), slack 16.8 ps
+    launch clock latency 298.3, data path 50.2 (end wire 0.1), capture clock latency 349.0 after the edge at 0.0, skew +50.7, uncertainty 10.0, common path -34.7, library 7.5 (ps)
+        0.0175    0.0009    0.2983 ^ u_mul_array.res_data[5]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
+        3    2.2662    0.0337    0.0501    0.3484 v u_mul_array.res_data[5]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_SL)
+        0.0337    0.0001    0.3486 v u_mul_array.combine_carry[1][14]$_DFFE_PP_/SI (SDFHx2_ASAP7_75t_R)
+
+- A scan hop inside the multiplier array's free-tree registers, with 16.8 ps.
+
 A0, release 1.1 layout (commit 72f6d33)
 ---------------------------------------
 
