@@ -37,12 +37,17 @@ inputs             inside the register tree, too late for the north      Hold re
                    row; then hold repair at the clock tree stage on      estimates read the register tree 15 ps early
                    placement estimates                                   and put 491 cells there: no hold repair at that
                                                                          stage, 0 cells (SRAM hold run record)
-hold elsewhere     zero minimum port budgets and short register paths    hold repair with delay cells HB1 to HB3 to 4 ps
-                   at FF                                                 over the 5 ps uncertainty, the measured
-                                                                         difference of the flow's extraction to
+hold elsewhere     zero minimum port budgets and short register paths    hold repair with delay cells HB1 to HB3 to 5 ps
+                   at FF, and scan hops between clock branches whose     over the 5 ps uncertainty, the measured
+                   capture came later                                    difference of the flow's extraction to
                                                                          sign-off's, on global routes and after routing,
-                                                                         only at ends that miss: 1,206 cells, 0.80% of
-                                                                         cell area (4,691 and 2.60% in release 1.0)
+                                                                         only at ends that miss; scan chains ordered by
+                                                                         clock branch: 827 cells, 0.54% of cell area
+                                                                         (1,206 and 0.80% in release 1.1)
+clock skew         RVT clock gates in an SLVT tree, so gated branches    SLVT gates, a 3 ps aim for the free tree, the
+                   sat after the free tree at SS and up to 15 ps         double-width rule on every level: gated
+                   before it at FF; routing delays the gated branches    branches -4.7 to +8.0 ps from the free tree,
+                   more than the tree builder's estimates                local skew 15.2 ps (clock tree run record)
 transition         long nets of the spread placement                     design repair to 160 ps, and to B0's 120 ps on
                                                                          nets whose drivers B0 freezes
 size               QN-only scan flops and the placer's repeaters on      accounted for by class and limit (Bowbells-SCE
@@ -53,35 +58,48 @@ Signed-off figures
 ~~~~~~~~~~~~~~~~~~
 
 SIGNOFF PASS, 28 checks, both modes at SS, TT and FF, from ``make signoff`` on the layout of commit
-72f6d33 (the figures are in runs/signoff.csv; release 1.0's in brackets):
+88226c1 (the figures are in runs/signoff.csv; release 1.1's in brackets):
 
 =================================== ==================================== =============================
 figure                              value                                limit
 =================================== ==================================== =============================
-setup slack, func SS                +27.9 ps (+50.2)                     0
-hold slack, func FF and SS          +2.2 ps, +7.7 ps (+8.2, +13.8)       0, 5 ps uncertainty
-hold cells, area                    1,206, 0.80% (4,691, 2.60%)          10% of cell area
-placed WNS before setup repair      -40.3 ps                             -47 ps
-global route overflow               84, 66, 50 gcell edges over the      no overflow (open)
+setup slack, func SS                +58.8 ps (+27.9)                     0
+hold slack, func FF and SS          +6.4 ps, +16.2 ps (+2.2, +7.7)       0, 5 ps uncertainty
+hold cells, area                    827, 0.54% (1,206, 0.80%)            10% of cell area
+placed WNS before setup repair      -30.1 ps (-40.3)                     -47 ps
+global route overflow               181, 140, 135 gcell edges over the   no overflow (open)
                                     adjusted capacity, none beyond the
-                                    reserve (70, 61, 53)
-clock insertion delay, SS           320 ps mean, 25.5 ps skew
-clock slew, TT                      38.8 ps                              60 ps
-static IR drop                      VDD 2.45%, VSS 2.41%                 3%
-power at SS, workload               135.7 mW (135.6)
+                                    reserve (84, 66, 50)
+clock insertion delay, SS           327 ps mean (320)
+clock skew, ``make clock-skew``     gated branches -4.5 to +8.0 ps (SS)  branch 10 ps, local 30 ps
+                                    and -4.7 to +7.5 ps (FF) from the    (SS) and 20 ps (FF), spread
+                                    free tree; local skew 15.2 ps (SS),  40 ps
+                                    12.9 ps (FF); spread 21.7 ps, 16.6
+                                    ps
+clock skew, sign-off                21.7 ps (25.5), the spread of one
+                                    clock's register arrivals
+clock slew, TT                      30.8 ps (38.8)                       60 ps
+static IR drop                      VDD 2.16%, VSS 2.41% (2.45, 2.41)    3%
+power at SS, workload               137.0 mW (135.7), clock 6.1 mW (5.0)
 router violations, DRC              0, 0
-cells                               80,430 standard cells, 16 SRAMs      (84,690)
+cells                               80,581 standard cells, 16 SRAMs      (80,430)
 die area                            68,637 um2                           69,000 um2
-SLVT share                          10.2% (7.3%)                         32%
+SLVT share                          10.3% (10.2%)                        32%
 pass_cycles x NUM_MUL / 4           100,086                              160,000
 =================================== ==================================== =============================
 
-Setup fell by 22 ps because the delay cells now come after the global route's setup repair, which then
-ends near its 5 ps target; the A0 hold run record has the trials. The worst setup, hold FF and hold SS
-paths are excerpted in the worst path run record.
+Setup rose by 31 ps. The tree now keeps the gated branches within a few ps of the free tree at both
+corners, and setup is repaired to 30 ps on global routes instead of 5 ps, for 5 um2 more cell area; the
+clock tree run record has the trials. What is left on the worst paths is on-chip variation on the part
+of the tree that launch and capture do not share. The worst setup, hold FF and hold SS paths are
+excerpted in the worst path run record.
 
-The project's checks passed on the same layout: four-state reset, a shift through all eight scan
-chains of the routed netlist, SLVT share and hold-cell area.
+Sign-off's own clock skew figure is the spread of one clock's register arrivals, the largest over modes
+and corners. It counts no register pairs and no branches, so it showed none of release 1.1's branch
+offsets; the figures of ``make clock-skew`` above count both.
+
+The project's checks passed on the same layout: the clock skew budget, four-state reset, a shift
+through all eight scan chains of the routed netlist, SLVT share and hold-cell area.
 
 Not checked
 ~~~~~~~~~~~
@@ -94,10 +112,13 @@ Not checked
 - IR drop is static, with ideal supplies at the bumps. No electromigration or dynamic drop was run.
 - Equivalence and the RTL check hold ``scan_en`` and ``test_mode`` low, and leave ``scan_out`` out.
 - Three control mutants survive in unchanged code, and each leaves every port unchanged.
-- Hold is repaired to 4 ps over the uncertainty on the flow's extraction, which on this layout is at
-  most 3.1 ps optimistic at FF on the ends near that margin, but up to 7.5 ps in the suffix store's
-  channels on ends with more slack (hold correlation run record). An end there that repair brings to
-  the margin could miss at sign-off; none did.
+- Hold is repaired to 5 ps over the uncertainty on the flow's extraction, which on this layout is at
+  most 3.1 ps optimistic at FF over the 1,000 worst ends, 3.15 ps in the suffix store's row (hold
+  correlation run record). At SS it reads up to 6.2 ps more on 18 cycle store ends with 16 ps or more
+  at sign-off, mostly in the timer.
+- 78 hold cells sit on the inputs of two suffix store macros (ram_a_3, ram_b_3), whose clock leads
+  their channel flops by 34 ps at FF against the planned 40 (0 cells in release 1.1, with leads of 36
+  to 42 ps and a 4 ps margin). ``make sram-hold`` lists them.
 
 B0
 --
@@ -107,10 +128,11 @@ Start
 
 B0 starts from a copy of A0's final routed database. A0 is closed at its own 5 ps hold uncertainty,
 so under B0's constraints (10 ps of hold uncertainty on every clock, 120 ps on every data net, setup
-unchanged) it misses hold: 22 register ends fail at FF (worst -0.94 ps on the flow's extraction) and
-288 are under the ECO's 4 ps margin, 2 at SS; no SRAM input or port is among them. One net, driven by
-a buffer, is at 120.8 ps. The clock tree, the macros and the flip-flops are frozen, and the ECO may add
-at most 2,413 instances (3% of A0 without taps and fill) and move a cell by at most 2 um.
+unchanged) some ends come close to hold: none fails, and 20 register ends are under the ECO's 5 ps
+margin at FF (worst +1.4 ps on the flow's extraction); no SRAM input or port is among them. 65 nets
+driven by A0's delay cells are over 120 ps at SS, up to 124.8 ps. The clock tree, the macros and the
+flip-flops are frozen, and the ECO may add at most 2,417 instances (3% of A0 without taps and fill)
+and move a cell by at most 2 um.
 
 Violations and their causes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,45 +140,47 @@ Violations and their causes
 ================== ===================================================== ================================================
 class              cause                                                 fix
 ================== ===================================================== ================================================
-hold at registers  B0's 5 ps more uncertainty on ends that met A0's      3 delay cells lengthened in place (the only
-                   margin with less than 5 ps to spare, mostly scan      ones on failing paths), then 295 new delay cells
-                   hops between units with a later capture branch        beside their ends, legalized within 0.61 um
-                                                                         with every other cell locked, and 4 cells
-                                                                         resized by hold repair
-hold at SRAM       none: the worst SRAM input keeps 11.4 ps under B0     none needed
+hold at registers  B0's 5 ps more uncertainty on ends that met A0's      2 delay cells lengthened in place, 17 new delay
+                   margin with less than 5 ps to spare, mostly scan      cells beside their ends within 0.47 um, 5 cells
+                   hops inside one clock branch                          resized by hold repair
+hold at SRAM       none: the worst SRAM input keeps its slack under B0   none needed
 inputs and ports
-transition         one buffer-driven net at 120.8 ps; nets whose         driver upsized in place; no buffer needed
-                   drivers B0 freezes were held to 120 ps in A0
+transition         delay cells that A0's hold repair put on long port    81 drivers upsized in place, most of them delay
+                   and scan nets, held only to the SDC's 160 ps in A0    cells made buffers with hold repaired behind
+                                                                         them, to 17% under the limit: sign-off read
+                                                                         one west-edge net 19.2% slower than the ECO's
+                                                                         extraction (B0 ECO run record of release 1.2)
 ================== ===================================================== ================================================
 
-295 instances were added against the cap of 2,413, no existing cell moved, and 606 nets were routed
-again with no router violation (B0 ECO run record of release 1.1).
+18 instances were added against the cap of 2,417, resized start cells went back to their places
+(largest move 0.594 um), and 36 nets were routed anew with no router violation.
 
 Signed-off figures
 ~~~~~~~~~~~~~~~~~~
 
 SIGNOFF PASS, 29 checks with its own configuration (signoff/sce_slice_b0.toml), both modes at SS, TT
-and FF, from the same ``make signoff`` as A0 (figures in runs/signoff.csv, run record in the B0 ECO
-run record of release 1.1):
+and FF, from ``make signoff-b0`` at commit 88226c1 on the A0 above (figures in runs/signoff.csv, run
+record in the B0 ECO run record of release 1.2; release 1.1's in brackets):
 
 =================================== ==================================== =============================
 figure                              value                                limit
 =================================== ==================================== =============================
-setup slack, func SS                +20.6 ps                             0, 30 ps uncertainty
-hold slack, func FF and SS          +1.8 ps, +7.1 ps                     0, 10 ps uncertainty
-worst data transition               111.1 ps                             120 ps
-instances added                     295                                  2,413
-cells resized, largest move         8, 0 um; new cells within 0.61 um    2 um
-                                    of their ends
-frozen cells changed                0 of 13,417 macros, flip-flops,      0
+setup slack, func SS                +58.8 ps (+20.6)                     0, 30 ps uncertainty
+hold slack, func FF and SS          +4.7 ps, +16.8 ps (+1.8, +7.1)       0, 10 ps uncertainty
+worst data transition               101.8 ps (111.1)                     120 ps
+instances added                     18 (295)                             2,417
+cells resized, largest move         88, 0.594 um; new cells within       2 um
+                                    0.47 um of their places
+frozen cells changed                0 of 13,468 macros, flip-flops,      0
                                     clock gates and clock cells
-static IR drop                      VDD 2.45%, VSS 2.41%                 3%
+clock skew, ``make clock-skew``     as A0's (the tree is frozen)         as A0's
+static IR drop                      VDD 2.16%, VSS 2.41%                 3%
 router violations, DRC              0, 0
-SLVT share, hold-cell area          10.2%, 0.95%                         32%, 10%
+SLVT share, hold-cell area          10.3%, 0.56%                         32%, 10%
 =================================== ==================================== =============================
 
-The project's checks passed on B0: four-state reset, a shift through the eight scan chains of B0's
-netlist, SLVT share and hold-cell area, and the ECO check.
+The project's checks passed on B0: the clock skew budget, four-state reset, a shift through the eight
+scan chains of B0's netlist, SLVT share and hold-cell area, and the ECO check.
 
 Not checked
 ~~~~~~~~~~~
@@ -164,12 +188,8 @@ Not checked
 - What holds for A0 holds for B0: typical-only SRAM views, a sample of DRC windows, LVS without device
   extraction, one set of RC rules, static IR only.
 - The ECO's buffering for transition and its route retry were not needed on this A0. They have run
-  only in trials at 100 ps and 90 ps limits and on a first route cut short, which also led to the
-  ECO's later changes (B0 ECO trial run record). The B0 that those changes give has the same cells and
-  places as the signed-off one, with A0's wires kept on 16 nets, and has not been signed off.
-- The ECO's 4 ps hold margin covers the flow's extraction on the ends near the margin (at most 3.1 ps
-  optimistic at FF), but in the suffix store's channels the extraction reads up to 7.5 ps more than
-  sign-off on ends with more slack (hold correlation run record). An end there that the ECO brings to
-  the margin could miss at sign-off; none did.
-- The ECO reads the flow's extraction of A0, whose slew figures differ from sign-off's, so it repairs
-  to 2% under the limit.
+  only in trials at 100 ps and 90 ps limits and on a first route cut short (B0 ECO trial run record).
+- The 17% transition margin rests on one net of one layout, whose extraction difference was not
+  explained. The first B0 of release 1.2, at a 2% margin, failed sign-off on that net.
+- The ECO's 5 ps hold margin covers the flow's extraction on this layout (at most 3.1 ps optimistic at
+  FF over the 1,000 worst ends, hold correlation run record).

@@ -109,4 +109,27 @@ G3      hold cells at SRAM inputs rose from 287 to 491 and the       minor    ca
 G4      the closure summaries gave slack figures but no path         minor    excerpts of sign-off's worst setup path at SS and worst      worst path run record of release 1.1
                                                                               hold paths at FF and SS for A0 and B0, with what             (scripts/worst_paths.py)
                                                                               dominates and what to try next
+H1      A0's worst setup path crossed two prefix clock branches and  serious  clock gates in SLVT (ICGx2), so that their branches keep     clock tree run record of release 1.2,
+        fell from +50.2 to +27.9 ps; the gated branches sat after             their place from SS to FF; the free tree asks 3 ps more      ``make clock-skew`` in ``make signoff``
+        the free tree at SS and up to 15 ps before it at FF, and the          latency than the gated branches, built as skew; the double-  (A0 and B0), sign-off slack
+        plan had no skew budget                                               width rule on every tree level; setup repaired to 30 ps on
+                                                                              global routes; a budget in the plan (local skew 30 and 20
+                                                                              ps, branch 10 ps, spread 40 ps) checked by a report of our
+                                                                              own. Gated branches now -4.7 to +8.0 ps, local skew 15.2 ps,
+                                                                              A0 setup +58.8 ps
+H2      every worst hold path on record was a scan hop between       serious  chains ordered by clock branch first and by place second,    clock tree run record of release 1.2 (scan
+        branches whose capture was later, and most of B0's delay              with eight chains, their balance and the synchronizer pairs  hops), ``make scan-check``
+        cells sat on such hops                                                kept: hops between branches 4,234 to 36, hold cells on scan
+                                                                              inputs 432 to 16 (none between branches)
+H3      in the suffix store's channels the flow read up to 7.5 ps    serious  cause: the flow's extraction read M2 to M5 5 to 18% heavy    extraction correlation and hold
+        more hold slack than sign-off, above its 4 ps repair margin           and the clock trunks light. It now counts one layer of       correlation run records (``make hold-
+                                                                              surroundings (total capacitance within 0.4%), and the margin correlation``, by region)
+                                                                              is 5 ps from the new figure (4.75 ps). On release 1.2 the
+                                                                              flow is at most 3.1 ps optimistic at FF
+H4      the B0 ECO's transition buffering and router retry had never minor    trials on A0 at 100 and 90 ps and with a shortened first     B0 ECO trial run record, clock tree run
+        run on a real case                                                    route; fixed: orientation of returned cells, rerouting of    record (transition margin), B0 sign-off
+                                                                              resized cells, a retry on router violations, a pass on the
+                                                                              ECO's own extraction, counts by step. Release 1.2's B0 first
+                                                                              failed sign-off on one net read 19% slower than the ECO's
+                                                                              extraction; the ECO now repairs to 17% under the limit
 ======= ============================================================ ======== ============================================================ ==========================================

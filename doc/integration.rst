@@ -590,7 +590,7 @@ order of the A0 layout and rewrites the table above.
 Figures of the signed-off layouts
 ---------------------------------
 
-These figures move with the layout. They come from ``make signoff`` on the layout of commit 72f6d33
+These figures move with the layout. They come from ``make signoff`` on the layout of commit 88226c1
 (Closure), A0's sign-off run unless the run column says otherwise.
 
 =================================== ===================================== =======================================
@@ -598,13 +598,18 @@ figure                              value                                 run
 =================================== ===================================== =======================================
 die box                             297.32 x 230.85 um                    A0 sign-off
 notch                               98.33 x 91.53 um                      floorplan check of the same layout
-clk mean insertion delay, SS/TT/FF  319.8 / 252.4 / 217.1 ps              A0 sign-off
-pclk mean insertion delay, SS/TT/FF 54.2 / 41.6 / 35.4 ps                 A0 sign-off
-clock skew, clk port skew           25.5 ps, 10.9 ps to the mean (FF)     A0 sign-off
-static IR drop, five points a bump  VDD 2.45%, VSS 2.41%                  A0 and B0 sign-off
+clk mean insertion delay, SS/TT/FF  327.2 / 252.2 / 213.2 ps              A0 sign-off
+pclk mean insertion delay, SS/TT/FF 74.8 / 58.0 / 49.7 ps                 A0 sign-off
+clk register arrival spread, port   21.7 ps, 6.2 ps to the mean           A0 sign-off (its clock skew figure
+skew                                                                      counts the spread of one clock's
+                                                                          register arrivals, no pairs)
+clk local skew, branch offsets      15.2 ps (SS) and 12.9 ps (FF) over    ``make clock-skew`` on sign-off's
+                                    timed register pairs; gated branches  extraction of A0
+                                    -4.7 to +8.0 ps from the free tree
+static IR drop, five points a bump  VDD 2.16%, VSS 2.41%                  A0 and B0 sign-off
 static IR drop, one point a bump    VDD 4.10%, VSS 3.43%                  partial sign-off run (``--only ir``)
                                                                           on the release 1.0 A0 layout
-setup slack, hold slack, A0         +27.9 ps (func, SS), +2.2 ps (FF)     A0 sign-off
-setup slack, hold slack, B0         +20.6 ps (func, SS), +1.8 ps (FF, 10  B0 sign-off
-                                    ps uncertainty)
+setup slack, hold slack, A0         +58.8 ps (func, SS), +6.4 ps (FF)     A0 sign-off
+setup slack, hold slack, B0         +58.8 ps (func, SS), +4.7 ps (FF, 10  B0 sign-off (``make signoff-b0`` at
+                                    ps uncertainty)                       88226c1)
 =================================== ===================================== =======================================

@@ -359,29 +359,30 @@ NUM_MUL = 4. After the round accumulator, the prefix unit and the builder were r
 (12,308 registers). Every lane count is above 50,000.
 
 The measured size replaces the estimate. ``scripts/cell_account.py`` counts every cell class of the
-signed-off A0 run at each stage, without taps, endcaps and fill:
+signed-off A0 run of release 1.2 (layout of commit 88226c1) at each stage, without taps, endcaps and
+fill:
 
 ======================================== ========= ========= ====== ====== ====== =======================
 class                                    synthesis placement setup  tree   routes answers
 ======================================== ========= ========= ====== ====== ====== =======================
 registers, clock gates, tie cells        12,345    12,364    12,364 12,364 12,364 the RTL
 synthesis logic                          32,960    32,960    32,960 32,960 32,960 the RTL
-inverters on a scan flop's QN            5,288     5,028     4,848  4,777  4,746  register polarity
-other synthesis inverters and buffers    4,950     4,791     4,724  4,691  4,667  the RTL
-timing buffers                                     6,248     5,856  5,913  5,888  the clock period
-timing inverters after an inverter                 10,067    8,968  8,691  8,200  the clock period
-other timing inverters                             8,741     7,711  7,656  7,457  the clock period
-design repair buffers                              1,398     856    823    1,161  slew and load limits
-port buffers                                                        724    724    port budgets
-clock tree buffers                                                  1,057  1,057  clock skew and slew
-hold cells                                                   7      8      1,206  hold at SS and FF
-total                                    55,543    81,597    78,294 79,664 80,430
+inverters on a scan flop's QN            5,288     5,040     4,851  4,821  4,804  register polarity
+other synthesis inverters and buffers    4,950     4,810     4,728  4,717  4,699  the RTL
+timing buffers                                     5,932     5,464  5,480  5,536  the clock period
+timing inverters after an inverter                 9,917     9,067  9,040  8,677  the clock period
+other timing inverters                             8,644     7,752  7,758  7,654  the clock period
+design repair buffers                              1,377     869    902    1,226  slew and load limits
+port buffers                                                        726    726    port budgets
+clock tree buffers                                                  1,108  1,108  clock skew and slew
+hold cells                                                   5      8      827    hold at SS and FF
+total                                    55,543    81,044    78,060 79,884 80,581
 ======================================== ========= ========= ====== ====== ====== =======================
 
 - The scan flip-flops of ASAP7 have only an inverted output, and synthesis keeps each register's true
   value so that the equivalence check pairs registers by name. That costs about 5,000 inverters.
-- The timing-driven placer adds 25,056 cells for the clock period, three quarters of them inverters,
-  and 8,200 of those still stand after another inverter in the routed layout: they are inverter pairs
+- The timing-driven placer adds 24,493 cells for the clock period, three quarters of them inverters,
+  and 8,677 of those still stand after another inverter in the routed layout: they are inverter pairs
   that serve as repeaters on the long wires of the spread placement and on wide selects. Setup repair
   and the later stages take 6,200 of them out and add 2,700.
 - Two trials turned these off. Without inverters in the placer's repair (buffers only), the routed
@@ -391,10 +392,11 @@ total                                    55,543    81,597    78,294 79,664 80,43
 - Every class answers a limit of the specification, so no repair was turned off. Design repair also
   holds the nets of drivers that B0 freezes to B0's 120 ps (design review R4). Hold repair pads to
   A0's own limit (Sign-off and the B0 ECO).
-- The routed A0 holds 80,430 standard cells, 9,825 taps and endcaps and 16 SRAM macros. Its standard
-  cell area is 10,941 um2 at global route, 1.33 times the synthesized area. Release 1.0 held 84,690,
-  4,260 more, almost all of them hold cells (4,691 against 1,206) that repair at the clock tree stage
-  and padding beyond the margin had placed.
+- The routed A0 holds 80,581 standard cells, 9,825 taps and endcaps and 16 SRAM macros. Its standard
+  cell area is 11,059 um2, 1.34 times the synthesized area. Release 1.0 held 84,690, almost all of the
+  difference in hold cells (4,691 against 827) that repair at the clock tree stage and padding beyond
+  the margin had placed; release 1.1 held 80,430 with 1,206 hold cells, most of them on scan hops
+  between clock branches.
 - The outline follows the synthesized area at 53% utilization. The early selects added 182 registers,
   and the die box grew from 68,477 to 68,637 um2, which leaves 363 um2 to the goal of 69,000 um2, or
   about 160 um2 of further synthesized cells. Any further register is counted against that.
@@ -412,9 +414,10 @@ own sign-off configuration, and ``make signoff`` builds and signs off A0 and the
 
 A0 is closed at A0's own limits. What it keeps for B0 is room, not B0's margin:
 
-- Hold margin. Hold is repaired to 4 ps over the SDC's hold uncertainty, in A0 (5 ps) and in the ECO
-  (10 ps) alike. The figure is measured: on the 1,000 worst hold ends of the release 1.0 layout, the
-  flow's extraction read at most 3.5 ps (FF) and 2.2 ps (SS) more slack than sign-off's
+- Hold margin. Hold is repaired to 5 ps over the SDC's hold uncertainty, in A0 (5 ps) and in the ECO
+  (10 ps) alike. The figure is measured: on the 1,000 worst hold ends of the release 1.1 layout, the
+  flow's extraction, which counts one layer of surroundings, read at most 4.75 ps more slack than
+  sign-off's (extraction correlation run record); on release 1.2 it read at most 3.1 ps more at FF
   (``make hold-correlation``, hold correlation run record). B0's uncertainty plays no part in A0's
   margin. flow/corners.tcl holds the figure for every stage that repairs hold.
 - Where hold is repaired. Global routes read up to 15.9 ps more hold slack than sign-off on the same
@@ -425,16 +428,16 @@ A0 is closed at A0's own limits. What it keeps for B0 is room, not B0's margin:
   1.0 (SRAM hold run record).
 - Delay cells that can be lengthened. A0's hold repair uses the three shorter delay cells (HB1 to HB3)
   only, so each one has a longer cell of the same Vt, one site (0.054 um) wider, that the ECO can put
-  in its place where setup keeps 10 ps. The release 1.1 A0 holds 294 HB1, 701 HB2, 214 HB3 and no HB4.
-  Few of them sit on the paths that B0 needs to mend, since A0 pads only the ends that miss its own
-  margin: 3 of the 288 ends under the ECO's margin at FF had one, and the ECO lengthened all three.
+  in its place where setup keeps 10 ps. The release 1.2 A0 holds 132 HB1, 647 HB2, 59 HB3 and no HB4
+  (release 1.1: 294, 701, 214). Few of them sit on the paths that B0 needs to mend, since A0 pads
+  only the ends that miss its own margin: on release 1.2, 1 of the 20 ends under the ECO's margin at
+  FF had one (3 of 288 on release 1.1), and the ECO lengthened it.
 - Whitespace. The placement density (0.38 of the free rows) leaves about half of every region's sites
   free, the macro channels included, and no hold cell is packed in advance. The ECO measures it where
   it is needed: for every end that misses hold under B0's constraints, the free sites within 2 um in
-  gaps that take a delay cell. On the release 1.1 A0, the 22 ends that miss hold under B0 have 558 to
-  812 such sites (median 688); the tightest, in the cycle store's channel, has about 30 um of
-  free row within reach. The ECO placed its 295 new delay cells within 0.61 um of their ends (B0 ECO
-  run record of release 1.1).
+  gaps that take a delay cell. On the release 1.1 A0, the 22 ends that miss hold under B0 had 558 to
+  812 such sites (median 688). On the release 1.2 A0 no end misses hold under B0 (the worst is +1.4 ps
+  at FF), and the ECO's new delay cells stand within 0.47 um of their ends.
 
 Status
 ------

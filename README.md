@@ -31,34 +31,39 @@ runs/release_1_1.rst). It hands over two revisions, each built by the flow from 
 - B0, a scripted ECO on A0's routed database for the B0 stepping's 10 ps hold uncertainty and 120 ps
   transition limit (`make b0`, views by `make views REVISION=b0`).
 
+Release 1.2 balances the clock tree's gated branches against the free tree, orders the scan chains by
+clock branch, matches the flow's extraction more closely to sign-off's and carries the B0 ECO's fixes
+from its trials. Its layouts are signed off by `make signoff` (figures below); the release run from a
+clean clone follows in runs/release_1_2.rst.
+
 The views are built outside the checkout and are not committed. doc/integration.rst has what an
 integrator needs, and doc/closure.rst the closure of each revision.
 
 ## Targets and results
 
-Figures come from `make signoff` on the layout of commit 72f6d33: A0's sign-off run gave SIGNOFF PASS
-(28 checks, both modes at SS, TT and FF, recorded in runs/signoff.csv), and B0's SIGNOFF PASS (29
-checks, with its own configuration signoff/sce_slice_b0.toml). Placement figures are from the same
-run's placement stage. The release run at d5370ff rebuilt the same layouts (the same DEF files) and gave
-the same figures. Release 1.0's figures are in brackets where they moved.
+Figures come from `make signoff` on the layout of commit 88226c1 (release 1.2): A0's sign-off run gave
+SIGNOFF PASS (28 checks, both modes at SS, TT and FF, recorded in runs/signoff.csv), and B0's SIGNOFF
+PASS (29 checks, with its own configuration signoff/sce_slice_b0.toml). Placement figures are from the
+same run's placement stage. Release 1.1's figures are in brackets where they moved.
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS 0.63 V 100 C, 30 ps setup uncertainty | setup +27.9 ps (+50.2) | setup +20.6 ps (+44.6) | sign-off slack |
-| hold | A0 5 ps, B0 10 ps uncertainty, SS and FF | +2.2 ps at FF, +7.7 ps at SS (+8.2, +13.8) | +1.8 ps at FF, +7.1 ps at SS (+3.2, +8.8) | sign-off slack |
-| data transition | A0 160 ps, B0 120 ps | no violation | no violation (worst 111.1 ps) | sign-off electrical |
-| placed timing | WNS before setup repair no worse than -47 ps | -40.3 ps | | placement stage |
-| global route | no overflow at the stock reserve | 84 gcell edges over on the first pass, 50 at the end, all within the reserve (open) | | global route stage |
+| clock | 0.937 ns (1.067 GHz) at SS 0.63 V 100 C, 30 ps setup uncertainty | setup +58.8 ps (+27.9) | setup +58.8 ps (+20.6) | sign-off slack |
+| hold | A0 5 ps, B0 10 ps uncertainty, SS and FF | +6.4 ps at FF, +16.2 ps at SS (+2.2, +7.7) | +4.7 ps at FF, +16.8 ps at SS (+1.8, +7.1) | sign-off slack |
+| clock skew | the plan's budget: local 30 ps (SS) and 20 ps (FF), a gated branch 10 ps from the free tree, spread 40 ps | local 15.2 / 12.9 ps, branches -4.7 to +8.0 ps, spread 21.7 ps (release 1.1: FF local 20.3 ps, branches to -15.0 ps) | same tree | `make clock-skew` on sign-off's extraction |
+| data transition | A0 160 ps, B0 120 ps | no violation | no violation (worst 101.8 ps) | sign-off electrical |
+| placed timing | WNS before setup repair no worse than -47 ps | -30.1 ps (-40.3) | | placement stage |
+| global route | no overflow at the stock reserve | 181 gcell edges over on the first pass, 135 at the end, all within the reserve (84, 50; open) | | global route stage |
 | throughput | pass_cycles x multipliers / 4 at most 160,000 | 133,448 x 3 / 4 = 100,086 | same RTL | bench `+test=workload` |
 | die area | at most 69,000 um2, 53% utilization of the L | 68,637 um2 (297.32 x 230.85 um), 53.00% | same | sign-off size, `make check_floorplan` |
-| size | measured account (doc/plan.rst Size) | 55,543 synthesized, 80,430 routed (84,690) | +295 instances | sign-off size, `scripts/cell_account.py` |
-| SLVT share | at most 32% of cells | 10.2% (7.3%) | 10.2% | `make cell-check` |
-| hold-buffer area | under 10% of cell area | 0.80%, 1,206 cells (2.60%, 4,691) | 0.95%, 1,501 cells | `make cell-check` |
-| static IR drop | 3% per rail at SS, 4 mW per macro | VDD 2.45%, VSS 2.41% | VDD 2.45%, VSS 2.41% | sign-off ir |
-| clock slew | 60 ps at TT | 38.8 ps | same tree | sign-off clocks |
+| size | measured account (doc/plan.rst Size) | 55,543 synthesized, 80,581 routed (80,430) | +18 instances (+295) | sign-off size, `scripts/cell_account.py` |
+| SLVT share | at most 32% of cells | 10.3% (10.2%) | 10.3% | `make cell-check` |
+| hold-buffer area | under 10% of cell area | 0.54%, 827 cells (0.80%, 1,206) | 0.56%, 844 cells (0.95%, 1,501) | `make cell-check` |
+| static IR drop | 3% per rail at SS, 4 mW per macro | VDD 2.16%, VSS 2.41% | VDD 2.16%, VSS 2.41% | sign-off ir |
+| clock slew | 60 ps at TT | 30.8 ps (38.8) | same tree | sign-off clocks |
 | DRC and LVS | no class of error beyond a stock block's | clean | clean | sign-off drc, lvs |
 | challenge to checkpoints | at most 21 cycles | assertion live in every run, NUM_MUL 3 to 6 | same RTL | RTL assertion |
-| B0 growth and moves | at most 3% more instances (2,413), 2 um | | 295 added, 8 resized, 0 um moved, new cells within 0.61 um of their ends | `make eco-check`, ECO stage |
+| B0 growth and moves | at most 3% more instances (2,417), 2 um | | 18 added, 88 resized, resized cells back in their places (0.594 um at most), new cells within 0.47 um | `make eco-check`, ECO stage |
 
 IR drop is judged with each bump fed as five points along 16 um of its M9 strap, the footprint of a
 bump's pad. With one point per bump the release 1.0 A0 rails read 4.10% and 3.43%
@@ -75,35 +80,49 @@ Closed:
   `make bench-num-mul`).
 - Flow from synthesis to GDS on the reworked L-shaped floorplan, with scan in eight chains. A0 and B0
   signed off by one `make signoff`.
-- A0 closed at its own hold limit: hold repaired to 4 ps over its 5 ps uncertainty, the measured
+- A0 closed at its own hold limit: hold repaired to 5 ps over its 5 ps uncertainty, the measured
   difference between the flow's extraction and sign-off's (`make hold-correlation`,
   runs/hold_correlation.rst), on global routes and again after routing, with none at the clock tree
   stage (runs/a0_hold.rst).
+- The register tree's skew budget (doc/plan.rst, Clocks, resets and modes) and a report of our own
+  that checks it on A0 and B0 in `make signoff` (`make clock-skew`). The clock gates are SLVT, the
+  free tree is aimed 3 ps later than the gated branches, and setup is repaired to 30 ps on global
+  routes: A0 setup +58.8 ps (runs/clock_tree_1_2.rst).
+- Scan chains ordered by clock branch: 36 shift hops between branches instead of 4,234, and 16 hold
+  cells on scan inputs instead of 432.
+- The flow's extraction against sign-off's, net by net (`make parasitics-compare`): it now counts one
+  layer of surroundings, and reads at most 3.1 ps more hold slack than sign-off at FF over the 1,000
+  worst ends, in every region (runs/extraction_correlation.rst, runs/hold_correlation.rst).
 - Hold at the SRAM inputs: the cause of the 491 cells of release 1.0 found (repair on placement
   estimates at the clock tree stage) and removed; 0 now (`make sram-hold`, runs/sram_hold.rst).
 - The B0 ECO as a scripted stage (eco/) that takes B0's hold and transition violations by class,
   lengthens delay cells, adds delay cells beside their ends within 2 um and fails on anything left;
   its own configuration (signoff/sce_slice_b0.toml) and the ECO check (`make eco-check`: growth, moves,
-  frozen cells). Its record on this A0: runs/b0_eco_1_1.rst.
+  frozen cells). Its buffering and route retry were exercised in trials and fixed
+  (runs/b0_eco_trial.rst); its record on this A0: runs/b0_eco_1_2.rst.
 - The worst setup and hold paths of both signed-off layouts (runs/worst_paths.rst).
 - Hand-off views (`make views`), the generated pin table and the integration notes.
 - The project's own checks: SLVT share and hold-cell area (`make cell-check`), a four-state run in
   which no handshake or APB output is unknown after reset (`make xcheck`), a shift through all eight
-  scan chains of the routed netlist (`make scan-check`), the ECO check, the floorplan check and the
-  pin order check. Each was seen to fail on a broken copy, and all pass on both layouts.
+  scan chains of the routed netlist (`make scan-check`), the ECO check, the clock skew report, the
+  floorplan check and the pin order check. Each was seen to fail on a broken copy (the clock skew
+  report on release 1.1's layout and on tables without their power report), and all pass on both
+  layouts.
 
 Open:
-- The B0 ECO after release 1.1 keeps A0's wires on the nets of resized cells, upsizes again on its own
-  extraction and retries a route that leaves violations. Trials at 100 ps and 90 ps transition limits
-  drove these changes (runs/b0_eco_trial.rst). On the release 1.1 A0 it gives the same cells and places
-  as the signed-off B0, with setup +18.29 ps against +17.45 ps on the ECO's extraction, and has not yet
-  been signed off.
-- Global routing at the stock reserve leaves 84 gcell edges over the adjusted capacity on the first
-  pass and 50 at the end, each within the reserve. Detailed routing ends clean. Eleven floorplan trials
-  on release 1.0 did not clear it (runs/floorplan_rework.rst).
-- The flow's extraction reads up to 7.5 ps more hold slack than sign-off's in the suffix store's
-  channels, above the 4 ps margin, on ends that repair has not needed to touch; near the margin it is
-  within 3.1 ps (runs/hold_correlation.rst).
+- The B0 ECO repairs transition to 17% under the limit, because sign-off read one west-edge M7 net
+  19.2% slower than the ECO's extraction; the cause of that net's difference was not found, and the
+  margin rests on one layout (runs/b0_eco_1_2.rst).
+- Global routing at the stock reserve leaves 181 gcell edges over the adjusted capacity on the first
+  pass and 135 at the end (84 and 50 in release 1.1), each within the reserve. Detailed routing ends
+  clean. Eleven floorplan trials on release 1.0 did not clear it (runs/floorplan_rework.rst).
+- At SS the flow reads up to 6.2 ps more hold slack than sign-off on 18 cycle store ends that have 16 ps
+  or more at sign-off, 3.8 ps of it in the timer rather than the extraction; not traced.
+- 78 hold cells sit on the inputs of two suffix store macros whose clock leads their flops by 34 ps at
+  FF against the planned 40 (0 in release 1.1); `make sram-hold` lists them.
+- The balanced tree costs 1.1 mW more clock power at sign-off's workload (6.1 against 5.0 mW, 0.8% of
+  the block), and on-chip variation on the part of the tree that two registers do not share still
+  takes about 28 ps from the worst setup path.
 - Three control mutants survive in unchanged code. Each leaves every port unchanged.
 - Equivalence in CI compares the placed netlist with the word-level copy of the RTL that synthesis
   writes, since the direct comparison gave no answer in 13 minutes (runs/equiv_first_rtl.rst).
@@ -124,6 +143,8 @@ lists for synthesis, layout, simulation and equivalence. tools/ holds every comm
 | `make signoff` | A0 to GDS and its whole sign-off, the project's checks, then the B0 ECO, B0's sign-off and checks; `SIGNOFF_FLAGS` (default `--record`) goes to both sign-off runs |
 | `make hold-correlation` | after a sign-off run: the flow's hold slack on global routes and on its extraction against sign-off's, end by end |
 | `make sram-hold` | hold at the SRAM inputs by row and macro, at the clock tree stage and on the final layout |
+| `make clock-skew` | each clock branch's arrivals, the local skew of timed register pairs and the scan hops of the final layout, against the plan's budget |
+| `make extract`, `make parasitics-compare` | the flow's extraction of a final layout, and its parasitics net by net against sign-off's |
 | `make b0` | the B0 ECO on a copy of A0's final database, to GDS and picture in build/b0 |
 | `make views` | hand-off views of A0 and B0 outside the checkout |
 | `make cases` | regenerates tests/cases from the model |
