@@ -111,6 +111,54 @@ hold and delay cells between QN and SI                432 (410 on      16 (none 
                                                       hops between)    hops between)
 ===================================================== ================ ================
 
+Mean arrival of each clk branch at SS on sign-off's extraction, and its offset from the free tree's
+mean, in ps:
+
+================================================ ====== ============== ==============
+branch (clk)                                     regs   1.1 mean, off  1.2 mean, off
+================================================ ====== ============== ==============
+free tree                                        5403   317.4 +0.0     327.1 +0.0
+u_ingest.u_staging_gate.u_icg                    266    317.1 -0.3     326.4 -0.6
+u_mul_array.g_lane[0].u_gate.u_icg               310    318.8 +1.4     327.7 +0.6
+u_mul_array.g_lane[1].u_gate.u_icg               310    321.0 +3.6     329.5 +2.5
+u_mul_array.g_lane[2].u_gate.u_icg               310    319.2 +1.8     329.6 +2.6
+u_prefix.g_group[0].u_gate.u_icg                 124    323.9 +6.6     325.2 -1.9
+u_prefix.g_group[1].u_gate.u_icg                 124    324.5 +7.2     325.1 -2.0
+u_prefix.g_group[2].u_gate.u_icg                 124    326.2 +8.8     329.8 +2.8
+u_prefix.u_value_gate.u_icg                      130    324.4 +7.0     328.8 +1.8
+u_round_acc.g_lane[0].u_gate.u_icg               128    323.2 +5.8     328.3 +1.2
+u_round_acc.g_lane[1].u_gate.u_icg               128    317.8 +0.4     326.1 -0.9
+u_round_acc.g_queue[0].u_gate.u_icg              124    325.2 +7.8     327.5 +0.4
+u_round_acc.g_queue[1].u_gate.u_icg              124    326.0 +8.6     325.9 -1.1
+u_round_acc.g_queue[2].u_gate.u_icg              124    327.0 +9.6     324.7 -2.4
+u_round_acc.g_ring[0].u_gate.u_icg               124    319.0 +1.6     325.0 -2.0
+u_round_acc.g_ring[1].u_gate.u_icg               124    319.5 +2.1     326.1 -0.9
+u_round_acc.g_ring[2].u_gate.u_icg               124    326.4 +9.0     326.8 -0.3
+u_round_acc.g_ring[3].u_gate.u_icg               124    321.5 +4.1     327.2 +0.2
+u_round_acc.u_fold_gate.u_icg                    251    320.8 +3.4     323.6 -3.5
+u_round_acc.u_fold_value_gate.u_icg              131    324.6 +7.3     326.5 -0.6
+u_round_acc.u_g_high_gate.u_icg                  128    321.3 +3.9     326.3 -0.8
+u_round_acc.u_g_low_gate.u_icg                   128    318.5 +1.1     326.7 -0.3
+u_round_acc.u_gate.u_icg                         194    324.7 +7.4     328.7 +1.6
+u_round_acc.u_sum_gate.u_icg                     124    320.9 +3.5     330.4 +3.3
+u_round_acc.u_write_gate.u_icg                   146    322.5 +5.1     327.4 +0.3
+u_suffix_builder.g_lane[0].u_sum_gate.u_icg      268    322.2 +4.9     328.0 +1.0
+u_suffix_builder.g_lane[1].u_sum_gate.u_icg      268    325.7 +8.4     328.5 +1.4
+u_suffix_builder.g_pending[0].u_push_gate.u_icg  164    321.3 +4.0     327.4 +0.3
+u_suffix_builder.g_pending[1].u_push_gate.u_icg  164    323.1 +5.8     327.6 +0.6
+u_suffix_builder.g_pending[2].u_push_gate.u_icg  164    322.0 +4.6     325.5 -1.5
+u_suffix_builder.g_slot[0].u_e_gate.u_icg        124    323.5 +6.1     335.0 +8.0
+u_suffix_builder.g_slot[0].u_fill_gate.u_icg     132    318.8 +1.4     322.9 -4.2
+u_suffix_builder.g_slot[1].u_e_gate.u_icg        124    316.1 -1.2     326.8 -0.3
+u_suffix_builder.g_slot[1].u_fill_gate.u_icg     132    317.5 +0.2     324.5 -2.6
+u_suffix_builder.g_slot[2].u_e_gate.u_icg        124    324.6 +7.2     328.0 +0.9
+u_suffix_builder.g_slot[2].u_fill_gate.u_icg     132    319.6 +2.2     322.6 -4.5
+u_suffix_builder.u_gate.u_icg                    1107   321.0 +3.7     327.1 +0.0
+================================================ ====== ============== ==============
+
+In B0 the tree is A0's. B0 of release 1.1 had 675 hold and delay cells between QN and SI (646 on hops
+between branches); B0 of release 1.2 has 30, none on hops between branches.
+
 - Release 1.1 broke the budget at FF, where 19 gated branches sat 7 to 15 ps before the free tree,
   and its FF local skew was 20.3 ps against 20. ``make clock-skew`` fails on that layout (exit 1), and
   on a table set without its power report (exit 2).
