@@ -202,6 +202,11 @@ pclk             pclk    10 ns        APB side of the bridge, asynchronous to cl
   The macro branch keeps its planned lead and is left out. Sign-off's own clock skew figure is the
   spread of one clock's register arrivals (the last row), the largest over modes and corners. It
   counts no pairs and no branches, and shows neither the gated branches' offsets nor local skew.
+- Each clock gate drives a branch of its own, built by the tree builder below the gate, and taps the
+  free tree where the arrival leaves room for that branch: on the release 1.2 A0 the gates take the
+  clock at 184 to 247 ps at SS, about two thirds of the 327 ps insertion, and their branches add 58 to
+  115 ps over registers spread 45 to 161 um. The gates of the multiplier lanes, whose registers lie
+  within 50 um, sit latest; the suffix builder's, whose registers span the west arm, earliest.
 - The tree meets the budget in three ways. Each clock gate is an SLVT cell like the tree's buffers, so
   its branch keeps its place against the free tree from SS to FF (the RTL's RVT gate arrived 11 ps late
   at SS and 15 ps early at FF). The builder is asked for 3 ps more latency on the free tree's
