@@ -206,7 +206,8 @@ pclk             pclk    10 ns        APB side of the bridge, asynchronous to cl
   free tree where the arrival leaves room for that branch: on the release 1.2 A0 the gates take the
   clock at 184 to 247 ps at SS, about two thirds of the 327 ps insertion, and their branches add 58 to
   115 ps over registers spread 45 to 161 um. The gates of the multiplier lanes, whose registers lie
-  within 50 um, sit latest; the suffix builder's, whose registers span the west arm, earliest.
+  within 50 um, sit latest (245 and 247 ps); gates whose registers spread 100 um or more, in the suffix
+  builder and the round accumulator, sit earliest (184 to 191 ps).
 - The tree meets the budget in three ways. Each clock gate is an SLVT cell like the tree's buffers, so
   its branch keeps its place against the free tree from SS to FF (the RTL's RVT gate arrived 11 ps late
   at SS and 15 ps early at FF). The builder is asked for 3 ps more latency on the free tree's
