@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. The F rows are
 the faults that the first routed layout showed. The D rows come from a second review, made apart from
-the change, of the plan as changed for them (early selects and the new floorplan). The G rows are what
-the B0 stepping's owner found in release 1.0: A0 built to B0's hold margin and an ECO whose hold path
-had not run. Each row gives the
-failing case, its severity, the change or the reason for none, and the run that covers it. Bench runs
+the change, of the plan as changed for them (early selects and the new floorplan). The G rows are the faults
+of release 1.0 against the B0 stepping: A0 built to B0's hold margin and an ECO whose hold path had not
+run. The H rows are the margins that release 1.1's clock tree and flow gave away: skew between gated
+branches, scan hops between branches, the flow's extraction against sign-off's, and an ECO repair path
+that had not run. Each row gives the failing case, its severity, the change or the reason for none,
+and the run that covers it. Bench runs
 are named by their ``+test`` plusarg.
 
 ======= ============================================================ ======== ============================================================ ==========================================
