@@ -31,17 +31,21 @@ runs/release_1_1.rst). It hands over two revisions, each built by the flow from 
 - B0, a scripted ECO on A0's routed database for the B0 stepping's 10 ps hold uncertainty and 120 ps
   transition limit (`make b0`, views by `make views REVISION=b0`).
 
-Release 1.2 balances the clock tree's gated branches against the free tree, orders the scan chains by
-clock branch, matches the flow's extraction more closely to sign-off's and carries the B0 ECO's fixes
-from its trials. Its layouts are signed off by `make signoff` (figures below); the release run from a
-clean clone follows in runs/release_1_2.rst.
+Release 1.2 is commit 0df0ddf, the signed-off release. It balances the clock tree's gated branches
+against the free tree, orders the scan chains by clock branch, matches the flow's extraction more
+closely to sign-off's and carries the B0 ECO's fixes from its trials. From a clean clone of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt the same layouts and signed off both revisions with the
+release bars in 59 minutes: SIGNOFF PASS for A0 (29 checks) and for B0 (30 checks), with the clock skew
+budget and the project's checks passing on both, and `make views` built the views of both (48 checks
+passed; runs/release_1_2.rst).
 
 The views are built outside the checkout and are not committed. doc/integration.rst has what an
 integrator needs, and doc/closure.rst the closure of each revision.
 
 ## Targets and results
 
-Figures come from `make signoff` on the layout of commit 88226c1 (release 1.2): A0's sign-off run gave
+Figures come from `make signoff` on the layout of commit 88226c1, which release 1.2 (0df0ddf) rebuilt
+file for file: A0's sign-off run gave
 SIGNOFF PASS (28 checks, both modes at SS, TT and FF, recorded in runs/signoff.csv), and B0's SIGNOFF
 PASS (29 checks, with its own configuration signoff/sce_slice_b0.toml). Placement figures are from the
 same run's placement stage. Release 1.1's figures are in brackets where they moved.
