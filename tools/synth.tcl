@@ -17,7 +17,13 @@ set_thread_count 4
 # Registers keep their RTL names and store the RTL value, and values that the RTL leaves open are fixed
 # as the design is read. Together these let the equivalence check pair registers by name against the
 # word-level copy of the RTL that synthesis writes.
-read_rtl -top sce_slice -undefined fixed $rtl_files
+set define_options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend define_options -define $define
+  }
+}
+read_rtl -top sce_slice -undefined fixed {*}$define_options $rtl_files
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
