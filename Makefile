@@ -2,9 +2,27 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 
-# DESIGN
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# LEVEL
+# sce_slice is A0, from which the B0 ECO starts. sce_slice_9600 is the 1.2 GHz speed grade: the same RTL
+# with its define, and its own design file, constraints, sign-off configuration and build folder.
+LEVEL ?= sce_slice
+ifeq ($(LEVEL),sce_slice)
+DESIGN_FILE = design.json
 SDC_FILE ?= constraints/sce_slice.sdc
+RESULTS_DIR ?= build/flow
+else ifeq ($(LEVEL),sce_slice_9600)
+DESIGN_FILE = designs/sce_slice_9600.json
+SDC_FILE ?= constraints/sce_slice_9600.sdc
+RESULTS_DIR ?= build/flow_9600
+RTL_DEFINES = SCE_GRADE_9600=1
+else
+$(error LEVEL is sce_slice or sce_slice_9600, not $(LEVEL))
+endif
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+export RTL_DEFINES
+
+# DESIGN
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SCE_MODE ?= merged
 
 # PLATFORM
@@ -18,7 +36,6 @@ ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 LIB_FILES = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(LIB_DIR)/fakeram_256x128.lib
 
-RESULTS_DIR ?= build/flow
 REPORTS_DIR ?= $(RESULTS_DIR)/reports
 LOGS_DIR ?= $(RESULTS_DIR)/logs
 export PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES RESULTS_DIR REPORTS_DIR SDC_FILE SCE_MODE
@@ -27,7 +44,7 @@ NETLIST = $(RESULTS_DIR)/synth/sce_slice.v
 
 # SYNTHESIS
 synth: $(NETLIST)
-$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+$(NETLIST): $(RTL_FILES) $(SDC_FILE) $(DESIGN_FILE) tools/synth.tcl
 	@mkdir -p $(LOGS_DIR)
 	$(call synthesize,$(RESULTS_DIR)/synth $(SDC_FILE) $(RTL_FILES),1_synth)
 
@@ -76,7 +93,6 @@ check_floorplan: $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/5_detail_place.od
 	done
 
 # EARLY SIGN-OFF
-SIGNOFF_CONFIG ?= signoff/sce_slice.toml
 early: $(RESULTS_DIR)/5_detail_place.odb
 	env -u SCE_MODE signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/5_detail_place.def
 

@@ -131,4 +131,12 @@ package sce_pkg;
     return result;
   endfunction
 
+  // SPEED GRADE
+  // The 1.2 GHz grade is this RTL with SCE_GRADE_9600 defined.
+`ifdef SCE_GRADE_9600
+  localparam bit GRADE_9600 = 1'b1;
+`else
+  localparam bit GRADE_9600 = 1'b0;
+`endif
+
 endpackage
