@@ -23,7 +23,7 @@ function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 bench-num-mul:
-	bash scripts/bench_num_mul.sh
+	DESIGN_FILE=$(DESIGN_FILE) bash scripts/bench_num_mul.sh
 
 # CONTINUOUS INTEGRATION
 ci: model-check function-ci bench-num-mul ci-flow xcheck scan-check cell-check

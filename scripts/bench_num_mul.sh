@@ -3,9 +3,13 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # SOURCES
-if [ -f design.json ]; then
-  rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# DESIGN_FILE chooses the level; its defines reach the RTL and the bench.
+design_file=${DESIGN_FILE:-design.json}
+defines=()
+if [ -f "$design_file" ]; then
+  rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_file")
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_file")
+  mapfile -t defines < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])).get("defines") or {}; print("\n".join(f"+define+{k}={v}" for k, v in d.items()))' "$design_file")
 else
   rtl_files="rtl/sce_pkg.sv $(ls rtl/*.sv | grep -v sce_pkg.sv | tr '\n' ' ')"
   runs=()
@@ -15,20 +19,22 @@ else
   done
 fi
 cells=${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-period_ns=${PERIOD_NS:-0.937}
+period_ns=${PERIOD_NS:-$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file" 2>/dev/null || echo 0.937)}
 
 # BUILD AND RUN
 # The sign-off bench cannot override parameters, so each lane count gets its own copy with NUM_MUL set on dut.
 status=0
+level=$(basename "$design_file" .json)
+[ "$level" != design ] || level=sce_slice
 for num_mul in ${NUM_MUL_VALUES:-4 5 6}; do
-  out=build/bench/num_mul_$num_mul
+  out=build/bench/${level}_num_mul_$num_mul
   mkdir -p "$out"
   sed "s/^  sce_slice dut (/  sce_slice #(.NUM_MUL($num_mul)) dut (/" tb/sce_slice_tb.sv > "$out/sce_slice_tb.sv"
   grep -q "NUM_MUL($num_mul)" "$out/sce_slice_tb.sv"
   bench_files="tb/sce_tb_pkg.sv tb/fakeram_256x128.sv $out/sce_slice_tb.sv"
 
   verilator --binary --timing -Wno-fatal --build-jobs 4 --threads 1 --top-module sce_slice_tb \
-    -Mdir "$out/obj" $rtl_files "$cells" $bench_files > "$out/build.log" 2>&1
+    -Mdir "$out/obj" "${defines[@]}" $rtl_files "$cells" $bench_files > "$out/build.log" 2>&1
 
   for args in "${runs[@]}"; do
     name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
