@@ -19,7 +19,12 @@ module sce_mul_array
   output logic                                  res_valid,
   output logic [MUL_CLIENT_W-1:0]               res_client,
   output logic [TAG_W-1:0]                      res_tag,
-  output logic [127:0]                          res_data
+  output logic [127:0]                          res_data,
+
+  // The result of the next clock, for clients that register their own copy of the valid
+  output logic                                  res_next_valid,
+  output logic [MUL_CLIENT_W-1:0]               res_next_client,
+  output logic [TAG_W-1:0]                      res_next_tag
 );
 
   localparam int ISSUE_EXT = mul_issue_clocks(NUM_MUL, 1'b1);
@@ -451,5 +456,9 @@ module sce_mul_array
       res_client <= combine_client;
     end
   end
+
+  assign res_next_valid = combine_valid;
+  assign res_next_client = combine_client;
+  assign res_next_tag = combine_tag;
 
 endmodule

@@ -34,7 +34,9 @@ module sce_prefix
   input  logic                    mul_ready,
   input  logic                    res_valid,
   input  logic [MUL_CLIENT_W-1:0] res_client,
-  input  qm31_t                   res_data
+  input  qm31_t                   res_data,
+  input  logic                    res_next_valid,  // the next clock's result, for a registered valid
+  input  logic [MUL_CLIENT_W-1:0] res_next_client
 );
 
   localparam qm31_t ONE = 128'd1;

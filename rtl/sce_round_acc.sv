@@ -54,6 +54,9 @@ module sce_round_acc
   input  logic [MUL_CLIENT_W-1:0] res_client,
   input  logic                    res_tag,        // g(0) or g(2) for a round product
   input  qm31_t                   res_data,
+  input  logic                    res_next_valid,  // the next clock's result, for a registered valid
+  input  logic [MUL_CLIENT_W-1:0] res_next_client,
+  input  logic                    res_next_tag,
 
   // ROUND OUTPUT
   output logic                    rnd_valid,

@@ -194,6 +194,9 @@ module sce_slice
   logic [MUL_CLIENT_W-1:0]       res_client;
   logic [7:0]                    res_tag;
   logic [127:0]                  res_data;
+  logic                          res_next_valid;
+  logic [MUL_CLIENT_W-1:0]       res_next_client;
+  logic [7:0]                    res_next_tag;
 
   sce_mul_array #(
     .NUM_MUL (NUM_MUL)
@@ -210,7 +213,10 @@ module sce_slice
     .res_valid  (res_valid),
     .res_client (res_client),
     .res_tag    (res_tag),
-    .res_data   (res_data)
+    .res_data   (res_data),
+    .res_next_valid  (res_next_valid),
+    .res_next_client (res_next_client),
+    .res_next_tag    (res_next_tag)
   );
 
   // RECORDS AND CYCLE STORE
@@ -319,7 +325,10 @@ module sce_slice
     .mul_res_valid   (res_valid),
     .mul_res_client  (res_client),
     .mul_res_tag     (res_tag),
-    .mul_res_data    (res_data)
+    .mul_res_data    (res_data),
+    .mul_res_next_valid  (res_next_valid),
+    .mul_res_next_client (res_next_client),
+    .mul_res_next_tag    (res_next_tag)
   );
 
   // The round side drives the lanes of its own bank only
@@ -390,7 +399,9 @@ module sce_slice
     .mul_ready         (mul_ready[MUL_CLIENT_CHECKPOINT]),
     .res_valid         (res_valid),
     .res_client        (res_client),
-    .res_data          (res_data)
+    .res_data          (res_data),
+    .res_next_valid    (res_next_valid),
+    .res_next_client   (res_next_client)
   );
 
   assign mul_tag[MUL_CLIENT_CHECKPOINT] = 8'd0;
@@ -440,6 +451,9 @@ module sce_slice
     .res_client  (res_client),
     .res_tag     (res_tag[0]),
     .res_data    (res_data),
+    .res_next_valid  (res_next_valid),
+    .res_next_client (res_next_client),
+    .res_next_tag    (res_next_tag[0]),
     .rnd_valid   (rnd_valid),
     .rnd_data    (rnd_data),
     .rnd_ready   (rnd_ready)

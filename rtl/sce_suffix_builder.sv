@@ -43,7 +43,10 @@ module sce_suffix_builder
   input  logic                   mul_res_valid,
   input  logic [2:0]             mul_res_client,
   input  logic [7:0]             mul_res_tag,
-  input  logic [127:0]           mul_res_data
+  input  logic [127:0]           mul_res_data,
+  input  logic                   mul_res_next_valid,   // the next clock's result, for a registered valid
+  input  logic [2:0]             mul_res_next_client,
+  input  logic [7:0]             mul_res_next_tag
 );
 
   localparam int SUM_DELAY = SRAM_READ_LATENCY + 1;                          // lane read to its sum
