@@ -445,6 +445,161 @@ A0 is closed at A0's own limits. What it keeps for B0 is room, not B0's margin:
   812 such sites (median 688). On the release 1.2 A0 no end misses hold under B0 (the worst is +1.4 ps
   at FF), and the ECO's new delay cells stand within 0.47 um of their ends.
 
+Speed grade 9600
+----------------
+
+``sce_slice_9600`` is the same slice for memory parts at 9,600 MT/s. Its core clock is one-eighth of that
+rate, 1.2 GHz (0.833 ns), so the fabric still feeds it without rate matching. It is a new tapeout after
+the B0 stepping and closes in one pass at B0's limits, with no ECO revision. It is configured in
+signoff/sce_slice_9600.toml, and the flow builds it with ``make LEVEL=sce_slice_9600`` into its own
+build folder.
+
+=============================== ========================================= =========================================
+figure                          sce_slice (A0)                            sce_slice_9600
+=============================== ========================================= =========================================
+clk period                      0.937 ns                                  0.833 ns
+hold uncertainty                5 ps (B0 10 ps)                           10 ps at SS and FF
+data transition                 160 ps (B0 120 ps)                        120 ps
+ingest, round output            470 ps in and out                         418 ps in and out
+challenge                       330 ps in                                 293 ps in
+macro power for power and IR    4 mW                                      4.5 mW
+pass time at four multipliers   160,000 cycles                            160,000 cycles and 84,400 ns
+die box                         297.32 x 230.85 um from 53% utilization   the same box, notch, core and pins
+=============================== ========================================= =========================================
+
+Setup uncertainty (30 ps), APB (4 ns on pclk), the shift mode at 100 MHz, the ports, the sixteen
+macros, NUM_MUL = 3, scan in eight chains and clock gating are unchanged. The port budgets keep the share
+of the cycle that each interface has at 1.067 GHz, since the neighbours are built to the same grade.
+
+The grade is the RTL of ``sce_slice`` with the define ``SCE_GRADE_9600``. Each difference below is
+written so that ``sce_slice`` elaborates exactly as before, and A0's synthesized netlist keeps its
+SHA-256 with the define absent. The locked testbench runs unchanged on the grade's design file.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Sign-off's SS setup report of release 1.2's A0, read with the period at 0.833 ns, leaves 455 register
+ends under zero and 2,511 within 50 ps of it. The release RTL placed with the grade's constraints
+(commit ceaced8, ``make detail_place LEVEL=sce_slice_9600``) misses by 147.8 ps before setup repair.
+Synthesis at 0.833 ns already builds faster adders, so the groups that remain are those where a wire or
+a fan-out, not the arithmetic, sets the time:
+
+============================================================= ========= =====================================
+group, start to end                                           worst ps  cause
+============================================================= ========= =====================================
+array result valid to the builder's and cycle store's writes   -147.8    one flop fans out across the die
+builder's pending select and the array result to the sum       -132.4    select and product reach the add late
+round accumulator's round to the suffix store's address        -99.1     select crosses the band to the channel
+array job register to the lanes' first rows                    -93.6     job register fans out to every lane
+builder and round accumulator requests to the job register     -81.8     client selects ahead of the job mux
+array result to the checkpoints (BL_c, EQ_c)                   -79.1     wire from the array, then an add
+lane selects (y_pick, x_pick) to the first rows                -60.8     one select drives 31 rows
+============================================================= ========= =====================================
+
+Pipeline changes
+~~~~~~~~~~~~~~~~
+
+We fix each group at its cause and add a clock only where the logic or the wire needs one. Early
+selects (Early selects section) and registered copies of a valid beside each consumer cost no cycle.
+
+- Result valid. The array gives each client its next clock's result (valid, client and tag from the
+  combine registers), and each client registers its own decoded valid beside itself.
+- Lane operands. Each lane registers its x and y operands after the pick, so the pick mux and the job
+  register's fan-out get a clock of their own. A lane has four stages, and every product returns one
+  clock later.
+- Checkpoint update. The carry-save step and modular add of an update go into a register, and the
+  checkpoint takes it a clock later. A second result that arrives before the first is written is
+  forwarded.
+- Builder, stores and round accumulator. Selects that cross the band to a macro's channel registers,
+  and the builder's addend and forwarding selects, are registered a clock early from the next value of
+  the state they decode. The suffix accumulate's modular add and forwarding mux still close in one cycle.
+
+Every job returns after the fixed latency of ``mul_job_clocks``, from which the builder and the round
+accumulator take their timing, so they follow the lane stage without other change.
+
+Challenge to checkpoints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound stays at 21 cycles at every NUM_MUL. At NUM_MUL 3 the release uses all 21: 18 on the path and
+3 while a job already in issue finishes. The lane stage and the two-clock update add 2 to the path, so
+the grade wins them back on the same path.
+
+- The first checkpoint request is raised from the accepted challenge itself, not a clock later from the
+  request counter.
+- While a challenge is expected, the array accepts no new job of lower priority from the clock after the
+  challenge's input flop sees it until the checkpoint job is taken. A job already in issue then delays
+  the checkpoint job by at most one clock.
+
+========================================= ====== ====== ====== ======
+cycles                                    3      4      5      6
+========================================= ====== ====== ====== ======
+release path                              18     16     16     14
+lane operand register                     +1     +1     +1     +1
+checkpoint update in two clocks           +1     +1     +1     +1
+request from the accepted challenge       -1     -1     -1     -1
+grade path                                19     17     17     15
+job in issue, release                     3      2      2      1
+job in issue, grade with hold-off         1      1      1      1
+grade worst case                          20     18     18     16
+========================================= ====== ====== ====== ======
+
+The hold-off costs about 3 clocks of lower-priority issue per challenge, 384 clocks a pass, and the lane
+stage and the update about 2 clocks per round of dependent products. Together the grade may spend at
+most 1,250 clocks a pass: release 1.2 measures 133,448 pass cycles at NUM_MUL 3, which at 0.833 ns and
+the goal's 84,400 ns leaves 1,254. The assertion in ``sce_prefix`` holds the 21-cycle bound in every
+run of both levels, and the lane-count bench runs the grade at NUM_MUL 4, 5 and 6.
+
+Clocks
+~~~~~~
+
+The register tree keeps the budget of Clocks, resets and modes, checked again at 0.833 ns. Local skew
+stays 30 ps at SS (the setup uncertainty). At FF the shortest scan hop (about 39 ps from clock to SI)
+less the SI hold (about 7 ps) and the 10 ps hold uncertainty leaves 22 ps, so 20 ps stands. The spread
+of 40 ps is under sign-off's port bar of 5% of the period (41.7 ps).
+
+The free tree's mean insertion at SS is 327 ps on release 1.2, and the 5% derates on the part that two
+registers do not share cost its worst path about 28 ps, 3.4% of the grade's period. The same die and
+sink count set the tree's depth, so we hold the insertion at or under 320 ps at SS, which limits that
+cost to about 30 ps, and the clock tree record reports insertion, OCV cost and clock power against it.
+
+The macro branch keeps its planned lead of 40 ps at FF on every macro. Release 1.2 left two suffix
+store macros at 34 ps, which took 78 hold cells at A0's 5 ps. At 10 ps the grade needs the full lead.
+The flow tunes the grade's branch for each macro, and ``make sram-hold`` reports it.
+
+Margins
+~~~~~~~
+
+- Hold. The grade repairs hold to 5 ps over its own 10 ps uncertainty, the margin of A0 (release 1.2's
+  flow extraction read at most 3.1 ps more hold slack than sign-off at FF on the 1,000 worst ends). The
+  grade's first routed layout measures it again with ``make hold-correlation``, and the flow takes the
+  measured figure.
+- Transition. The flow repairs every data net to 120 ps less a margin taken from the flow's slew
+  against sign-off's on every data net above 80 ps, in A0, B0 and the grade (``make slew-correlation``),
+  not from one net.
+- Hold at 10 ps on scan hops. A hop inside a clock branch has 22 ps against the 20 ps local budget, so
+  only the hops between branches (36 in release 1.2) need hold cells.
+- Hold at the macro inputs. The 50 ps input hold and 10 ps uncertainty leave the 40 ps lead to cover
+  the launching flop's clock to output at FF, which the hold check sees as 12 to 20 ps after derates.
+  Delay cells take the rest, and ``make sram-hold`` counts them.
+
+Power and floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan is A0's: the same box, notch, macro rows, pins and power grid. Utilization is what the
+box gives with the grade's cells and is reported, not set. Static IR drop scales with the current: the
+macros draw 4.5 mW instead of 4 and the logic 12% more at the faster clock, so release 1.2's 2.41%
+becomes about 2.7%, under the 3% limit. Sign-off's drop analysis at SS decides.
+
+Size
+~~~~
+
+Synthesis of the release RTL at 0.833 ns gives 57,092 cells against 55,543 at 0.937 ns. The pipeline
+changes add about 700 registers (192 lane operand flip-flops, 128 for the update, valid copies and
+early selects), each with a scan inverter. Timing repair grows with the tighter clock. We estimate
+90,000 routed cells and about 12,500 um2 of cell area, which gives about 60% of the L-shaped core
+(58,500 um2). Sign-off's planned size is 100,000 cells; the grade stops for a look at the cell account
+(``scripts/cell_account.py``) if it routes above 95,000.
+
 Status
 ------
 
