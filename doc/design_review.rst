@@ -7,7 +7,9 @@ the change, of the plan as changed for them (early selects and the new floorplan
 of release 1.0 against the B0 stepping: A0 built to B0's hold margin and an ECO whose hold path had not
 run. The H rows are the margins that release 1.1's clock tree and flow gave away: skew between gated
 branches, scan hops between branches, the flow's extraction against sign-off's, and an ECO repair path
-that had not run. Each row gives the failing case, its severity, the change or the reason for none,
+that had not run. The I rows are the findings of the review of release 1.2 and of the review of the
+speed grade's plan section, made by a reviewer who did not write it. Each row gives the failing case,
+its severity, the change or the reason for none,
 and the run that covers it. Bench runs
 are named by their ``+test`` plusarg.
 
@@ -134,4 +136,41 @@ H4      the B0 ECO's transition buffering and router retry had never minor    tr
                                                                               ECO's own extraction, counts by step. Release 1.2's B0 first
                                                                               failed sign-off on one net read 19% slower than the ECO's
                                                                               extraction; the ECO now repairs to 17% under the limit
+I1      sign-off read one west-edge M7 port net of B0 (the delay     serious  trace the net, fix the flow's cause, and repair transition   slew correlation run record (``make slew-
+        cell behind rec_data[37]) at 125.6 ps against 105.4 ps in             to a margin derived from the flow's slew against sign-off's  correlation``) on A0, B0 and the grade
+        the ECO's extraction, and the ECO's 17% margin rests on that          on every data net above 80 ps, in A0, B0 and the grade
+        one net
+I2      the free tree's mean insertion at SS is 327 ps and OCV on    minor    an insertion target of 320 ps at SS for the grade, with its  clock tree record of the grade
+        the unshared part costs the worst path about 28 ps, a larger          OCV cost and clock power reported against it
+        share of 0.833 ns
+I3      global route overflow rose from 84 to 181 gcell edges on the minor    the grade reports its overflow on each pass and clears it or grade's global route stage, congestion
+        first pass with the balanced tree                                     shows its cause on the congestion picture                    picture
+I4      78 hold cells on two suffix store macros' inputs, whose      minor    the grade's macro branch is tuned for the planned 40 ps lead ``make sram-hold`` on the grade
+        clock leads by 34 ps at FF against the planned 40                     on every macro
+I5      the flow sized the grade's die from its synthesized area:    serious  the grade takes A0's die and core as a level setting and     die goals of the grade's sign-off and
+        the first placement built 297.32 x 232.47 um (69,119 um2),            reports its utilization; starting paths placed again on that ``--early``, floorplan check in CI
+        over the grade's die height and area goals                            box
+I6      IR drop scaled by the clock alone (2.7%); scaled by power    serious  drop measured at the grade's first routed layout by sign-    sign-off ``ir`` on the grade
+        (macros 72 mW, logic 93 mW) it is 2.9%, and 3.06% where the           off's analysis; denser straps over the band above 2.8%
+        worst spot follows the logic
+I7      the challenge table was one clock high: counted from the     minor    table recounted from the RTL with its convention stated      directed count; assertion in
+        sampling edge to the checkpoint load, the release path is             (grade path 18/16/16/14, worst 19/17/17/15)                  ``sce_prefix`` at NUM_MUL 3 to 6
+        17/15/15/13 and its worst case 20/17/17/14
+I8      the hold-off as worded never starts for a challenge at its   minor    hold-off from a taken beat or the open window and from the   bench ``challenge_timing``; the assertion
+        beat's edge, so a job loaded two clocks later delays the              input flop, held until the checkpoint job is taken           with free lower-priority requests
+        checkpoint job by 3 at NUM_MUL 3
+I9      a request raised from the accepted challenge is issued again minor    the request counter loads the products less the one taken in assertion: checkpoint jobs taken equal
+        by the counter's old load, so an EQ y challenge issues three          that clock                                                   results expected
+        jobs and ``ck_busy`` sticks
+I10     with a two-clock update the bound's assertion, fired on the  minor    assertion on the clock that loads the checkpoint register    mutants on the grade's RTL
+        result's arrival, passes a 22-cycle update
+I11     scan-hop hold at FF: an SLVT scan flop gives about 30 ps     minor    budget restated; hold repair pads hops inside a branch too,  hold cells on scan inputs by hop kind in
+        from clock to SI, which leaves about 9 ps with the 10 ps              and the record counts them                                   the grade's run record
+        uncertainty and the 5 ps margin, not 22
+I12     the pass-time headroom was given as 1,254 cycles; at NUM_MUL minor    headroom corrected to 1,646 cycles at NUM_MUL 3, the grade's bench ``workload`` pass_cycles on the
+        3 it is 1,646, and at NUM_MUL 4 and 6 the grade's extra               lane count; the cost at 4 and 6 stated                       grade at NUM_MUL 3 to 6
+        latency costs 2,155 and 3,353 cycles through fixed in-flight
+        limits
+I13     for EQ and LTU one result loads both EQ_c and LT_c, so the   minor    256 bits counted in the size estimate                        cell account at the grade's synthesis
+        two-clock update holds 256 bits, not 128
 ======= ============================================================ ======== ============================================================ ==========================================

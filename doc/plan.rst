@@ -481,6 +481,8 @@ Starting point
 Sign-off's SS setup report of release 1.2's A0, read with the period at 0.833 ns, leaves 455 register
 ends under zero and 2,511 within 50 ps of it. The release RTL placed with the grade's constraints
 (commit ceaced8, ``make detail_place LEVEL=sce_slice_9600``) misses by 147.8 ps before setup repair.
+That placement still sized its box from the synthesized area (297.32 x 232.47 um), so its figures
+are a guide to the paths and not to the grade's box.
 Synthesis at 0.833 ns already builds faster adders, so the groups that remain are those where a wire or
 a fan-out, not the arithmetic, sets the time:
 
@@ -507,9 +509,9 @@ selects (Early selects section) and registered copies of a valid beside each con
 - Lane operands. Each lane registers its x and y operands after the pick, so the pick mux and the job
   register's fan-out get a clock of their own. A lane has four stages, and every product returns one
   clock later.
-- Checkpoint update. The carry-save step and modular add of an update go into a register, and the
-  checkpoint takes it a clock later. A second result that arrives before the first is written is
-  forwarded.
+- Checkpoint update. The carry-save step and modular add of an update go into registers, and the
+  checkpoints take them a clock later. For EQ and LTU one result loads both EQ_c and LT_c, so the
+  update holds 256 bits. A second result that arrives before the first is written is forwarded.
 - Builder, stores and round accumulator. Selects that cross the band to a macro's channel registers,
   and the builder's addend and forwarding selects, are registered a clock early from the next value of
   the state they decode. The suffix accumulate's modular add and forwarding mux still close in one cycle.
@@ -520,42 +522,50 @@ accumulator take their timing, so they follow the lane stage without other chang
 Challenge to checkpoints
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bound stays at 21 cycles at every NUM_MUL. At NUM_MUL 3 the release uses all 21: 18 on the path and
-3 while a job already in issue finishes. The lane stage and the two-clock update add 2 to the path, so
-the grade wins them back on the same path.
+The bound stays at 21 cycles at every NUM_MUL. Cycles count from the edge that samples the challenge
+to the edge that loads the last checkpoint register, for a y challenge with two products. Counted so,
+the release takes 17 cycles on the path at NUM_MUL 3 and up to 3 more while a job already in issue
+finishes, 20 in all. The lane stage and the two-clock update add 2 to the path, so the grade wins them
+back on the same path.
 
 - The first checkpoint request is raised from the accepted challenge itself, not a clock later from the
-  request counter.
-- While a challenge is expected, the array accepts no new job of lower priority from the clock after the
-  challenge's input flop sees it until the checkpoint job is taken. A job already in issue then delays
-  the checkpoint job by at most one clock.
+  request counter. The counter then loads the number of products less the one taken in that clock.
+- While a challenge can arrive (a round beat taken, or the challenge window open) and from the clock
+  after the input flop sees it, the array accepts no new job of lower priority, until the checkpoint
+  job is taken. A job already in issue then delays the checkpoint job by at most one clock.
+- The bound's assertion fires on the clock that loads the checkpoint register, so that it counts the
+  second clock of the update.
 
 ========================================= ====== ====== ====== ======
 cycles                                    3      4      5      6
 ========================================= ====== ====== ====== ======
-release path                              18     16     16     14
+release path                              17     15     15     13
 lane operand register                     +1     +1     +1     +1
 checkpoint update in two clocks           +1     +1     +1     +1
 request from the accepted challenge       -1     -1     -1     -1
-grade path                                19     17     17     15
+grade path                                18     16     16     14
 job in issue, release                     3      2      2      1
 job in issue, grade with hold-off         1      1      1      1
-grade worst case                          20     18     18     16
+grade worst case                          19     17     17     15
 ========================================= ====== ====== ====== ======
 
-The hold-off costs about 3 clocks of lower-priority issue per challenge, 384 clocks a pass, and the lane
-stage and the update about 2 clocks per round of dependent products. Together the grade may spend at
-most 1,250 clocks a pass: release 1.2 measures 133,448 pass cycles at NUM_MUL 3, which at 0.833 ns and
-the goal's 84,400 ns leaves 1,254. The assertion in ``sce_prefix`` holds the 21-cycle bound in every
-run of both levels, and the lane-count bench runs the grade at NUM_MUL 4, 5 and 6.
+The pass-time goal binds the grade at NUM_MUL 3, the lane count that it is built with: 84,400 ns at
+0.833 ns allows 135,094 pass cycles, 1,646 more than release 1.2's 133,448. The hold-off costs a few
+clocks of lower-priority issue per challenge, and the lane stage and the update a clock per dependent
+product. At NUM_MUL 4 and 6 the fixed in-flight limits of the builder and the round accumulator cost
+more (about 26 clocks a round at 6), which the cycle goal of 160,000 still covers. The assertion in
+``sce_prefix`` holds the 21-cycle bound in every run of both levels, and the lane-count bench runs the
+grade at NUM_MUL 4, 5 and 6.
 
 Clocks
 ~~~~~~
 
 The register tree keeps the budget of Clocks, resets and modes, checked again at 0.833 ns. Local skew
-stays 30 ps at SS (the setup uncertainty). At FF the shortest scan hop (about 39 ps from clock to SI)
-less the SI hold (about 7 ps) and the 10 ps hold uncertainty leaves 22 ps, so 20 ps stands. The spread
-of 40 ps is under sign-off's port bar of 5% of the period (41.7 ps).
+stays 30 ps at SS (the setup uncertainty). At FF the budget of 20 ps covers the scan hops of RVT
+flops (about 39 ps from clock to SI, less 7 ps of SI hold and the 10 ps uncertainty), but an SLVT scan
+flop gives about 30 ps, which leaves about 9 ps once the 5 ps repair margin is counted. Hold repair
+therefore also pads hops inside a branch, and the run record counts the hold cells on scan inputs by
+hop kind. The spread of 40 ps is under sign-off's port bar of 5% of the period (41.7 ps).
 
 The free tree's mean insertion at SS is 327 ps on release 1.2, and the 5% derates on the part that two
 registers do not share cost its worst path about 28 ps, 3.4% of the grade's period. The same die and
@@ -576,8 +586,9 @@ Margins
 - Transition. The flow repairs every data net to 120 ps less a margin taken from the flow's slew
   against sign-off's on every data net above 80 ps, in A0, B0 and the grade (``make slew-correlation``),
   not from one net.
-- Hold at 10 ps on scan hops. A hop inside a clock branch has 22 ps against the 20 ps local budget, so
-  only the hops between branches (36 in release 1.2) need hold cells.
+- Hold at 10 ps on scan hops. Release 1.2's routed layout read with the grade's constraints has 12 of
+  12,308 scan inputs under the 5 ps margin at FF, all inside one branch, so hold cells land on a few
+  hops of both kinds.
 - Hold at the macro inputs. The 50 ps input hold and 10 ps uncertainty leave the 40 ps lead to cover
   the launching flop's clock to output at FF, which the hold check sees as 12 to 20 ps after derates.
   Delay cells take the rest, and ``make sram-hold`` counts them.
@@ -585,16 +596,22 @@ Margins
 Power and floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The floorplan is A0's: the same box, notch, macro rows, pins and power grid. Utilization is what the
-box gives with the grade's cells and is reported, not set. Static IR drop scales with the current: the
-macros draw 4.5 mW instead of 4 and the logic 12% more at the faster clock, so release 1.2's 2.41%
-becomes about 2.7%, under the 3% limit. Sign-off's drop analysis at SS decides.
+The floorplan is A0's: the same box, notch, macro rows, pins and power grid. The flow takes the box as
+a setting of the level rather than sizing it from the synthesized area. Utilization is what the box
+gives with the grade's cells and is reported, not set.
+
+Static IR drop scales with power. Release 1.2 draws 137.0 mW at SS, 64 mW in the macros and 73 mW in
+the logic. The grade's macros draw 72 mW, and its logic about 73 x 1.125 (clock) x 1.13 (cell area)
+= 93 mW, 165 mW in all, so release 1.2's 2.41% becomes about 2.9%. Where the worst spot follows the
+logic alone it reaches about 3.06%, over the 3% limit. The grid is therefore measured at the grade's
+first routed layout with sign-off's drop analysis, and the straps over the band are made denser if the
+drop is above 2.8%.
 
 Size
 ~~~~
 
 Synthesis of the release RTL at 0.833 ns gives 57,092 cells against 55,543 at 0.937 ns. The pipeline
-changes add about 700 registers (192 lane operand flip-flops, 128 for the update, valid copies and
+changes add about 850 registers (192 lane operand flip-flops, 256 for the update, valid copies and
 early selects), each with a scan inverter. Timing repair grows with the tighter clock. We estimate
 90,000 routed cells and about 12,500 um2 of cell area, which gives about 60% of the L-shaped core
 (58,500 um2). Sign-off's planned size is 100,000 cells; the grade stops for a look at the cell account
