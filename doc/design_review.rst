@@ -9,9 +9,8 @@ run. The H rows are the margins that release 1.1's clock tree and flow gave away
 branches, scan hops between branches, the flow's extraction against sign-off's, and an ECO repair path
 that had not run. The I rows are the findings of the review of release 1.2 and of the review of the
 speed grade's plan section, made by a reviewer who did not write it. Each row gives the failing case,
-its severity, the change or the reason for none,
-and the run that covers it. Bench runs
-are named by their ``+test`` plusarg.
+its severity, the change or the reason for none, and the run that covers it. Bench runs are named by
+their ``+test`` plusarg.
 
 ======= ============================================================ ======== ============================================================ ==========================================
 item    failing case                                                 severity fix                                                          covered by
