@@ -128,6 +128,30 @@ parasitics-compare:
 
 .PHONY: parasitics-compare
 
+# TRANSITION AGAINST SIGN-OFF
+# The transition at SS of every data net of a layout on the flow's extraction and on sign-off's, the
+# second held to sign-off's own reports, and the repair margin that covers the nets over 80 ps in
+# either. Any layout and sign-off run can be given. SLEW_SPEF=extract extracts the layout again with
+# the flow's present settings. Both tables are timed in the func mode, which sign-off's reports are.
+SLEW_LAYOUT ?= $(RESULTS_DIR)/9_final.odb
+SLEW_DEF ?= $(FINAL_DIR)/sce_slice.def
+SLEW_SPEF ?= $(FINAL_DIR)/sce_slice.spef
+SLEW_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
+SLEW_NAME ?= $(LEVEL) at $(SLEW_LAYOUT)
+SLEW_REPORT ?= $(REPORTS_DIR)/slew_correlation
+slew-correlation:
+	SLEW_DB=$(SLEW_LAYOUT) SLEW_SPEF=$(SLEW_SPEF) SLEW_OUT=$(SLEW_REPORT)_flow.tsv SCE_MODE=func \
+	  $(call backend_stage,slew_nets)
+	mv $(LOGS_DIR)/slew_nets.log $(SLEW_REPORT)_flow.log
+	SLEW_DB=$(SLEW_LAYOUT) SLEW_SPEF=$(SLEW_SIGNOFF_DIR)/parasitics/SS.spef SLEW_OUT=$(SLEW_REPORT)_signoff.tsv SCE_MODE=func \
+	  $(call backend_stage,slew_nets)
+	mv $(LOGS_DIR)/slew_nets.log $(SLEW_REPORT)_signoff.log
+	python3 scripts/slew_correlation.py --name "$(SLEW_NAME)" --flow $(SLEW_REPORT)_flow.tsv --signoff-rc $(SLEW_REPORT)_signoff.tsv \
+	  --signoff $(SLEW_SIGNOFF_DIR)/timing --def $(SLEW_DEF) $(if $(SLEW_MARGIN),--margin $(SLEW_MARGIN)) > $(SLEW_REPORT).rpt; \
+	  status=$$?; cat $(SLEW_REPORT).rpt; exit $$status
+
+.PHONY: slew-correlation
+
 # SRAM INPUT HOLD
 # Hold at the SRAM inputs of the final layout on its extraction, and of the clock tree stage on
 # placement estimates, by row and macro.
