@@ -53,9 +53,10 @@ signoff-b0: b0
 # TRANSITION AGAINST SIGN-OFF
 B0_SLEW_SPEF ?= $(B0_FINAL)/sce_slice_b0.spef
 B0_SIGNOFF_DIR ?= build/signoff/sce_slice_b0
+B0_SLEW_NAME ?= B0 at $(B0_FINAL)
 slew-correlation-b0:
 	$(MAKE) slew-correlation SDC_FILE=$(B0_SDC) SLEW_LAYOUT=$(B0_FINAL)/sce_slice_b0.odb SLEW_DEF=$(B0_FINAL)/sce_slice_b0.def \
-	  SLEW_SPEF=$(B0_SLEW_SPEF) SLEW_SIGNOFF_DIR=$(B0_SIGNOFF_DIR) SLEW_NAME="B0 at $(B0_FINAL)" \
+	  SLEW_SPEF=$(B0_SLEW_SPEF) SLEW_SIGNOFF_DIR=$(B0_SIGNOFF_DIR) SLEW_NAME="$(B0_SLEW_NAME)" \
 	  SLEW_REPORT=$(B0_DIR)/reports/slew_correlation LOGS_DIR=$(B0_DIR)/logs
 
 .PHONY: b0 eco-check signoff-b0 slew-correlation-b0
