@@ -228,12 +228,14 @@ proc report_macro_lead {file} {
 }
 
 # EXTRACTION
-# The extraction counts one metal layer of surroundings. At the default depth the layout tool read M2 to
-# M5 wires 5 to 16% above sign-off's extraction of the same layout, which slowed short data nets and
-# clock leaves, while M6 and M7 trunks read slightly low; the net by net figures are in the extraction
-# correlation run record. Sign-off extracts once for all corners, so one file is read for SS and FF.
+# The extraction counts two metal layers of surroundings. With one, a wire missed metal two layers off
+# where the layer between is sparse: M7 wires under an M9 supply strap (M8 carries straps only) and M2
+# wires along the die's south edge read light, and sign-off read their transition up to 30% above the
+# flow (transition correlation run record). At the default depth of five the layout tool read M2 to M5
+# 5 to 16% above sign-off (extraction correlation run record). Sign-off extracts once for all corners,
+# so one file is read for SS and FF.
 proc extract_layout {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -context_depth 1
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -context_depth 2
   write_spef $spef
   foreach corner {SS FF} {
     read_spef -corner $corner $spef

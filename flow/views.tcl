@@ -35,16 +35,16 @@ if {$step eq "abstract"} {
 }
 
 # PARASITICS
-# The platform's extraction rules hold a single model, so every corner gets the same wires. One layer of
-# surroundings is counted, as in the flow's stages (extraction correlation run record).
+# The platform's extraction rules hold a single model, so every corner gets the same wires. Two layers of
+# surroundings are counted, as in the flow's stages (transition correlation run record).
 source $platform_dir/setRC.tcl
 if {$step eq "corner"} {
   set corner [lindex $corners 0]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -context_depth 1
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -context_depth 2
   write_spef $views_dir/${top}_$corner.spef
   read_spef $views_dir/${top}_$corner.spef
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -context_depth 1 -for_timing
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -context_depth 2 -for_timing
 }
 
 # CONSTRAINTS
