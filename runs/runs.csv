@@ -28,3 +28,6 @@ a0_1_2,detailed_route,56.86,0,2.46,,0,,"extracted at one layer of surroundings; 
 a0_1_2,post_route_hold,56.86,0,6.39,,0,,"1 delay cell, 2 nets routed again"
 a0_1_2,final,56.61,0,6.38,,0,11059,"extracted, after fill; 80,581 cells, 827 hold cells (78 at SRAM inputs); sign-off setup +58.8, hold +6.36 FF; make clock-skew within budget"
 b0_1_2,eco,56.61,0,5.13,,0,11061,"ECO at 88226c1 with transition repaired to 17% under 120 ps: 18 instances added, 81 upsized; sign-off setup +58.8, hold +4.71 FF, worst transition 101.8 ps (at a 2% margin sign-off read 125.6 ps on one net)"
+a0_1_2,extraction,50.36,,6.80,,,,"release 1.2 final layout extracted again at two metal layers of surroundings (make extract, commit 8db5f85); sign-off setup +58.8; over 4,714 data nets above 80 ps sign-off/flow transition at most 1.112, margin 10.1% (1.303 and 23.3% at one layer)"
+b0_trial_17,eco,50.36,0,5.10,,0,,"trial ECO at 17% on the release 1.2 A0 extracted at two layers: 18 instances added; sign-off slack and electrical pass, setup +58.8, hold +3.35 FF, worst transition 100.6 ps (flow 99.3)"
+b0_trial_11,eco,50.36,0,5.10,,0,,"trial ECO repairing transition to 11% under 120 ps (ECO_TRIAL_SLEW_LIMIT=128.675) on the release 1.2 A0 extracted at two layers: 15 instances added; sign-off slack and electrical pass, setup +58.8, hold +3.68 FF, worst transition 104.85 ps (flow 106.67); make slew-correlation-b0 SLEW_MARGIN=11 PASS"
