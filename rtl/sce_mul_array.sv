@@ -79,6 +79,33 @@ module sce_mul_array
   logic [127:0]            pick_b;
   logic [TAG_W-1:0]        pick_tag;
 
+`ifdef SCE_GRADE_9600
+  // The last client's request comes from across the die and is the latest. It enters at the final
+  // mux, which the other clients' valids choose, so that its valid stays off the data path and
+  // its data passes one gate here. With no request at all the pick is unused.
+  logic higher_valid;
+
+  assign higher_valid = |req_valid[MUL_CLIENTS-2:0];
+
+  always_comb begin
+    pick_ext = 1'b0;
+    pick_a = '0;
+    pick_b = '0;
+    pick_tag = '0;
+    for (int i = 0; i < MUL_CLIENTS - 1; i++) begin
+      pick_ext = pick_ext | (req_ext[i] & grant[i]);
+      pick_a = pick_a | (req_a[i] & {128{grant[i]}});
+      pick_b = pick_b | (req_b[i] & {128{grant[i]}});
+      pick_tag = pick_tag | (req_tag[i] & {TAG_W{grant[i]}});
+    end
+    if (!higher_valid) begin
+      pick_ext = req_ext[MUL_CLIENTS-1];
+      pick_a = req_a[MUL_CLIENTS-1];
+      pick_b = req_b[MUL_CLIENTS-1];
+      pick_tag = req_tag[MUL_CLIENTS-1];
+    end
+  end
+`else
   always_comb begin
     pick_ext = 1'b0;
     pick_a = '0;
@@ -91,6 +118,7 @@ module sce_mul_array
       pick_tag = pick_tag | (req_tag[i] & {TAG_W{grant[i]}});
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -146,6 +174,16 @@ module sce_mul_array
     assign job_b_coeff[c] = job_b[32*c +: 32];
   end
 
+`ifdef SCE_GRADE_9600
+  // The sums follow the job register in every clock, without a load enable on the add's path. The
+  // job register holds through a job's issue, so from the second clock on they are that job's.
+  always_ff @(posedge clk) begin
+    sum_a[0] <= fp_add(job_a_coeff[0], job_a_coeff[2]);
+    sum_a[1] <= fp_add(job_a_coeff[1], job_a_coeff[3]);
+    sum_b[0] <= fp_add(job_b_coeff[0], job_b_coeff[2]);
+    sum_b[1] <= fp_add(job_b_coeff[1], job_b_coeff[3]);
+  end
+`else
   always_ff @(posedge clk) begin
     if (issue_busy && job_ext && issue_count == '0) begin
       sum_a[0] <= fp_add(job_a_coeff[0], job_a_coeff[2]);
@@ -154,6 +192,7 @@ module sce_mul_array
       sum_b[1] <= fp_add(job_b_coeff[1], job_b_coeff[3]);
     end
   end
+`endif
 
   // Product order: A0 B0 as products 0 to 3, A1 B1 as 4 to 7, (A0 + A1)(B0 + B1) as 8 to 11,
   // each CM31 product as x0 y0, x1 y1, x0 y1, x1 y0.
@@ -186,6 +225,10 @@ module sce_mul_array
   logic [NUM_MUL-1:0] lane_issue;
   logic [NUM_MUL-1:0] lane_stage1;
   logic [NUM_MUL-1:0] lane_stage2;
+`ifdef SCE_GRADE_9600
+  logic [NUM_MUL-1:0] lane_operand;
+  logic [NUM_MUL-1:0] lane_stage3;
+`endif
   logic [NUM_MUL-1:0] lane_enable;
   logic [NUM_MUL-1:0] lane_clk;
   logic [31:0]        lane_x [0:NUM_MUL-1];
@@ -256,8 +299,24 @@ module sce_mul_array
       end
     end
 
+`ifdef SCE_GRADE_9600
+    // OPERAND REGISTERS
+    // The selected operands are registered on the lane clock, so that the pick and the job
+    // register's fan-out take a clock of their own ahead of the partial products.
+    logic [31:0] operand_x;
+    logic [31:0] operand_y;
+
+    always_ff @(posedge lane_clk[j]) begin
+      operand_x <= x_value;
+      operand_y <= y_value;
+    end
+
+    assign lane_x[j] = operand_x;
+    assign lane_y[j] = operand_y;
+`else
     assign lane_x[j] = x_value;
     assign lane_y[j] = y_value;
+`endif
     assign lane_issue[j] = issue_busy && (job_ext ? ext_used[issue_count] : base_used[issue_count]);
 
     always_ff @(posedge clk) begin
@@ -270,7 +329,11 @@ module sce_mul_array
     end
 
     // The enable is forced on in reset so that every gated flop sees the clock.
+`ifdef SCE_GRADE_9600
+    assign lane_enable[j] = rst || lane_issue[j] || lane_operand[j] || lane_stage1[j] || lane_stage2[j] || lane_stage3[j];
+`else
     assign lane_enable[j] = rst || lane_issue[j] || lane_stage1[j] || lane_stage2[j];
+`endif
 
     sce_clock_gate u_gate (
       .clk         (clk),
@@ -288,6 +351,14 @@ module sce_mul_array
   end
 
   // LANE PIPELINE CONTROL
+`ifdef SCE_GRADE_9600
+  logic                    operand_valid;
+  logic                    operand_last;
+  logic [COUNT_W-1:0]      operand_count;
+  logic                    operand_ext;
+  logic [TAG_W-1:0]        operand_tag;
+  logic [MUL_CLIENT_W-1:0] operand_client;
+`endif
   logic                    stage1_valid;
   logic                    stage2_valid;
   logic                    stage3_valid;
@@ -307,6 +378,52 @@ module sce_mul_array
   logic [MUL_CLIENT_W-1:0] stage2_client;
   logic [MUL_CLIENT_W-1:0] stage3_client;
 
+`ifdef SCE_GRADE_9600
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      lane_operand <= '0;
+      lane_stage1 <= '0;
+      lane_stage2 <= '0;
+      lane_stage3 <= '0;
+    end else begin
+      operand_valid <= issue_busy;
+      stage1_valid <= operand_valid;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+      lane_operand <= lane_issue;
+      lane_stage1 <= lane_operand;
+      lane_stage2 <= lane_stage1;
+      lane_stage3 <= lane_stage2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_last <= issue_last;
+    stage1_last <= operand_last;
+    stage2_last <= stage1_last;
+    stage3_last <= stage2_last;
+    operand_count <= issue_count;
+    stage1_count <= operand_count;
+    stage2_count <= stage1_count;
+    stage3_count <= stage2_count;
+    operand_ext <= job_ext;
+    stage1_ext <= operand_ext;
+    stage2_ext <= stage1_ext;
+    stage3_ext <= stage2_ext;
+    operand_tag <= job_tag;
+    stage1_tag <= operand_tag;
+    stage2_tag <= stage1_tag;
+    stage3_tag <= stage2_tag;
+    operand_client <= job_client;
+    stage1_client <= operand_client;
+    stage2_client <= stage1_client;
+    stage3_client <= stage2_client;
+  end
+`else
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
@@ -340,6 +457,7 @@ module sce_mul_array
     stage2_client <= stage1_client;
     stage3_client <= stage2_client;
   end
+`endif
 
   // PRODUCT HOLD
   // Products of earlier issue clocks wait here. Those of the last clock go straight to the combine.
@@ -425,11 +543,19 @@ module sce_mul_array
       end
     end
 
+`ifdef SCE_GRADE_9600
+    // The combine registers change only when a result fires, so the final add holds its value
+    // between results without a load enable on its path.
+    always_ff @(posedge clk) begin
+      res_data[32*c +: 32] <= fp_add_wide(combine_sum[c], combine_carry[c]);
+    end
+`else
     always_ff @(posedge clk) begin
       if (combine_valid) begin
         res_data[32*c +: 32] <= fp_add_wide(combine_sum[c], combine_carry[c]);
       end
     end
+`endif
   end
 
   always_ff @(posedge clk) begin

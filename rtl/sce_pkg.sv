@@ -20,7 +20,11 @@ package sce_pkg;
   localparam int MUL_CLIENT_BUILD = 4;
   localparam int MUL_PRODUCTS_EXT = 12;
   localparam int MUL_PRODUCTS_BASE = 4;
+`ifdef SCE_GRADE_9600
+  localparam int MUL_LANE_STAGES = 4;  // operand register ahead of the multiplier's three
+`else
   localparam int MUL_LANE_STAGES = 3;
+`endif
   localparam int MUL_COMBINE_STAGES = 2;
   localparam int MUL_LATENCY = MUL_LANE_STAGES + MUL_COMBINE_STAGES;  // last issue clock to res_valid
 

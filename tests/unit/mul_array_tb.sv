@@ -150,7 +150,7 @@ module mul_array_tb;
     localparam int NUM_MUL = FIRST_NUM_MUL + n;
     localparam int ISSUE_EXT = (12 + NUM_MUL - 1) / NUM_MUL;
     localparam int ISSUE_BASE = (4 + NUM_MUL - 1) / NUM_MUL;
-    localparam int LATENCY = 5;
+    localparam int LATENCY = sce_pkg::MUL_LATENCY;
 
     typedef struct {
       int           client;
