@@ -15,6 +15,9 @@ module sce_mul_array
   input  logic [MUL_CLIENTS-1:0][127:0]         req_b,      // ext-by-base reads [31:0] only
   input  logic [MUL_CLIENTS-1:0][TAG_W-1:0]     req_tag,
   output logic [MUL_CLIENTS-1:0]                req_ready,
+`ifdef SCE_GRADE_9600
+  input  logic                                  hold_lower,  // take the checkpoint client only
+`endif
 
   output logic                                  res_valid,
   output logic [MUL_CLIENT_W-1:0]               res_client,
@@ -63,15 +66,25 @@ module sce_mul_array
     end
   end
 
+  // A job taken in the clocks before a checkpoint request would hold the lanes for up to three
+  // clocks more, so in the grade the other clients wait while a challenge travels to the checkpoints.
   for (genvar i = 0; i < MUL_CLIENTS; i++) begin : g_ready
     if (i == 0) begin : g_first
       assign req_ready[i] = issue_free;
     end else begin : g_rest
+`ifdef SCE_GRADE_9600
+      assign req_ready[i] = issue_free && !hold_lower && !(|req_valid[i-1:0]);
+`else
       assign req_ready[i] = issue_free && !(|req_valid[i-1:0]);
+`endif
     end
   end
 
+`ifdef SCE_GRADE_9600
+  assign accept = issue_free && (req_valid[0] || (!hold_lower && (|req_valid)));
+`else
   assign accept = issue_free && (|req_valid);
+`endif
 
   // JOB REGISTER
   logic                    pick_ext;

@@ -32,6 +32,9 @@ module sce_prefix
   output qm31_t                   mul_a,
   output qm31_t                   mul_b,
   input  logic                    mul_ready,
+`ifdef SCE_GRADE_9600
+  output logic                    mul_hold,       // a challenge is on its way to the checkpoints
+`endif
   input  logic                    res_valid,
   input  logic [MUL_CLIENT_W-1:0] res_client,
   input  qm31_t                   res_data,
@@ -66,6 +69,13 @@ module sce_prefix
     capture_data <= chal_data;
     transport_data <= capture_data;
   end
+
+`ifdef SCE_GRADE_9600
+  // The array takes no job from another client from the clock after capture, so that a job already
+  // in issue delays the first checkpoint request by one clock at most. A challenge outside the window
+  // holds it for these two clocks as well.
+  assign mul_hold = capture_valid || transport_valid;
+`endif
 
   // ACCEPTANCE
   // A limb v of p or more becomes (v mod 2^31) + (v div 2^31), where 2^31 itself folds to 1.
@@ -159,8 +169,12 @@ module sce_prefix
   assign second_request = two_products && requests_left == 2'd1;
   assign base_request = bitwise && (!accepted_y || second_request);
   assign pair_power = 32'd1 << accepted_shift;
+`ifdef SCE_GRADE_9600
+  assign mul_valid = chal_accept || requests_left != 2'd0;
+`else
   assign result_mine = res_valid && res_client == MUL_CLIENT_W'(MUL_CLIENT_CHECKPOINT);
   assign mul_valid = requests_left != 2'd0;
+`endif
   assign mul_ext = !base_request;
   assign mul_b = {chal_value[127:32], base_request ? pair_power : chal_value[31:0]};
 
@@ -181,7 +195,11 @@ module sce_prefix
       y_pending <= 1'b0;
     end else begin
       if (chal_accept) begin
+`ifdef SCE_GRADE_9600
+        requests_left <= (two_products ? 2'd2 : 2'd1) - 2'(mul_ready);
+`else
         requests_left <= two_products ? 2'd2 : 2'd1;
+`endif
         results_left <= two_products ? 2'd2 : 2'd1;
         y_pending <= accepted_y;
       end else begin
@@ -251,10 +269,25 @@ module sce_prefix
   update_select_t limb_select [0:3];
 
   assign table_next = ck_clear ? table_code : pass_table;
+`ifdef SCE_GRADE_9600
+  // The reset is left out of the next values, because no update can come between a reset and the
+  // next accepted challenge, and acceptance loads them.
+  assign accepted_y_next = accept_now ? ck_y : accepted_y;
+`else
   assign accepted_y_next = (rst || accept_now) ? ck_y : accepted_y;
+`endif
   assign two_products_next = accepted_y_next && table_next != 3'd0;
   assign select_next = update_select(table_next < 3'd3, two_products_next && results_next == 2'd1, table_next);
 
+`ifdef SCE_GRADE_9600
+  always_comb begin
+    if (chal_accept) begin
+      results_next = two_products ? 2'd2 : 2'd1;
+    end else begin
+      results_next = results_left - 2'(result_mine);
+    end
+  end
+`else
   always_comb begin
     if (rst) begin
       results_next = '0;
@@ -264,6 +297,7 @@ module sce_prefix
       results_next = results_left - 2'(result_mine);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
@@ -271,6 +305,65 @@ module sce_prefix
     end
   end
 
+`ifdef SCE_GRADE_9600
+  // RESULT REGISTER
+  // The product is registered beside the checkpoints, so that the wire from the array and the update
+  // fall in different clocks, and the update with every count follows a clock after res_valid. The
+  // register holds the product as the update's third operand, rotated and complemented in the
+  // clock of the wire. Results for the checkpoints come at least a clock apart, and each update is
+  // read and written in one clock, so the next update reads the new values without forwarding.
+  logic           result_seen;
+  update_select_t operand_select;
+  logic [30:0]    result_operand [0:3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_seen <= 1'b0;
+      result_mine <= 1'b0;
+    end else begin
+      result_seen <= res_next_valid && res_next_client == MUL_CLIENT_W'(MUL_CLIENT_CHECKPOINT);
+      result_mine <= result_seen;
+    end
+  end
+
+  assign operand_select = update_select(bitwise, two_products && results_next == 2'd1, pass_table);
+
+  // Products for r_x and PX go to XR as they come.
+  always_ff @(posedge clk) begin
+    if (result_seen) begin
+      for (int c = 0; c < 4; c++) begin
+        logic [30:0] product;
+        product = res_data[32*c +: 31];
+        if (y_pending && operand_select.third_rotate) begin
+          product = {product[29:0], product[30]};
+        end
+        result_operand[c] <= product ^ {31{y_pending && operand_select.third_invert}};
+      end
+    end
+  end
+
+  // The add's operand is the third one turned back: -P1 against 2 P1, and P2 against -P2.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      update_select_t s;
+      logic [30:0] first;
+      logic [30:0] second;
+      logic [30:0] third;
+      logic [30:0] addend;
+      logic [61:0] csa;
+
+      s = limb_select[c];
+      third = result_operand[c];
+      first = s.first_bl ? ck_bl[32*c +: 31] : ck_eq[32*c +: 31];
+      second = ({31{s.second_xr}} & ck_xr[32*c +: 31]) | ({31{s.second_not_xr}} & ~ck_xr[32*c +: 31]);
+      addend = ~(s.third_rotate ? {third[0], third[30:1]} : third);
+      csa = fp_csa(first, second, third);
+      fold_out[32*c +: 32] = fp_add_wide(csa[30:0], csa[61:31]);
+      add_out[32*c +: 32] = fp_add_wide(ck_bl[32*c +: 31], addend);
+      bl_update[32*c +: 32] = s.bl_fold ? fold_out[32*c +: 32] : add_out[32*c +: 32];
+    end
+  end
+`else
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       update_select_t s;
@@ -292,6 +385,7 @@ module sce_prefix
       bl_update[32*c +: 32] = s.bl_fold ? fold_out[32*c +: 32] : add_out[32*c +: 32];
     end
   end
+`endif
 
   // CHECKPOINT REGISTERS, each behind its own clock gate
   logic          load_bl;
@@ -327,7 +421,13 @@ module sce_prefix
   end
 
   always_ff @(posedge group_clk[2]) begin
+`ifdef SCE_GRADE_9600
+    for (int c = 0; c < 4; c++) begin
+      ck_xr[32*c +: 32] <= ck_clear ? '0 : {1'b0, result_operand[c]};
+    end
+`else
     ck_xr <= ck_clear ? '0 : res_data;
+`endif
   end
 
   // CHALLENGE TO CHECKPOINT BOUND

@@ -197,6 +197,9 @@ module sce_slice
   logic                          res_next_valid;
   logic [MUL_CLIENT_W-1:0]       res_next_client;
   logic [7:0]                    res_next_tag;
+`ifdef SCE_GRADE_9600
+  logic                          mul_hold;
+`endif
 
   sce_mul_array #(
     .NUM_MUL (NUM_MUL)
@@ -210,6 +213,9 @@ module sce_slice
     .req_b      (mul_b),
     .req_tag    (mul_tag),
     .req_ready  (mul_ready),
+`ifdef SCE_GRADE_9600
+    .hold_lower (mul_hold),
+`endif
     .res_valid  (res_valid),
     .res_client (res_client),
     .res_tag    (res_tag),
@@ -397,6 +403,9 @@ module sce_slice
     .mul_a             (mul_a[MUL_CLIENT_CHECKPOINT]),
     .mul_b             (mul_b[MUL_CLIENT_CHECKPOINT]),
     .mul_ready         (mul_ready[MUL_CLIENT_CHECKPOINT]),
+`ifdef SCE_GRADE_9600
+    .mul_hold          (mul_hold),
+`endif
     .res_valid         (res_valid),
     .res_client        (res_client),
     .res_data          (res_data),

@@ -8,6 +8,7 @@ module mul_array_tb;
   localparam int TAG_W = 8;
   localparam int FIRST_NUM_MUL = 3;
   localparam int ARRAYS = 4;
+  localparam bit HOLD = sce_pkg::GRADE_9600;   // the grade's array has a hold for lower clients
 
   // REFERENCE ARITHMETIC
   function automatic longint mod_mul(input longint x, input longint y);
@@ -111,6 +112,20 @@ module mul_array_tb;
     rst <= cycle < 3 || (cycle >= reset_cycle && cycle < reset_cycle + 2);
   end
 
+  // HOLD
+  // Two-clock holds at random, as a challenge on its way to the checkpoints gives them
+  logic hold = 1'b0;
+  int   hold_left = 0;
+
+  always @(posedge clk) begin
+    if (hold_left > 0) begin
+      hold_left = hold_left - 1;
+    end else if ($urandom_range(0, 11) == 0) begin
+      hold_left = 2;
+    end
+    hold <= hold_left > 0;
+  end
+
   // MULTIPLIER LANE
   logic [31:0] lane_a = 32'd0;
   logic [31:0] lane_b = 32'd0;
@@ -176,6 +191,7 @@ module mul_array_tb;
     int         free_cycle = 0;
     int         accepted [0:CLIENTS-1] = '{default: 0};
     int         contended = 0;
+    int         held_off = 0;
     logic [7:0] next_tag [0:CLIENTS-1] = '{default: 8'd0};
     int         gap [0:CLIENTS-1] = '{default: 0};
 
@@ -192,6 +208,9 @@ module mul_array_tb;
       .req_b      (req_b),
       .req_tag    (req_tag),
       .req_ready  (req_ready),
+`ifdef SCE_GRADE_9600
+      .hold_lower (hold),
+`endif
       .res_valid  (res_valid),
       .res_client (res_client),
       .res_tag    (res_tag),
@@ -201,6 +220,7 @@ module mul_array_tb;
     always @(posedge clk) begin
       bit higher_valid;
       bit free;
+      bit held;
       bit new_ext;
 
       // Results due this cycle, once the first reset edge has passed
@@ -232,7 +252,8 @@ module mul_array_tb;
       free = !rst && cycle >= free_cycle;
       higher_valid = 1'b0;
       for (int i = 0; i < CLIENTS; i++) begin
-        if (req_ready[i] !== (free && !higher_valid)) begin
+        held = HOLD && hold && i != 0;
+        if (req_ready[i] !== (free && !higher_valid && !held)) begin
           $display("ERROR NUM_MUL=%0d cycle %0d: req_ready[%0d] = %b", NUM_MUL, cycle, i, req_ready[i]);
           errors++;
         end
@@ -257,6 +278,9 @@ module mul_array_tb;
       end
       if (req_valid == '1 && free) begin
         contended++;
+      end
+      if (HOLD && hold && free && (|req_valid[CLIENTS-1:1])) begin
+        held_off++;
       end
 
       // A reset drops every job in flight
@@ -290,8 +314,8 @@ module mul_array_tb;
     end
 
     final begin
-      $display("NUM_MUL=%0d: %0d results, %0d dropped by reset, accepted per client %0d %0d %0d %0d %0d, %0d grants among all five",
-               NUM_MUL, jobs_done[n], jobs_lost[n], accepted[0], accepted[1], accepted[2], accepted[3], accepted[4], contended);
+      $display("NUM_MUL=%0d: %0d results, %0d dropped by reset, accepted per client %0d %0d %0d %0d %0d, %0d grants among all five, %0d clocks held",
+               NUM_MUL, jobs_done[n], jobs_lost[n], accepted[0], accepted[1], accepted[2], accepted[3], accepted[4], contended, held_off);
     end
   end
 
