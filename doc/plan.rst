@@ -509,9 +509,12 @@ selects (Early selects section) and registered copies of a valid beside each con
 - Lane operands. Each lane registers its x and y operands after the pick, so the pick mux and the job
   register's fan-out get a clock of their own. A lane has four stages, and every product returns one
   clock later.
-- Checkpoint update. The carry-save step and modular add of an update go into registers, and the
-  checkpoints take them a clock later. For EQ and LTU one result loads both EQ_c and LT_c, so the
-  update holds 256 bits. A second result that arrives before the first is written is forwarded.
+- Checkpoint result register. A register beside the checkpoints takes each product on arrival, already
+  rotated and complemented as the update's third operand, so the wire from the array ends in a flop and
+  the update's carry-save step and modular add start there. Each update reads and writes the
+  checkpoints in one clock, so a result one clock behind another (a base product after an extension
+  product, at NUM_MUL 4 and up) needs no forwarding. Splitting the add from the write instead would
+  have kept the wire and about 560 ps of update logic in one clock.
 - Builder, stores and round accumulator. Selects that cross the band to a macro's channel registers,
   and the builder's addend and forwarding selects, are registered a clock early from the next value of
   the state they decode. The suffix accumulate's modular add and forwarding mux still close in one cycle.
@@ -523,36 +526,37 @@ Challenge to checkpoints
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bound stays at 21 cycles at every NUM_MUL. Cycles count from the edge that samples the challenge
-to the edge that loads the last checkpoint register, for a y challenge with two products. Counted so,
-the release takes 17 cycles on the path at NUM_MUL 3 and up to 3 more while a job already in issue
-finishes, 20 in all. The lane stage and the two-clock update add 2 to the path, so the grade wins them
-back on the same path.
+to the edge that loads the last checkpoint register, for a y challenge with two products, as the
+assertion in ``sce_prefix`` counts them (it fails at 21). Counted so, the release takes 16 cycles on the
+path at NUM_MUL 3 and up to 3 more while a job already in issue finishes, 19 in all. The lane stage and
+the result register add 2 to the path, so the grade wins them back on the same path.
 
 - The first checkpoint request is raised from the accepted challenge itself, not a clock later from the
   request counter. The counter then loads the number of products less the one taken in that clock.
-- While a challenge can arrive (a round beat taken, or the challenge window open) and from the clock
-  after the input flop sees it, the array accepts no new job of lower priority, until the checkpoint
-  job is taken. A job already in issue then delays the checkpoint job by at most one clock.
+- While the challenge's input flop or transport register holds it, the array accepts no new job of
+  lower priority. A job already in issue then delays the checkpoint job by at most
+  ceil(12/NUM_MUL) - 3 clocks, one at NUM_MUL 3 and none above.
 - The bound's assertion fires on the clock that loads the checkpoint register, so that it counts the
-  second clock of the update.
+  result register's clock.
 
 ========================================= ====== ====== ====== ======
 cycles                                    3      4      5      6
 ========================================= ====== ====== ====== ======
-release path                              17     15     15     13
+release path                              16     14     14     12
 lane operand register                     +1     +1     +1     +1
-checkpoint update in two clocks           +1     +1     +1     +1
+checkpoint result register                +1     +1     +1     +1
 request from the accepted challenge       -1     -1     -1     -1
-grade path                                18     16     16     14
+grade path                                17     15     15     13
 job in issue, release                     3      2      2      1
-job in issue, grade with hold-off         1      1      1      1
-grade worst case                          19     17     17     15
+job in issue, grade with the hold         1      0      0      0
+grade worst case                          18     15     15     13
 ========================================= ====== ====== ====== ======
 
 The pass-time goal binds the grade at NUM_MUL 3, the lane count that it is built with: 84,400 ns at
-0.833 ns allows 135,094 pass cycles, 1,646 more than release 1.2's 133,448. The hold-off costs a few
-clocks of lower-priority issue per challenge, and the lane stage and the update a clock per dependent
-product. At NUM_MUL 4 and 6 the fixed in-flight limits of the builder and the round accumulator cost
+0.833 ns allows 135,094 pass cycles, 1,646 more than release 1.2's 133,448. The hold costs a few
+clocks of lower-priority issue per challenge, and the lane stage and the result register a clock per
+dependent product: the bench measures 133,809 pass cycles at NUM_MUL 3 with the array and prefix
+changes (83,597 ns). At NUM_MUL 4 and 6 the fixed in-flight limits of the builder and the round accumulator cost
 more (about 26 clocks a round at 6), which the cycle goal of 160,000 still covers. The assertion in
 ``sce_prefix`` holds the 21-cycle bound in every run of both levels, and the lane-count bench runs the
 grade at NUM_MUL 4, 5 and 6.
@@ -611,7 +615,7 @@ Size
 ~~~~
 
 Synthesis of the release RTL at 0.833 ns gives 57,092 cells against 55,543 at 0.937 ns. The pipeline
-changes add about 850 registers (192 lane operand flip-flops, 256 for the update, valid copies and
+changes add about 850 registers (192 lane operand flip-flops, 128 for the checkpoint result, valid copies and
 early selects), each with a scan inverter. Timing repair grows with the tighter clock. We estimate
 90,000 routed cells and about 12,500 um2 of cell area, which gives about 60% of the L-shaped core
 (58,500 um2). Sign-off's planned size is 100,000 cells; the grade stops for a look at the cell account
