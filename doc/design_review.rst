@@ -170,6 +170,7 @@ I12     the pass-time headroom was given as 1,254 cycles; at NUM_MUL minor    he
         3 it is 1,646, and at NUM_MUL 4 and 6 the grade's extra               lane count; the cost at 4 and 6 stated                       grade at NUM_MUL 3 to 6
         latency costs 2,155 and 3,353 cycles through fixed in-flight
         limits
-I13     for EQ and LTU one result loads both EQ_c and LT_c, so the   minor    256 bits counted in the size estimate                        cell account at the grade's synthesis
-        two-clock update holds 256 bits, not 128
+I13     for EQ and LTU one result loads both EQ_c and LT_c, so the   minor    the update stays in one clock behind a 128-bit result        cell account at the grade's synthesis;
+        two-clock update held 256 bits, not 128                               register beside the checkpoints, which ends the wire from    bench at NUM_MUL 3 to 6
+                                                                              the array and needs no forwarding
 ======= ============================================================ ======== ============================================================ ==========================================
