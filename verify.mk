@@ -29,3 +29,32 @@ bench-num-mul:
 ci: model-check function-ci bench-num-mul ci-flow xcheck scan-check cell-check
 
 .PHONY: cases model-check bench function-ci bench-num-mul ci
+
+# UNIT TESTS
+# Every unit testbench runs on the simulator for A0, and those that read SCE_GRADE_9600 run again
+# with it. A run passes when it exits 0 and its log has the line TEST PASS.
+UNIT_TESTS = field reset_sync mul_array challenge_bound
+UNIT_GRADE_TESTS = mul_array challenge_bound
+UNIT_RUNS = $(UNIT_TESTS) $(addsuffix _9600,$(UNIT_GRADE_TESTS))
+UNIT_ARGS ?=
+
+unit:
+	@mkdir -p build/unit
+	@passed=0; failed=0; \
+	for run in $(UNIT_RUNS); do \
+	  test=$${run%_9600}; defines=; \
+	  [ $$run = $$test ] || defines=+define+SCE_GRADE_9600=1; \
+	  if FLOW_HOME=$(FLOW_HOME) $(call four_state_sim,-f tests/unit/asap7_cells.f -f tests/unit/$$test.f $$defines $(UNIT_ARGS) \
+	      --timescale 1ns/1ps,$${test}_tb,build/unit/$$run.log) && grep -q '^TEST PASS' build/unit/$$run.log; then \
+	    passed=$$((passed + 1)); echo "PASS $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$run (build/unit/$$run.log)"; \
+	  fi; \
+	done; \
+	grep -H ' worst: ' build/unit/challenge_bound.log build/unit/challenge_bound_9600.log; \
+	echo "unit: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci: unit
+
+.PHONY: unit
