@@ -526,10 +526,11 @@ Challenge to checkpoints
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bound stays at 21 cycles at every NUM_MUL. Cycles count from the edge that samples the challenge
-to the edge that loads the last checkpoint register, for a y challenge with two products, as the
-assertion in ``sce_prefix`` counts them (it fails at 21). Counted so, the release takes 16 cycles on the
-path at NUM_MUL 3 and up to 3 more while a job already in issue finishes, 19 in all. The lane stage and
-the result register add 2 to the path, so the grade wins them back on the same path.
+to the edge that loads the last checkpoint register, for a y challenge with two products. Counted so,
+the release takes 17 cycles on the path at NUM_MUL 3 and up to 3 more while a job already in issue
+finishes, 20 in all. The assertion in ``sce_prefix`` reads one less at the load and fails at 21, which
+is the same bound. The lane stage and the result register add 2 to the path, so the grade wins them
+back on the same path.
 
 - The first checkpoint request is raised from the accepted challenge itself, not a clock later from the
   request counter. The counter then loads the number of products less the one taken in that clock.
@@ -542,14 +543,14 @@ the result register add 2 to the path, so the grade wins them back on the same p
 ========================================= ====== ====== ====== ======
 cycles                                    3      4      5      6
 ========================================= ====== ====== ====== ======
-release path                              16     14     14     12
+release path                              17     15     15     13
 lane operand register                     +1     +1     +1     +1
 checkpoint result register                +1     +1     +1     +1
 request from the accepted challenge       -1     -1     -1     -1
-grade path                                17     15     15     13
+grade path                                18     16     16     14
 job in issue, release                     3      2      2      1
 job in issue, grade with the hold         1      0      0      0
-grade worst case                          18     15     15     13
+grade worst case                          19     16     16     14
 ========================================= ====== ====== ====== ======
 
 The pass-time goal binds the grade at NUM_MUL 3, the lane count that it is built with: 84,400 ns at
@@ -559,7 +560,9 @@ dependent product: the bench measures 133,809 pass cycles at NUM_MUL 3 with the 
 changes (83,597 ns). At NUM_MUL 4 and 6 the fixed in-flight limits of the builder and the round accumulator cost
 more (about 26 clocks a round at 6), which the cycle goal of 160,000 still covers. The assertion in
 ``sce_prefix`` holds the 21-cycle bound in every run of both levels, and the lane-count bench runs the
-grade at NUM_MUL 4, 5 and 6.
+grade at NUM_MUL 4, 5 and 6. The locked testbench never has a lower-priority job in issue when a
+challenge arrives, so a unit test of the prefix unit and the array under random contention
+(``make unit``) measures both terms at NUM_MUL 3 to 6 for both levels: its worst cases equal the table.
 
 Clocks
 ~~~~~~
