@@ -16,7 +16,9 @@ backend_stage = laypnr -threads $(THREADS) -no_init -no_splash --run-record $(LO
   --allow STA-9760,STA-9764,STA-1122,STA-1140,STA-1556,DRT-9890,CTS-9357 -exit flow/$(1).tcl > $(LOGS_DIR)/$(1).log 2>&1
 
 # STAGE CHECKS
+# STAGE_SLACK=off turns setup and hold off in the stages' run records, for a level whose timing is open.
 export POST_STAGE_TCL = tools/backend_checks.tcl
+export STAGE_SLACK
 
 # HOLD REPAIR
 # Hold repair takes only the ends that miss its margin. Without -hold_missed_only it also pads ends that

@@ -13,4 +13,16 @@ set stage_checks {
   path_nets {placement clocked}
   sram_hold {placement clocked}
 }
-check_run [dict get $stage_checks [check_run]]
+
+# A level whose timing is still open can be taken through every stage with STAGE_SLACK=off. Setup and
+# hold then stand in the run record as off, with the reason, and do not end the stage.
+set checks [dict get $stage_checks [check_run]]
+if {[info exists ::env(STAGE_SLACK)] && $::env(STAGE_SLACK) eq "off"} {
+  foreach check {setup hold} {
+    if {$check in $checks} {
+      check_run -note [list $check off "STAGE_SLACK=off: the level's timing is open, slack is reported only"]
+    }
+  }
+  set checks [lmap check $checks {expr {$check in {setup hold} ? [continue] : $check}}]
+}
+check_run $checks

@@ -1,6 +1,7 @@
 # RESET X CHECK
-# Four states from an unknown start. A failed check ends the run with exit 1.
-four_state_sim = poppy sim $(1) --top $(2) --seed 1 --threads $(THREADS) > $(3) 2>&1
+# Four states from an unknown start, with the level's RTL defines. A failed check ends the run with
+# exit 1.
+four_state_sim = poppy sim $(addprefix +define+,$(RTL_DEFINES)) $(1) --top $(2) --seed 1 --threads $(THREADS) > $(3) 2>&1
 
 # SCAN SHIFT
 # The kit's cell models run with their timing blocks off.
