@@ -4,10 +4,12 @@ include tools/tools.mk
 
 # LEVEL
 # sce_slice is A0, from which the B0 ECO starts. sce_slice_9600 is the 1.2 GHz speed grade: the same RTL
-# with its define, and its own design file, constraints, sign-off configuration and build folder.
+# with its define, and its own design file, constraints, layout settings, sign-off configuration and
+# build folder.
 LEVEL ?= sce_slice
 ifeq ($(LEVEL),sce_slice)
 DESIGN_FILE = design.json
+RTL_DEFINES =
 SDC_FILE ?= constraints/sce_slice.sdc
 RESULTS_DIR ?= build/flow
 else ifeq ($(LEVEL),sce_slice_9600)
@@ -19,7 +21,8 @@ else
 $(error LEVEL is sce_slice or sce_slice_9600, not $(LEVEL))
 endif
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
-export RTL_DEFINES
+LEVEL_SETTINGS = flow/levels/$(LEVEL).tcl
+export RTL_DEFINES LEVEL_SETTINGS
 
 # DESIGN
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -50,7 +53,7 @@ $(NETLIST): $(RTL_FILES) $(SDC_FILE) $(DESIGN_FILE) tools/synth.tcl
 
 # FLOORPLAN
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
-$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) flow/setup.tcl flow/floorplan.tcl constraints/pin_order.txt
+$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) flow/setup.tcl flow/floorplan.tcl $(LEVEL_SETTINGS) constraints/pin_order.txt
 	@mkdir -p $(LOGS_DIR)
 	NETLIST=$(NETLIST) $(call place_route,floorplan)
 

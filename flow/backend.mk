@@ -6,7 +6,7 @@ SLOW_LIB_FILES = $(LIB_FILES)
 FAST_LIB_FILES = $(subst _SS_,_FF_,$(filter-out %/fakeram_256x128.lib,$(LIB_FILES))) $(LIB_DIR)/fakeram_256x128.lib
 export SLOW_LIB_FILES FAST_LIB_FILES
 
-BACKEND_SCRIPTS = flow/corners.tcl
+BACKEND_SCRIPTS = flow/corners.tcl $(LEVEL_SETTINGS)
 FINAL_DIR = $(RESULTS_DIR)/final
 
 # CLOCK TREE

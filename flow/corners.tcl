@@ -2,6 +2,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
+source $::env(LEVEL_SETTINGS)
 
 # LIBRARIES
 # From the clock tree on, setup is timed at SS and hold at SS and FF. The SRAM has a typical view only,
@@ -35,21 +36,29 @@ proc load_stage {name} {
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 set a0_delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
 
-# HOLD MARGIN
-# Hold is repaired to this margin above the SDC's hold uncertainty, in A0 and in the B0 ECO alike. On
-# the 1,000 worst hold ends of the release 1.1 layout, the flow's extraction with one layer of
-# surroundings (EXTRACTION below) read at most 4.75 ps more slack than sign-off's (extraction
-# correlation run record), so the margin is 5 ps.
-set hold_margin 5
-
 proc save_stage {name} {
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def
 }
 
-# Nets driven by flops, macros and clock gates cannot be resized in the B0 ECO, so they are repaired to
-# 120 ps now. The other nets keep the 160 ps limit of the SDC: those that only break 120 ps are marked
-# dont_touch while the design is repaired against the tighter limit, and released after.
+# TRANSITION REPAIR
+# A level with a transition margin repairs every data net that far under the SDC's limit, because
+# sign-off's extraction reads some nets slower than the flow's. Without one, nets are repaired to the
+# limit itself.
+proc repair_transitions {} {
+  if {$::transition_margin > 0} {
+    set_max_transition [expr {$::transition_limit * (1 - $::transition_margin)}] [current_design]
+    repair_design
+    set_max_transition $::transition_limit [current_design]
+  } else {
+    repair_design
+  }
+}
+
+# In A0, nets driven by flops, macros and clock gates cannot be resized in the B0 ECO, so they are
+# repaired to B0's 120 ps now. The other nets keep the 160 ps limit of the SDC: those that only break
+# 120 ps are marked dont_touch while the design is repaired against the tighter limit, and released
+# after. A level whose repair target already lies under the frozen drivers' figure skips this.
 proc slew_violators_at {limit} {
   set frozen [dict create]
   foreach inst [concat [all_registers] [get_cells -hierarchical -filter "ref_name =~ ICG*"]] {
@@ -74,18 +83,21 @@ proc slew_violators_at {limit} {
     }
     dict lappend found $kind [get_full_name $net]
   }
-  set_max_transition 160 [current_design]
+  set_max_transition $::transition_limit [current_design]
   dict map {kind nets} $found {lsort -unique $nets}
 }
 
 proc repair_frozen_drivers {} {
-  set held [dict get [slew_violators_at 120] other]
+  if {$::frozen_transition >= $::transition_limit * (1 - $::transition_margin)} {
+    return
+  }
+  set held [dict get [slew_violators_at $::frozen_transition] other]
   if {[llength $held]} {
     set_dont_touch $held
   }
-  set_max_transition 120 [current_design]
+  set_max_transition $::frozen_transition [current_design]
   repair_design
-  set_max_transition 160 [current_design]
+  set_max_transition $::transition_limit [current_design]
   if {[llength $held]} {
     unset_dont_touch $held
   }

@@ -72,9 +72,9 @@ estimate_parasitics -placement
 
 # MACRO BRANCH
 # Each macro row gets a tree of its own, rooted in a buffer that hangs on an ungated net of the register
-# tree. The net is chosen by trial, so that the row's macro clocks arrive about 40 ps before its channel
-# flops at FF: the 50 ps input hold of the SRAM is then met without hold cells, and the read paths gain
-# the same time.
+# tree. The net is chosen by trial, so that the row's macro clocks arrive about 40 ps (macro_lead) before
+# its channel flops at FF: the 50 ps input hold of the SRAM is then met without hold cells, and the read
+# paths gain the same time.
 proc ungated_ancestors {pin} {
   set found {}
   set net [get_nets -of_objects $pin]
@@ -109,7 +109,6 @@ foreach iterm $macro_clock_pins {
   dict lappend rows [expr {$y > $core_middle ? "north" : "south"}] $iterm
 }
 
-set macro_lead 40.0
 set trials {}
 set measured [dict create]
 dict for {row members} $rows {
@@ -187,7 +186,7 @@ foreach trial $trials {
 close $report
 
 # DESIGN REPAIR
-repair_design
+repair_transitions
 repair_frozen_drivers
 
 # SETUP REPAIR

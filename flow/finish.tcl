@@ -39,10 +39,11 @@ report_check_types -max_slew -max_capacitance -violators > $reports_dir/9_electr
 report_design_area > $reports_dir/9_area.rpt
 report_hold_cells $reports_dir/9_hold_cells.rpt
 report_macro_lead $reports_dir/9_macro_clock.rpt
-set over [slew_violators_at 120]
-set report [open $reports_dir/9_slew_120.rpt w]
-puts $report "nets over 120 ps driven by flops, macros and clock gates: [llength [dict get $over frozen]] [dict get $over frozen]"
-puts $report "other nets over 120 ps: [llength [dict get $over other]]"
+report_check_types -max_slew > $reports_dir/9_slew_worst.rpt
+set over [slew_violators_at $frozen_transition]
+set report [open $reports_dir/9_slew_$frozen_transition.rpt w]
+puts $report "nets over $frozen_transition ps driven by flops, macros and clock gates: [llength [dict get $over frozen]] [dict get $over frozen]"
+puts $report "other nets over $frozen_transition ps: [llength [dict get $over other]]"
 close $report
 report_cell_usage > $reports_dir/9_cell_usage.rpt
 

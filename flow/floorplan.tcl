@@ -23,8 +23,7 @@ foreach inst [$block getInsts] {
 # The L-shaped core is a box of W x H with its northeast corner (W/3 by 2H/5) cut away, so the core
 # area is 13/15 of W x H. W is set by the cycle store row, which must fit in the west arm (2W/3), and H
 # follows from the target utilization. Taps and endcaps take 0.47% of the core in this floorplan, which
-# the target includes.
-set utilization 0.53
+# the target includes. A level with a fixed die box takes W and H from it instead.
 set tap_share 0.0047
 set site_width 0.054
 set row_height 0.27
@@ -38,9 +37,15 @@ set core_margin 1.08
 
 set pair_width [expr {2 * $macro_width + $channel}]
 set row_need [expr {$west_gap + 4 * $pair_width + $notch_gap}]
-set core_width [expr {ceil(1.5 * $row_need / $site_width) * $site_width}]
-set needed [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-set core_height [expr {ceil(15.0 * $needed / (13.0 * $core_width) / $row_height) * $row_height}]
+if {[info exists die_box]} {
+  lassign $die_box die_width die_height
+  set core_width [expr {round(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+  set core_height [expr {round(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+} else {
+  set core_width [expr {ceil(1.5 * $row_need / $site_width) * $site_width}]
+  set needed [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+  set core_height [expr {ceil(15.0 * $needed / (13.0 * $core_width) / $row_height) * $row_height}]
+}
 set notch_width [expr {floor($core_width / 3.0 / $site_width) * $site_width}]
 set notch_height [expr {ceil(0.4 * $core_height / $row_height) * $row_height}]
 if {$notch_height < $macro_height + 4.0} {
@@ -62,6 +67,14 @@ set die_xn [expr {$xn + $core_margin}]
 set die_yn [expr {$yn + $core_margin}]
 puts [format "outline: core %.3f x %.3f um, notch %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
   $core_width $core_height $notch_width $notch_height $cell_area $macro_area]
+if {[info exists die_box]} {
+  if {abs($die_x1 - $die_width) > 0.001 || abs($die_y1 - $die_height) > 0.001} {
+    error "die box $die_width x $die_height um is off the site and row grid ($die_x1 x $die_y1 um)"
+  }
+  set l_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
+  puts [format "fixed die box %.3f x %.3f um: cells and macros take %.2f%% of the L-shaped core" \
+    $die_x1 $die_y1 [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_x1 0 $die_x1 $die_yn $die_xn $die_yn $die_xn $die_y1 0 $die_y1] \

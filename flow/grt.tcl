@@ -17,7 +17,7 @@ report_worst_slack -min > $reports_dir/7_hold_wns_before_repair.rpt
 # the setup uncertainty: at 5 ps the worst paths ended near +24 ps after routing, at 30 ps near +57 ps,
 # for 5 um2 more cell area (clock tree run record).
 global_route -start_incremental
-repair_design
+repair_transitions
 repair_frozen_drivers
 repair_timing -setup -skip_pin_swap -setup_margin 30
 detailed_placement
@@ -25,13 +25,11 @@ global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-# Hold is repaired to the shared margin of 5 ps (flow/corners.tcl) over A0's own 5 ps uncertainty: on
-# release 1.1 the flow's extraction read up to 4.75 ps more hold slack than sign-off's on the 1,000 worst
-# ends (extraction correlation run record). It is repaired at the ends that miss the margin and no
-# others (the layout tool's options for that come from HOLD_REPAIR_ARGS). The post-route hold stage
-# repairs the ends that the detailed routes then leave short. The delay cells take setup slack on some
-# paths, so setup is repaired once more, with no buffer taken out.
+repair_transitions
+# Hold is repaired to the level's margin over the SDC's hold uncertainty (flow/levels), at the ends that
+# miss the margin and no others (the layout tool's options for that come from HOLD_REPAIR_ARGS). The
+# post-route hold stage repairs the ends that the detailed routes then leave short. The delay cells take
+# setup slack on some paths, so setup is repaired once more, with no buffer taken out.
 set hold_options {}
 if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
   set hold_options $::env(HOLD_REPAIR_ARGS)

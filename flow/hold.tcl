@@ -6,9 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # POST-ROUTE HOLD
 # Global routes read some hold ends up to 16 ps better than sign-off does (hold correlation run
-# record), so hold is repaired once more on the extraction of the detailed routes, to the same 5 ps
-# margin (flow/corners.tcl), which covers the up to 4.75 ps by which this extraction read hold better
-# than sign-off's on the 1,000 worst ends of release 1.1.
+# record), so hold is repaired once more on the extraction of the detailed routes, to the level's
+# margin (flow/levels), which covers the difference between this extraction and sign-off's.
 # Only ends under the margin take cells, and no cell that the route already holds moves: new cells are
 # legalized into free sites, and only their nets are routed again.
 foreach corner {SS FF} {

@@ -2,6 +2,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
+source $::env(LEVEL_SETTINGS)
 
 # LIBRARIES
 # Slow corner only. The SRAM view is typical and is derated in the SDC.

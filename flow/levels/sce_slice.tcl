@@ -1,0 +1,18 @@
+# FLOORPLAN
+# The outline is sized from the synthesized area at this utilization of the L-shaped core.
+set utilization 0.53
+
+# CLOCK TREE
+# Each macro row hangs on one branch, tuned by trial on the row: the mean clock of its macros leads the
+# mean clock of their channel flops by macro_lead at FF, on placement estimates.
+set macro_lead 40.0
+
+# REPAIR
+# Hold is repaired to hold_margin over the SDC's hold uncertainty, in A0 and in the B0 ECO alike. On the
+# 1,000 worst hold ends of the release 1.1 layout, the flow's extraction read at most 4.75 ps more slack
+# than sign-off's (extraction correlation run record). Data nets are repaired to the SDC's 160 ps, and
+# nets whose drivers the B0 ECO freezes to B0's 120 ps.
+set hold_margin 5
+set transition_limit 160
+set frozen_transition 120
+set transition_margin 0.0

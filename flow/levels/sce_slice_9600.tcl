@@ -1,0 +1,16 @@
+# FLOORPLAN
+# The grade takes A0's slot in the chip, so the die box is release 1.2's and not sized from the area.
+# The core, notch, macro rows and pins follow from it as they do in A0.
+set die_box {297.324 230.85}
+
+# CLOCK TREE
+set macro_lead 40.0
+
+# REPAIR
+# The hold margin is A0's until the grade's own hold correlation run measures it. Every data net is
+# repaired transition_margin under the 120 ps limit. The 17% is the B0 ECO's, provisional until the
+# grade's own comparison of the flow's extraction with sign-off's sets it.
+set hold_margin 5
+set transition_limit 120
+set frozen_transition 120
+set transition_margin 0.17
