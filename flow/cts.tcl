@@ -63,6 +63,28 @@ set_clock_latency 3 [get_pins $free_pins]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
 
+# TRUNK
+# The nets from the clock port down to the tree's first branch have one load each, and every register
+# hangs below them. The builder sizes their buffers on its own estimates, which can leave a weak buffer
+# on a long trunk: in the grade's first run a BUFx4f drove 118 um of it, read at 94 ps on placement
+# estimates and at 124.5 ps on global routes, over the grade's 120 ps limit. A level may name the buffer
+# for them (trunk_buffer), which moves the whole tree together.
+if {$trunk_buffer ne ""} {
+  set net [[$block findBTerm clk] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {[[$inst getMaster] getName] ne $trunk_buffer} {
+      puts "trunk: [$inst getName] [[$inst getMaster] getName] becomes $trunk_buffer"
+      $inst swapMaster [[ord::get_db] findMaster $trunk_buffer]
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
@@ -101,6 +123,31 @@ proc ungated_ancestors {pin} {
   return $found
 }
 
+# The branch's lead: the row's mean macro clock against the mean of all its channel flops, or, tuned
+# macro by macro, the smallest of each macro's lead over its own channel flops.
+proc branch_lead {flop_pins macro_pins channels} {
+  if {$::macro_tuning eq "each_macro"} {
+    return [tcl::mathfunc::min {*}[lmap pin $macro_pins {
+      expr {[mean_arrival [dict get $channels $pin]] - [clock_arrival [get_pins $pin] FF]}
+    }]]
+  }
+  expr {[mean_arrival $flop_pins] - [mean_arrival $macro_pins]}
+}
+
+# A row tuned on its mean takes the tap nearest the lead. Tuned macro by macro, it takes the latest tap
+# that gives the lead or more, since the surplus can be trimmed, or else the earliest.
+proc better_tap {lead best} {
+  if {$best eq ""} {
+    return 1
+  }
+  if {$::macro_tuning ne "each_macro"} {
+    return [expr {abs($lead - $::macro_lead) < abs($best - $::macro_lead)}]
+  }
+  if {($lead >= $::macro_lead) != ($best >= $::macro_lead)} {
+    return [expr {$lead >= $::macro_lead}]
+  }
+  expr {$lead >= $::macro_lead ? $lead < $best : $lead > $best}
+}
 
 set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
 set rows [dict create north {} south {}]
@@ -121,10 +168,11 @@ dict for {row members} $rows {
   }
   set macro_pins [lmap iterm $members {string cat [[$iterm getInst] getName] /clk}]
   set flop_pins {}
+  set channels [dict create]
   foreach iterm $members {
-    foreach register [channel_registers [$iterm getInst]] {
-      lappend flop_pins $register/CLK
-    }
+    set pins [lmap register [channel_registers [$iterm getInst]] {string cat $register /CLK}]
+    dict set channels [[$iterm getInst] getName]/clk $pins
+    lappend flop_pins {*}$pins
   }
   set flop_arrival [mean_arrival $flop_pins]
   set arrivals [lsort -real -index 1 [lmap pin $flop_pins {list $pin [clock_arrival [get_pins $pin] FF]}]]
@@ -153,9 +201,9 @@ dict for {row members} $rows {
     connect_pin $tap_net ${name}_root/A
     clock_tree_synthesis -clk_nets $name -buf_list $tree_buffers -sink_clustering_size 4 {*}$tree_options
     estimate_parasitics -placement
-    set lead [expr {[mean_arrival $flop_pins] - [mean_arrival $macro_pins]}]
+    set lead [branch_lead $flop_pins $macro_pins $channels]
     lappend trials [list $row $tap_net $lead]
-    if {![llength $best] || abs($lead - $macro_lead) < abs([lindex $best 1] - $macro_lead)} {
+    if {[better_tap $lead [lindex $best 1]]} {
       set best [list $tap_net $lead $location]
     }
     disconnect_pin $tap_net ${name}_root/A
@@ -164,7 +212,43 @@ dict for {row members} $rows {
   place_inst -name ${name}_root -location [lmap value $location {expr {$value / double($dbu)}}]
   connect_pin $tap_net ${name}_root/A
   clock_tree_synthesis -clk_nets $name -buf_list $tree_buffers -sink_clustering_size 4 {*}$tree_options
-  dict set measured $row [list $macro_pins $flop_pins]
+
+  # TRIM
+  # Tap nets lie a tree level apart, about 30 ps at FF, which a row tuned macro by macro cannot take as
+  # error. Buffers ahead of the branch root take the surplus off one at a time, and the last one comes
+  # out again if it leaves a macro under the lead.
+  if {$macro_tuning eq "each_macro"} {
+    estimate_parasitics -placement
+    set lead [branch_lead $flop_pins $macro_pins $channels]
+    set feed $tap_net
+    set trim_buffer BUFx4f_ASAP7_75t_SL
+    set trim_location [lmap value $location {expr {$value / double($dbu)}}]
+    for {set count 0} {$count < 8 && $lead > $macro_lead} {incr count} {
+      set trim ${name}_trim_$count
+      make_instance $trim $trim_buffer
+      make_net $trim
+      place_inst -name $trim -location $trim_location
+      disconnect_pin $feed ${name}_root/A
+      connect_pin $feed $trim/A
+      connect_pin $trim $trim/Y
+      connect_pin $trim ${name}_root/A
+      estimate_parasitics -placement
+      set trimmed [branch_lead $flop_pins $macro_pins $channels]
+      lappend trials [list $row $trim $trimmed]
+      if {$trimmed < $macro_lead} {
+        disconnect_pin $trim ${name}_root/A
+        disconnect_pin $trim $trim/Y
+        disconnect_pin $feed $trim/A
+        connect_pin $feed ${name}_root/A
+        odb::dbInst_destroy [$block findInst $trim]
+        odb::dbNet_destroy [$block findNet $trim]
+        break
+      }
+      set lead $trimmed
+      set feed $trim
+    }
+  }
+  dict set measured $row [list $macro_pins $flop_pins $channels]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -172,9 +256,12 @@ estimate_parasitics -placement
 set report [open $reports_dir/6_macro_clock.rpt w]
 puts $report [format "%-40s %9s %9s %8s" macro flops_ff macro_ff lead_ps]
 dict for {row pins} $measured {
-  lassign $pins macro_pins flop_pins
+  lassign $pins macro_pins flop_pins channels
   set flop_arrival [mean_arrival $flop_pins]
   foreach pin $macro_pins {
+    if {$macro_tuning eq "each_macro"} {
+      set flop_arrival [mean_arrival [dict get $channels $pin]]
+    }
     set arrival [clock_arrival [get_pins $pin] FF]
     puts $report [format "%-40s %9.1f %9.1f %8.1f" $pin $flop_arrival $arrival [expr {$flop_arrival - $arrival}]]
   }

@@ -299,8 +299,9 @@ def main():
                 failures.append(f"{corner}: local skew {value:.1f} ps ({text})")
             print(f"local skew, {text}: {value:.1f} ps{flag}, {unescape(launch)} to {unescape(capture)}")
         value, launch, capture, credit = data["setup"]
+        variation = value - (registers[launch][corner] - registers[capture][corner])
         print(f"with derates, setup sense (launch late, capture early, less the common path): {value:.1f} ps, "
-              f"common path {credit:.1f}, {unescape(launch)} to {unescape(capture)}")
+              f"common path {credit:.1f}, on-chip variation {variation:.1f}, {unescape(launch)} to {unescape(capture)}")
         value, launch, capture, credit = data["hold"]
         print(f"with derates, hold sense (capture late, launch early, less the common path): {value:.1f} ps, "
               f"common path {credit:.1f}, {unescape(launch)} to {unescape(capture)}")

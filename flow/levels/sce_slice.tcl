@@ -3,9 +3,12 @@
 set utilization 0.53
 
 # CLOCK TREE
-# Each macro row hangs on one branch, tuned by trial on the row: the mean clock of its macros leads the
-# mean clock of their channel flops by macro_lead at FF, on placement estimates.
+# The tree's trunk keeps the buffers that the builder chose. Each macro row hangs on one branch, tuned
+# by trial on the row: the mean clock of its macros leads the mean clock of their channel flops by
+# macro_lead at FF, on placement estimates.
+set trunk_buffer ""
 set macro_lead 40.0
+set macro_tuning row_mean
 
 # REPAIR
 # Hold is repaired to hold_margin over the SDC's hold uncertainty, in A0 and in the B0 ECO alike. On the

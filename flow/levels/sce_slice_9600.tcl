@@ -4,7 +4,12 @@
 set die_box {297.324 230.85}
 
 # CLOCK TREE
+# The trunk takes the largest tree buffer, because a weak one on the long trunk from the clock pin breaks
+# 120 ps on global routes. With 10 ps of hold uncertainty every SRAM needs the whole lead, so each macro
+# is measured against its own channel flops and the row is tuned on the smallest lead.
+set trunk_buffer BUFx24_ASAP7_75t_SL
 set macro_lead 40.0
+set macro_tuning each_macro
 
 # REPAIR
 # The hold margin is A0's until the grade's own hold correlation run measures it. Every data net is
