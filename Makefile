@@ -7,15 +7,17 @@ include tools/tools.mk
 # with its define, and its own design file, constraints, layout settings, sign-off configuration and
 # build folder.
 LEVEL ?= sce_slice
+A0_RESULTS_DIR = build/flow
+GRADE_RESULTS_DIR = build/flow_9600
 ifeq ($(LEVEL),sce_slice)
 DESIGN_FILE = design.json
 RTL_DEFINES =
 SDC_FILE ?= constraints/sce_slice.sdc
-RESULTS_DIR ?= build/flow
+RESULTS_DIR ?= $(A0_RESULTS_DIR)
 else ifeq ($(LEVEL),sce_slice_9600)
 DESIGN_FILE = designs/sce_slice_9600.json
 SDC_FILE ?= constraints/sce_slice_9600.sdc
-RESULTS_DIR ?= build/flow_9600
+RESULTS_DIR ?= $(GRADE_RESULTS_DIR)
 RTL_DEFINES = SCE_GRADE_9600=1
 else
 $(error LEVEL is sce_slice or sce_slice_9600, not $(LEVEL))
@@ -23,6 +25,10 @@ endif
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 LEVEL_SETTINGS = flow/levels/$(LEVEL).tcl
 export RTL_DEFINES LEVEL_SETTINGS
+
+# A make of another level starts from that level's own folders and constraints, not from the ones that
+# this one exports.
+other_level = env -u RESULTS_DIR -u REPORTS_DIR -u LOGS_DIR -u SDC_FILE -u RTL_DEFINES $(MAKE) LEVEL=$(1)
 
 # DESIGN
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -87,11 +93,15 @@ equiv: $(RESULTS_DIR)/5_detail_place.odb
 	cd $(EQUIV_DIR) && $(call equivalence,job.yaml,$(abspath $(LOGS_DIR))/equivalence.log)
 
 # FLOORPLAN AND SCAN CHECK
+# A level with a fixed die box stands in A0's slot, so its outline, core and pins are held to A0's
+# floorplan as well, which is built first where it is missing.
+FLOORPLAN_REFERENCE = $(if $(filter sce_slice,$(LEVEL)),,$(A0_RESULTS_DIR)/2_floorplan.def)
 check_floorplan: $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/5_detail_place.odb
+	$(if $(FLOORPLAN_REFERENCE),$(call other_level,sce_slice) floorplan)
 	for stage in floorplan:2_floorplan placed:5_detail_place; do \
-	  CHECK_STAGE=$${stage%%:*} CHECK_DEF=$(RESULTS_DIR)/$${stage##*:}.def openroad -no_init -no_splash -exit \
-	    scripts/check_floorplan.tcl > $(LOGS_DIR)/check_$${stage%%:*}.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|Error)' $(LOGS_DIR)/check_$${stage%%:*}.log; \
+	  CHECK_STAGE=$${stage%%:*} CHECK_DEF=$(RESULTS_DIR)/$${stage##*:}.def CHECK_REFERENCE=$(FLOORPLAN_REFERENCE) \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS_DIR)/check_$${stage%%:*}.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE|Error)' $(LOGS_DIR)/check_$${stage%%:*}.log; \
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
 

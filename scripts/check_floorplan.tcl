@@ -8,6 +8,10 @@ proc verdict {name ok text} {
   }
 }
 
+proc note {name text} {
+  puts [format "%-5s %-12s %s" NOTE $name $text]
+}
+
 proc micron {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
@@ -98,6 +102,88 @@ verdict outline [expr {abs($notch_width - $core_width / 3) < 0.1 && abs($notch_h
   [format "core %.2f x %.2f um, notch %.2f x %.2f um, L-shaped core %.0f um2" \
     $core_width $core_height $notch_width $notch_height $core_area]
 
+# SLOT
+# A level with a fixed die box stands in A0's slot: its die box is the level's setting, and its die
+# outline, rows and signal pins are those of A0's floorplan (CHECK_REFERENCE), to the database unit.
+set reference ""
+if {[info exists ::env(CHECK_REFERENCE)]} {
+  set reference $::env(CHECK_REFERENCE)
+}
+if {$reference ne ""} {
+  source $::env(LEVEL_SETTINGS)
+  if {![info exists die_box]} {
+    verdict box 0 "the level has no fixed die box"
+  } else {
+    lassign $die_box want_width want_height
+    set width [micron [$die dx]]
+    set height [micron [$die dy]]
+    verdict box [expr {abs($width - $want_width) < 0.0005 && abs($height - $want_height) < 0.0005}] \
+      [format "die %.3f x %.3f um, the level's box %.3f x %.3f um" $width $height $want_width $want_height]
+  }
+
+  set file [open $reference]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> reference_dbu
+  regexp {DIEAREA ([^;]*);} $text -> reference_die
+  set reference_die [lsort -unique [lmap {x y} [regexp -all -inline -- {-?\d+} $reference_die] {list $x $y}]]
+  set die_points {}
+  for {set i 0} {$i < [$points size]} {incr i} {
+    lappend die_points [list [[$points get $i] getX] [[$points get $i] getY]]
+  }
+  set same_die [expr {[lsort -unique $die_points] eq $reference_die}]
+  set reference_rows {}
+  foreach {match x y count step} [regexp -all -inline -line {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0} $text] {
+    lappend reference_rows [list $x $y [expr {$x + $count * $step}]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+  set same_rows [expr {[lsort $rows] eq [lsort $reference_rows]}]
+  verdict outline-a0 [expr {$reference_dbu == $dbu && $same_die && $same_rows}] \
+    "die outline of [llength $reference_die] corners [expr {$same_die ? "equal to" : "unlike"}] A0's,\
+ [llength $rows] rows [expr {$same_rows ? "equal to" : "unlike"}] A0's [llength $reference_rows]"
+
+  set first [string first "\nPINS " $text]
+  set last [string first "\nEND PINS" $text]
+  set reference_pins [dict create]
+  foreach {match name use layer x0 y0 x1 y1 x y orient} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+[^;]*?\+ USE (\S+)\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ \S+ \( (-?\d+) (-?\d+) \) (\S+) ;} \
+      [string range $text $first $last]] {
+    if {$use in {POWER GROUND}} {
+      continue
+    }
+    if {$orient ne "N"} {
+      dict set reference_pins $name "turned $orient"
+      continue
+    }
+    dict set reference_pins $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+  unset text
+  set moved {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count
+    set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![dict exists $reference_pins $name] || [llength $shapes] != 1 || [lindex $shapes 0] ne [dict get $reference_pins $name]} {
+      lappend moved $name
+    }
+  }
+  verdict pins-a0 [expr {![llength $moved] && $count == [dict size $reference_pins]}] \
+    "$count signal pins against A0's [dict size $reference_pins]: [llength $moved] off A0's place or layer [lrange $moved 0 3]"
+}
+
 # UTILIZATION
 set used 0.0
 foreach inst [$block getInsts] {
@@ -105,7 +191,9 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [micron [$box getDX]] * [micron [$box getDY]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-if {$stage eq "floorplan"} {
+if {$reference ne ""} {
+  note utilization [format "%.2f%% of the L-shaped core in the fixed die box at the %s stage" $utilization $stage]
+} elseif {$stage eq "floorplan"} {
   verdict utilization [expr {abs($utilization - 53.0) <= 1.0}] [format "%.2f%% of the L-shaped core (53 +- 1)" $utilization]
 } else {
   verdict utilization 1 [format "%.2f%% of the L-shaped core after scan and repair" $utilization]
