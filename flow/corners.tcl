@@ -103,6 +103,32 @@ proc repair_frozen_drivers {} {
   }
 }
 
+# PORT BUFFERS
+# Setup repair may take a port's buffer out where the port's budget is tight, as it did to rnd_ready in
+# the grade's first run, and sign-off wants a buffer at every port that switches. A port whose net
+# meets anything but buffers gets a buffer again, which the later repairs may size.
+proc restore_port_buffers {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk pclk} || ![llength [$net getITerms]]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set label [regsub -all {[^A-Za-z0-9_]} $name _]
+      puts "port buffer put back on $name"
+      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer_$label \
+        -net_name port_net_$label
+    }
+  }
+}
+
 # Each gcell edge over capacity is one entry of the router's congestion report. A missing report means
 # the route did not run.
 proc congestion_edges {file} {

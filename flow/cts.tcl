@@ -282,6 +282,7 @@ repair_frozen_drivers
 # release 1.0 run, repair at this stage put 480 hold cells on SRAM inputs whose routed paths needed
 # about 20 (SRAM hold run record). Hold is repaired on global routes and again on the extraction.
 repair_timing -setup -skip_pin_swap -setup_margin 10
+restore_port_buffers
 
 detailed_placement
 check_placement

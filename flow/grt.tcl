@@ -20,6 +20,7 @@ global_route -start_incremental
 repair_transitions
 repair_frozen_drivers
 repair_timing -setup -skip_pin_swap -setup_margin 30
+restore_port_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_after_repair.rpt -allow_congestion
 
