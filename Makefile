@@ -5,7 +5,7 @@ include tools/tools.mk
 # LEVEL
 # sce_slice is A0, from which the B0 ECO starts. sce_slice_9600 is the 1.2 GHz speed grade: the same RTL
 # with its define, and its own design file, constraints, layout settings, sign-off configuration and
-# build folder.
+# build folders.
 LEVEL ?= sce_slice
 A0_RESULTS_DIR = build/flow
 GRADE_RESULTS_DIR = build/flow_9600
@@ -14,11 +14,21 @@ DESIGN_FILE = design.json
 RTL_DEFINES =
 SDC_FILE ?= constraints/sce_slice.sdc
 RESULTS_DIR ?= $(A0_RESULTS_DIR)
+LEVEL_NAME = A0
+CHECKS_DIR ?= build/checks
+PICTURE_DOC ?= doc/images/sce_slice_placed.png
+ROUTED_PICTURE ?= doc/images/sce_slice_routed.png
+CONGESTION_PICTURE ?= doc/images/sce_slice_congestion.png
 else ifeq ($(LEVEL),sce_slice_9600)
 DESIGN_FILE = designs/sce_slice_9600.json
 SDC_FILE ?= constraints/sce_slice_9600.sdc
 RESULTS_DIR ?= $(GRADE_RESULTS_DIR)
+LEVEL_NAME = grade 9600
+CHECKS_DIR ?= build/checks_9600
 RTL_DEFINES = SCE_GRADE_9600=1
+PICTURE_DOC ?= $(RESULTS_DIR)/sce_slice_placed.png
+ROUTED_PICTURE ?= $(RESULTS_DIR)/sce_slice_routed_small.png
+CONGESTION_PICTURE ?= $(RESULTS_DIR)/sce_slice_congestion.png
 else
 $(error LEVEL is sce_slice or sce_slice_9600, not $(LEVEL))
 endif
@@ -125,7 +135,6 @@ include flow/backend.mk
 # PICTURE
 PICTURE_DEF ?= $(RESULTS_DIR)/5_detail_place.def
 PICTURE_PNG ?= $(RESULTS_DIR)/picture.png
-PICTURE_DOC ?= doc/images/sce_slice_placed.png
 picture: $(PICTURE_DEF) flow/picture.tcl
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(PICTURE_PNG)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1
@@ -135,7 +144,7 @@ picture: $(PICTURE_DEF) flow/picture.tcl
 # The first global route's overflow, drawn by our own script over the die and the macros.
 congestion_picture: $(RESULTS_DIR)/7_grt.odb scripts/congestion_picture.py
 	python3 scripts/congestion_picture.py $(RESULTS_DIR)/7_grt.def $(REPORTS_DIR)/7_congestion.rpt \
-	  doc/images/sce_slice_congestion.png
+	  $(CONGESTION_PICTURE)
 
 .PHONY: picture congestion_picture
 include checks.mk

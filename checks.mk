@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-CHECKS_DIR = build/checks
+CHECKS_DIR ?= build/checks
 export FLOW_HOME
 
 # CELL MIX

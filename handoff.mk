@@ -2,17 +2,20 @@ include tools/views.mk
 
 # HAND-OFF VIEWS
 # Each revision's views go to a folder of their own outside the checkout. The final DEF stands for the
-# layout, so the views follow whatever layout the flow left and never ask make to rebuild it.
-REVISION ?= a0 b0
+# layout, so the views follow whatever layout the flow left and never ask make to rebuild it. The 1.2 GHz
+# grade is handed off as a revision of its own, sce_slice_9600.
+REVISION ?= a0 b0 sce_slice_9600
 VIEWS_ROOT ?= /var/cache/bowbells/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_LIB_MODE = func
 
-VIEWS_LAYOUT_a0 = $(RESULTS_DIR)/final/sce_slice
+VIEWS_LAYOUT_a0 = $(A0_RESULTS_DIR)/final/sce_slice
 VIEWS_LAYOUT_b0 = build/b0/final/sce_slice_b0
-VIEWS_SDC_a0 = $(SDC_FILE)
+VIEWS_LAYOUT_sce_slice_9600 = $(GRADE_RESULTS_DIR)/final/sce_slice
+VIEWS_SDC_a0 = constraints/sce_slice.sdc
 VIEWS_SDC_b0 ?= $(B0_SDC)
+VIEWS_SDC_sce_slice_9600 = constraints/sce_slice_9600.sdc
 
 ifneq ($(and $(VIEWS_DIR),$(word 2,$(REVISION))),)
 $(error VIEWS_DIR holds one revision's views, and REVISION is $(REVISION))

@@ -17,15 +17,32 @@ model-check:
 
 # BENCH
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(LEVEL)_bench -j $(SIGNOFF_JOBS)
 
 function-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)_function \
+	  -j $(SIGNOFF_JOBS)
 
 bench-num-mul:
 	DESIGN_FILE=$(DESIGN_FILE) bash scripts/bench_num_mul.sh
 
 # CONTINUOUS INTEGRATION
-ci: model-check function-ci bench-num-mul ci-flow xcheck scan-check cell-check
+# A0 and the grade are checked alike, side by side in CI_LANES lanes. A0's floorplan comes first,
+# because the grade's floorplan check compares against it.
+CI_LANES ?= 2
+ci-level:
+	$(MAKE) function-ci
+	$(MAKE) bench-num-mul
+	$(MAKE) ci-flow
+	$(MAKE) xcheck
+	$(MAKE) scan-check
+	$(MAKE) cell-check
 
-.PHONY: cases model-check bench function-ci bench-num-mul ci
+ci:
+	$(MAKE) -j $(CI_LANES) --output-sync=target model-check floorplan
+	$(MAKE) -j $(CI_LANES) --output-sync=target ci-level grade-ci
+
+grade-ci:
+	$(call other_level,sce_slice_9600) ci-level
+
+.PHONY: cases model-check bench function-ci bench-num-mul ci-level ci grade-ci

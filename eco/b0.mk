@@ -1,5 +1,7 @@
 include tools/eco.mk
 
+# B0 is an ECO on A0's layout, so its targets stand in A0's make only.
+ifeq ($(LEVEL),sce_slice)
 B0_DIR ?= build/b0
 B0_FINAL = $(B0_DIR)/final
 B0_SDC = $(B0_DIR)/sce_slice_b0.sdc
@@ -51,3 +53,9 @@ signoff-b0: b0
 	$(MAKE) eco-check
 
 .PHONY: b0 eco-check signoff-b0
+else
+b0 eco-check signoff-b0:
+	@echo "B0 is an ECO on A0: make $@ with LEVEL=sce_slice" >&2; exit 1
+
+.PHONY: b0 eco-check signoff-b0
+endif

@@ -46,8 +46,8 @@ $(FINAL_DIR)/sce_slice.gds: $(RESULTS_DIR)/9_final.odb flow/merge_gds.py
 	  --def $(FINAL_DIR)/sce_slice.def --out $@ > $(LOGS_DIR)/gds.log 2>&1
 
 # ROUTED PICTURE
-routed_picture: doc/images/sce_slice_routed.png
-doc/images/sce_slice_routed.png: $(RESULTS_DIR)/9_final.odb flow/picture.tcl
+routed_picture: $(ROUTED_PICTURE)
+$(ROUTED_PICTURE): $(RESULTS_DIR)/9_final.odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DIR)/sce_slice.def PICTURE_PNG=$(abspath $(RESULTS_DIR)/sce_slice_routed.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/routed_picture.log 2>&1
 	convert $(RESULTS_DIR)/sce_slice_routed.png -resize 800x $@
@@ -55,18 +55,44 @@ doc/images/sce_slice_routed.png: $(RESULTS_DIR)/9_final.odb flow/picture.tcl
 layout: gds routed_picture
 
 # SIGN-OFF
-# The whole run takes 20 to 40 minutes and over 20 GB, so only one runs on the machine at a time. The
-# project's own checks follow on the final netlist and layout, and then the B0 ECO and its sign-off.
+# One level's sign-off, then the project's own checks on its final netlist and layout.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
-signoff: $(FINAL_DIR)/sce_slice.gds
+SIGNOFF_DIR = build/signoff/$(LEVEL)
+signoff-level: $(FINAL_DIR)/sce_slice.gds
 	env -u SCE_MODE signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
-	$(MAKE) clock-skew CLOCK_NAME="A0, sign-off extraction" \
-	  CLOCK_SPEF_SS=build/signoff/sce_slice/parasitics/SS.spef CLOCK_SPEF_FF=build/signoff/sce_slice/parasitics/FF.spef
+	$(MAKE) clock-skew CLOCK_NAME="$(LEVEL_NAME), sign-off extraction" \
+	  CLOCK_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef CLOCK_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef
 	$(MAKE) xcheck
 	$(MAKE) scan-check NETLIST=$(FINAL_DIR)/sce_slice.v
 	$(MAKE) cell-check LAYOUT=$(FINAL_DIR)/sce_slice.def
+	$(MAKE) check_floorplan
+	python3 scripts/pin_table.py $(FINAL_DIR)/sce_slice.def constraints/pin_order.txt
+
+# A0, B0 AND THE GRADE
+# A whole sign-off run takes 20 to 40 minutes and up to 36 GB, so two never run at once on the 48 GB
+# machine. The grade's layout is built beside A0's sign-off, and the B0 ECO beside the grade's sign-off,
+# each a layout run of a few GB on four threads. A failure of the grade is recorded and ends make signoff
+# with an error after B0, so that A0 and B0 are signed off whatever the grade's state.
+GRADE_FAILED = build/signoff/sce_slice_9600.failed
+ifeq ($(LEVEL),sce_slice)
+signoff:
+	@mkdir -p build/signoff
+	rm -f $(GRADE_FAILED)
+	$(MAKE) -j 2 --output-sync=target signoff-level grade-layout
+	$(MAKE) -j 2 --output-sync=target grade-signoff b0
 	$(MAKE) signoff-b0
+	@if [ -f $(GRADE_FAILED) ]; then echo "sce_slice_9600: $$(cat $(GRADE_FAILED))"; exit 1; fi
+else
+signoff: signoff-level
+endif
+
+grade-layout:
+	$(call other_level,sce_slice_9600) gds || echo "the layout failed" > $(GRADE_FAILED)
+
+grade-signoff:
+	[ -f $(GRADE_FAILED) ] || $(call other_level,sce_slice_9600) signoff-level \
+	  || echo "the sign-off or one of the project's checks failed" > $(GRADE_FAILED)
 
 # EXTRACTION AGAIN
 # Extracts the final layout once more with the flow's present settings, in place of the finish stage's
@@ -74,13 +100,13 @@ signoff: $(FINAL_DIR)/sce_slice.gds
 extract: $(RESULTS_DIR)/9_final.odb
 	$(call backend_stage,extract)
 
-.PHONY: cts grt route hold finish gds routed_picture layout signoff extract
+.PHONY: cts grt route hold finish gds routed_picture layout signoff-level signoff grade-layout grade-signoff extract
 
 # HOLD CORRELATION
 # The flow's hold slack on global routes, on its own extraction of the final layout and on sign-off's
 # extraction of it (sign-off writes one for all corners), against the figures of the last sign-off run
 # of that layout.
-HOLD_SIGNOFF_DIR ?= build/signoff/sce_slice
+HOLD_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 hold-correlation:
 	HOLD_SOURCE=grt HOLD_OUT=$(REPORTS_DIR)/hold_ends_grt.tsv $(call backend_stage,hold_ends)
 	HOLD_SOURCE=spef HOLD_SPEF=$(FINAL_DIR)/sce_slice.spef HOLD_OUT=$(REPORTS_DIR)/hold_ends_spef.tsv $(call backend_stage,hold_ends)

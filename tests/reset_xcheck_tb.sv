@@ -3,7 +3,11 @@ module reset_xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef SCE_GRADE_9600
+  localparam real CLK_PERIOD_NS = 0.833;
+`else
   localparam real CLK_PERIOD_NS = 0.937;
+`endif
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam real RESET_MIN_NS = 30.0;        // 3 pclk and 8 clk cycles
   localparam int  SETTLE_PCLK_CYCLES = 300;
@@ -287,7 +291,8 @@ module reset_xcheck_tb;
     repeat (SETTLE_PCLK_CYCLES / 2) @(posedge pclk);
 
     if (core_checks == 0 || apb_checks == 0) fail("outputs never judged");
-    $display("reset_xcheck: %0d clk and %0d pclk edges judged, %0d beats in the pass", core_checks, apb_checks, beats_taken);
+    $display("reset_xcheck: %0d clk and %0d pclk edges judged, %0d beats in the pass, clk period %0.3f ns, grade 9600 %0d",
+             core_checks, apb_checks, beats_taken, CLK_PERIOD_NS, sce_pkg::GRADE_9600);
     if (errors == 0) $display("XCHECK PASS");
     else $error("XCHECK FAIL: %0d errors", errors);
     $finish;
