@@ -73,8 +73,11 @@ if {$trunk_buffer ne ""} {
   set net [[$block findBTerm clk] getNet]
   while {1} {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      break
+    }
     set inst [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       break
     }
     if {[[$inst getMaster] getName] ne $trunk_buffer} {
@@ -214,9 +217,9 @@ dict for {row members} $rows {
   clock_tree_synthesis -clk_nets $name -buf_list $tree_buffers -sink_clustering_size 4 {*}$tree_options
 
   # TRIM
-  # Tap nets lie a tree level apart, about 30 ps at FF, which a row tuned macro by macro cannot take as
-  # error. Buffers ahead of the branch root take the surplus off one at a time, and the last one comes
-  # out again if it leaves a macro under the lead.
+  # Tap nets lie a tree level apart, up to 35 ps at FF, so a tap alone can overshoot the lead by that
+  # much. Buffers ahead of the branch root take the surplus off one at a time, and the last one comes out
+  # again if it leaves a macro under the lead.
   if {$macro_tuning eq "each_macro"} {
     estimate_parasitics -placement
     set lead [branch_lead $flop_pins $macro_pins $channels]
