@@ -71,9 +71,9 @@ signoff-level: $(FINAL_DIR)/sce_slice.gds
 
 # A0, B0 AND THE GRADE
 # A whole sign-off run takes 20 to 40 minutes and up to 36 GB, so two never run at once on the 48 GB
-# machine. The grade's layout is built beside A0's sign-off, and the B0 ECO beside the grade's sign-off,
-# each a layout run of a few GB on four threads. A failure of the grade is recorded and ends make signoff
-# with an error after B0, so that A0 and B0 are signed off whatever the grade's state.
+# machine. The grade's layout (3 GB at most) is built beside A0's sign-off, and the B0 ECO (2 GB) beside
+# the grade's sign-off. A failure of the grade is recorded and ends make signoff with an error after B0,
+# so that A0 and B0 are signed off whatever the grade's state.
 GRADE_FAILED = build/signoff/sce_slice_9600.failed
 ifeq ($(LEVEL),sce_slice)
 signoff:
