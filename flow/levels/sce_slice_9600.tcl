@@ -12,9 +12,10 @@ set macro_lead 40.0
 set macro_tuning each_macro
 
 # REPAIR
-# The hold margin is A0's until the grade's own hold correlation run measures it. Every data net is
-# repaired transition_margin under the 120 ps limit. The 17% is the B0 ECO's, provisional until the
-# grade's own comparison of the flow's extraction with sign-off's sets it.
+# The hold margin is A0's 5 ps. On the grade's own layout the flow's extraction read at most 2.6 ps more
+# hold slack than sign-off's at FF, and 3.3 ps at SS, over the 1,000 worst ends (make hold-correlation).
+# Every data net is repaired transition_margin under the 120 ps limit. The 17% is the B0 ECO's,
+# provisional until the grade's own comparison of the flow's transitions with sign-off's sets it.
 set hold_margin 5
 set transition_limit 120
 set frozen_transition 120
