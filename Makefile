@@ -4,22 +4,45 @@ include tools/tools.mk
 
 # LEVEL
 # sce_slice is A0, from which the B0 ECO starts. sce_slice_9600 is the 1.2 GHz speed grade: the same RTL
-# with its define, and its own design file, constraints, sign-off configuration and build folder.
+# with its define, and its own design file, constraints, layout settings, sign-off configuration and
+# build folders.
 LEVEL ?= sce_slice
+A0_RESULTS_DIR = build/flow
+GRADE_RESULTS_DIR = build/flow_9600
 ifeq ($(LEVEL),sce_slice)
 DESIGN_FILE = design.json
+RTL_DEFINES =
 SDC_FILE ?= constraints/sce_slice.sdc
-RESULTS_DIR ?= build/flow
+RESULTS_DIR ?= $(A0_RESULTS_DIR)
+LEVEL_NAME = A0
+CHECKS_DIR ?= build/checks
+PICTURE_DOC ?= doc/images/sce_slice_placed.png
+ROUTED_PICTURE ?= doc/images/sce_slice_routed.png
+CONGESTION_PICTURE ?= doc/images/sce_slice_congestion.png
 else ifeq ($(LEVEL),sce_slice_9600)
 DESIGN_FILE = designs/sce_slice_9600.json
 SDC_FILE ?= constraints/sce_slice_9600.sdc
-RESULTS_DIR ?= build/flow_9600
+RESULTS_DIR ?= $(GRADE_RESULTS_DIR)
+LEVEL_NAME = grade 9600
+CHECKS_DIR ?= build/checks_9600
 RTL_DEFINES = SCE_GRADE_9600=1
+# The grade's timing is open at the clock tree and global route stages, where it read setup 21 to 23 ps
+# short on estimates while its routed layout met it, so its stages only report slack and sign-off
+# judges it.
+STAGE_SLACK ?= off
+PICTURE_DOC ?= $(RESULTS_DIR)/sce_slice_placed.png
+ROUTED_PICTURE ?= $(RESULTS_DIR)/sce_slice_routed_small.png
+CONGESTION_PICTURE ?= $(RESULTS_DIR)/sce_slice_congestion.png
 else
 $(error LEVEL is sce_slice or sce_slice_9600, not $(LEVEL))
 endif
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
-export RTL_DEFINES
+LEVEL_SETTINGS = flow/levels/$(LEVEL).tcl
+export RTL_DEFINES LEVEL_SETTINGS
+
+# A make of another level starts from that level's own folders and constraints, not from the ones that
+# this one exports.
+other_level = env -u RESULTS_DIR -u REPORTS_DIR -u LOGS_DIR -u SDC_FILE -u RTL_DEFINES $(MAKE) LEVEL=$(1)
 
 # DESIGN
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -50,7 +73,7 @@ $(NETLIST): $(RTL_FILES) $(SDC_FILE) $(DESIGN_FILE) tools/synth.tcl
 
 # FLOORPLAN
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
-$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) flow/setup.tcl flow/floorplan.tcl constraints/pin_order.txt
+$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) flow/setup.tcl flow/floorplan.tcl $(LEVEL_SETTINGS) constraints/pin_order.txt
 	@mkdir -p $(LOGS_DIR)
 	NETLIST=$(NETLIST) $(call place_route,floorplan)
 
@@ -84,11 +107,15 @@ equiv: $(RESULTS_DIR)/5_detail_place.odb
 	cd $(EQUIV_DIR) && $(call equivalence,job.yaml,$(abspath $(LOGS_DIR))/equivalence.log)
 
 # FLOORPLAN AND SCAN CHECK
+# A level with a fixed die box stands in A0's slot, so its outline, core and pins are held to A0's
+# floorplan as well, which is built first where it is missing.
+FLOORPLAN_REFERENCE = $(if $(filter sce_slice,$(LEVEL)),,$(A0_RESULTS_DIR)/2_floorplan.def)
 check_floorplan: $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/5_detail_place.odb
+	$(if $(FLOORPLAN_REFERENCE),$(call other_level,sce_slice) floorplan)
 	for stage in floorplan:2_floorplan placed:5_detail_place; do \
-	  CHECK_STAGE=$${stage%%:*} CHECK_DEF=$(RESULTS_DIR)/$${stage##*:}.def openroad -no_init -no_splash -exit \
-	    scripts/check_floorplan.tcl > $(LOGS_DIR)/check_$${stage%%:*}.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|Error)' $(LOGS_DIR)/check_$${stage%%:*}.log; \
+	  CHECK_STAGE=$${stage%%:*} CHECK_DEF=$(RESULTS_DIR)/$${stage##*:}.def CHECK_REFERENCE=$(FLOORPLAN_REFERENCE) \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS_DIR)/check_$${stage%%:*}.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE|Error)' $(LOGS_DIR)/check_$${stage%%:*}.log; \
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
 
@@ -112,7 +139,6 @@ include flow/backend.mk
 # PICTURE
 PICTURE_DEF ?= $(RESULTS_DIR)/5_detail_place.def
 PICTURE_PNG ?= $(RESULTS_DIR)/picture.png
-PICTURE_DOC ?= doc/images/sce_slice_placed.png
 picture: $(PICTURE_DEF) flow/picture.tcl
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(PICTURE_PNG)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1
@@ -122,7 +148,7 @@ picture: $(PICTURE_DEF) flow/picture.tcl
 # The first global route's overflow, drawn by our own script over the die and the macros.
 congestion_picture: $(RESULTS_DIR)/7_grt.odb scripts/congestion_picture.py
 	python3 scripts/congestion_picture.py $(RESULTS_DIR)/7_grt.def $(REPORTS_DIR)/7_congestion.rpt \
-	  doc/images/sce_slice_congestion.png
+	  $(CONGESTION_PICTURE)
 
 .PHONY: picture congestion_picture
 include checks.mk

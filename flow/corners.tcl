@@ -2,6 +2,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
+source $::env(LEVEL_SETTINGS)
 
 # LIBRARIES
 # From the clock tree on, setup is timed at SS and hold at SS and FF. The SRAM has a typical view only,
@@ -35,21 +36,29 @@ proc load_stage {name} {
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 set a0_delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
 
-# HOLD MARGIN
-# Hold is repaired to this margin above the SDC's hold uncertainty, in A0 and in the B0 ECO alike. On
-# the 1,000 worst hold ends of the release 1.1 layout, the flow's extraction with one layer of
-# surroundings (EXTRACTION below) read at most 4.75 ps more slack than sign-off's (extraction
-# correlation run record), so the margin is 5 ps.
-set hold_margin 5
-
 proc save_stage {name} {
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def
 }
 
-# Nets driven by flops, macros and clock gates cannot be resized in the B0 ECO, so they are repaired to
-# 120 ps now. The other nets keep the 160 ps limit of the SDC: those that only break 120 ps are marked
-# dont_touch while the design is repaired against the tighter limit, and released after.
+# TRANSITION REPAIR
+# A level with a transition margin repairs every data net that far under the SDC's limit, because
+# sign-off's extraction reads some nets slower than the flow's. Without one, nets are repaired to the
+# limit itself.
+proc repair_transitions {} {
+  if {$::transition_margin > 0} {
+    set_max_transition [expr {$::transition_limit * (1 - $::transition_margin)}] [current_design]
+    repair_design
+    set_max_transition $::transition_limit [current_design]
+  } else {
+    repair_design
+  }
+}
+
+# In A0, nets driven by flops, macros and clock gates cannot be resized in the B0 ECO, so they are
+# repaired to B0's 120 ps now. The other nets keep the 160 ps limit of the SDC: those that only break
+# 120 ps are marked dont_touch while the design is repaired against the tighter limit, and released
+# after. A level whose repair target already lies under the frozen drivers' figure skips this.
 proc slew_violators_at {limit} {
   set frozen [dict create]
   foreach inst [concat [all_registers] [get_cells -hierarchical -filter "ref_name =~ ICG*"]] {
@@ -74,20 +83,49 @@ proc slew_violators_at {limit} {
     }
     dict lappend found $kind [get_full_name $net]
   }
-  set_max_transition 160 [current_design]
+  set_max_transition $::transition_limit [current_design]
   dict map {kind nets} $found {lsort -unique $nets}
 }
 
 proc repair_frozen_drivers {} {
-  set held [dict get [slew_violators_at 120] other]
+  if {$::frozen_transition >= $::transition_limit * (1 - $::transition_margin)} {
+    return
+  }
+  set held [dict get [slew_violators_at $::frozen_transition] other]
   if {[llength $held]} {
     set_dont_touch $held
   }
-  set_max_transition 120 [current_design]
+  set_max_transition $::frozen_transition [current_design]
   repair_design
-  set_max_transition 160 [current_design]
+  set_max_transition $::transition_limit [current_design]
   if {[llength $held]} {
     unset_dont_touch $held
+  }
+}
+
+# PORT BUFFERS
+# Setup repair may take a port's buffer out where the port's budget is tight, as it did to rnd_ready in
+# the grade's first run, and sign-off wants a buffer at every port that switches. A port whose net
+# meets anything but buffers gets a buffer again, which the later repairs may size.
+proc restore_port_buffers {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk pclk} || ![llength [$net getITerms]]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set label [regsub -all {[^A-Za-z0-9_]} $name _]
+      puts "port buffer put back on $name"
+      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer_$label \
+        -net_name port_net_$label
+    }
   }
 }
 
@@ -228,14 +266,14 @@ proc report_macro_lead {file} {
 }
 
 # EXTRACTION
-# The extraction counts two metal layers of surroundings. With one, a wire missed metal two layers off
-# where the layer between is sparse: M7 wires under an M9 supply strap (M8 carries straps only) and M2
-# wires along the die's south edge read light, and sign-off read their transition up to 30% above the
-# flow (transition correlation run record). At the default depth of five the layout tool read M2 to M5
-# 5 to 16% above sign-off (extraction correlation run record). Sign-off extracts once for all corners,
-# so one file is read for SS and FF.
+# The level sets how many metal layers of surroundings are counted (flow/levels). With one, a wire
+# missed metal two layers off where the layer between is sparse: M7 wires under an M9 supply strap (M8
+# carries straps only) and M2 wires along the die's south edge read light, and sign-off read their
+# transition up to 30% above the flow (transition correlation run record). At the default depth of five
+# the layout tool read M2 to M5 5 to 16% above sign-off (extraction correlation run record). Sign-off
+# extracts once for all corners, so one file is read for SS and FF.
 proc extract_layout {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -context_depth 2
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -context_depth $::extraction_depth
   write_spef $spef
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
