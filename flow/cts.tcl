@@ -287,6 +287,12 @@ repair_frozen_drivers
 # about 20 (SRAM hold run record). Hold is repaired on global routes and again on the extraction.
 repair_timing -setup -skip_pin_swap -setup_margin 10
 restore_port_buffers
+# Setup repair can leave a net that it buffered or resized over the limit: on the grade's RTL of the
+# pipeline changes, two pins read 136 ps after it. A level with a transition margin therefore repairs
+# transition once more.
+if {$transition_margin > 0} {
+  repair_transitions
+}
 
 detailed_placement
 check_placement

@@ -39,6 +39,9 @@ unset_dont_use $a0_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 {*}$hold_options
 set_dont_use $a0_delay_cells
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 30
+if {$transition_margin > 0} {
+  repair_transitions
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_final.rpt -allow_congestion
 check_placement
