@@ -35,10 +35,31 @@ module sce_ingest
   logic        active_next;
   logic        rearmed_next;
 
+`ifdef SCE_GRADE_9600
+  // The record valid comes late from the pins, so it reaches only the staging registers, and the
+  // handshake state follows a clock later from the staged valid. rec_ready is decided a clock
+  // ahead of the take that it allows: before a pass's last record it falls for a clock after each
+  // clock in which that record could have been taken, until the staged valid shows that it was.
+  logic        pin_take;
+  logic        at_last_next;   // after this clock, the next record taken is the pass's last
+  logic        last_ahead;     // the staged record is the pass's last
+  logic        cfg_one;
+  logic        cfg_two;
+  logic        one_left;       // a record of the pass after the staged ones
+  logic        two_left;
+
+  assign pin_take = rec_valid && rec_ready;
+  assign take = store_valid;
+`else
   assign take = rec_valid && rec_ready;
+`endif
   assign first = take && !ingest_active;
   assign limit = ingest_active ? records : cfg_records;
+`ifdef SCE_GRADE_9600
+  assign last = take && last_ahead;
+`else
   assign last = take && ({1'b0, count} == limit - 11'd1);
+`endif
   assign active_next = ingest_active ? !last : (first && !last);
   assign rearmed_next = first ? 1'b0 : (rearmed || !ingest_allow);
 
@@ -64,6 +85,42 @@ module sce_ingest
     end
   end
 
+`ifdef SCE_GRADE_9600
+  // The commit slot holds still for at least a clock before any take, so its compares are
+  // registered, and so are those of the count, from its next value.
+  always_ff @(posedge clk) begin
+    cfg_one <= cfg_records == 11'd1;
+    cfg_two <= cfg_records == 11'd2;
+    one_left <= {1'b0, last ? 10'd0 : count + 10'(take)} + 11'd1 == (first ? cfg_records : records);
+    two_left <= {1'b0, last ? 10'd0 : count + 10'(take)} + 11'd2 == (first ? cfg_records : records);
+  end
+
+  assign at_last_next = !active_next ? cfg_one : first ? cfg_two : take ? two_left : one_left;
+
+  always_ff @(posedge clk) begin
+    last_ahead <= at_last_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      rec_ready <= 1'b0;
+    end else begin
+      rec_ready <= !(at_last_next && rec_ready) && (active_next || (rearmed_next && ingest_allow && !first));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && rec_ready) begin
+      assert (at_last_next == ((last ? 11'd0 : {1'b0, count} + 11'(take))
+                               == (active_next ? (first ? cfg_records : records) : cfg_records) - 11'd1))
+        else $error("ingest: last-record flag differs from the count");
+    end
+    if (!rst && take) begin
+      assert (last_ahead == ({1'b0, count} == limit - 11'd1))
+        else $error("ingest: staged last record differs from the count");
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (rst_early) begin
       rec_ready <= 1'b0;
@@ -71,10 +128,36 @@ module sce_ingest
       rec_ready <= active_next || (rearmed_next && ingest_allow && !first);
     end
   end
+`endif
 
   // STAGING
   logic         staging_clk;
   logic [255:0] staged_data;
+`ifdef SCE_GRADE_9600
+  // The handshake state runs a clock behind the pins, so its first and last records, and its
+  // count, already belong to the staged record.
+  sce_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (pin_take || rst),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staged_data <= rec_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= pin_take;
+    end
+  end
+
+  assign ingest_take = first;
+  assign ingest_done = last;
+`else
   logic [9:0]   staged_record;
   logic         staged_first;
   logic         staged_last;
@@ -105,6 +188,7 @@ module sce_ingest
 
   assign ingest_take = staged_first;
   assign ingest_done = staged_last;
+`endif
 
   // WEIGHT REDUCTION
   // A limb of p or more becomes (v mod 2^31) + (v div 2^31), reduced once more by fp_add_wide.
@@ -117,8 +201,26 @@ module sce_ingest
     assign store_weight[32*c +: 32] = fp_add_wide(limb[30:0], {30'd0, limb[31]});
   end
 
-  assign store_record = staged_record;
   assign store_index = staged_data[127:0];
+`ifdef SCE_GRADE_9600
+  assign store_record = count;
+
+  // The error flag crosses the die to the registers, so it passes two flops on the way and
+  // arrives two clocks later.
+  logic staged_noncanonical;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_noncanonical <= 1'b0;
+      weight_noncanonical <= 1'b0;
+    end else begin
+      staged_noncanonical <= store_valid && (|limb_noncanonical);
+      weight_noncanonical <= staged_noncanonical;
+    end
+  end
+`else
+  assign store_record = staged_record;
   assign weight_noncanonical = store_valid && (|limb_noncanonical);
+`endif
 
 endmodule
