@@ -185,8 +185,50 @@ module sce_cycle_store
   end
 
   assign read_bank = read_bank_pipe[SRAM_READ_LATENCY];
+
+`ifdef SCE_GRADE_9600
+  // The read words feed the builder's compares and store addresses in the same clock, so the mux
+  // takes one-hot selects, registered from the stage before the last with a copy for each limb.
+  logic [3:0][3:0] index_pick;
+  logic [3:0][3:0] weight_pick;
+  logic [3:0]      read_onehot;   // checks only
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        index_pick[c][k] <= read_bank_pipe[SRAM_READ_LATENCY-1] == 2'(k);
+        weight_pick[c][k] <= read_bank_pipe[SRAM_READ_LATENCY-1] == 2'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    read_index = '0;
+    read_weight = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        read_index[32*c +: 32] |= {32{index_pick[c][k]}} & index_held[k][32*c +: 32];
+        read_weight[32*c +: 32] |= {32{weight_pick[c][k]}} & weight_held[k][32*c +: 32];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      read_onehot[k] = read_bank == 2'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && read_done) begin
+      assert (index_pick == {4{read_onehot}} && weight_pick == {4{read_onehot}})
+        else $error("cycle store: read select differs from the read bank");
+    end
+  end
+`else
   assign read_index = index_held[read_bank];
   assign read_weight = weight_held[read_bank];
+`endif
 
   // CHECKS
   always_ff @(posedge clk) begin
