@@ -51,10 +51,19 @@ module sce_suffix_store
       // Address and data load in every clock, since the macro ignores them while ce is low. The data
       // follows the round side only while it writes, because the builder's valid comes late and the
       // data matters only in a write.
+`ifdef SCE_GRADE_9600
+      // The builder's requests now leave from registers and the round side's come late, so the
+      // builder's write selects the data instead.
+      always_ff @(posedge clk) begin
+        addr[b][k] <= build_valid[b][k] ? build_addr[b][k] : round_addr[b][k];
+        wdata[b][k] <= (build_valid[b][k] && build_write[b][k]) ? build_wdata[b][k] : round_wdata[b][k];
+      end
+`else
       always_ff @(posedge clk) begin
         addr[b][k] <= build_valid[b][k] ? build_addr[b][k] : round_addr[b][k];
         wdata[b][k] <= round_data[b][k] ? round_wdata[b][k] : build_wdata[b][k];
       end
+`endif
 
       always_ff @(posedge clk) begin
         rdata[b][k] <= macro_rdata[b][k];
