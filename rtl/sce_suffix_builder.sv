@@ -49,9 +49,17 @@ module sce_suffix_builder
   input  logic [7:0]             mul_res_next_tag
 );
 
+`ifdef SCE_GRADE_9600
+  // Store requests and products each wait a clock in registers of their own, so a lane reads one
+  // clock further ahead of its sum and the sum comes a clock after the product.
+  localparam int SUM_DELAY = SRAM_READ_LATENCY + 2;                          // lane read to its sum
+  localparam int EXT_READ_DELAY = mul_job_clocks(NUM_MUL, 1'b1) + 1 - SUM_DELAY;   // acceptance to lane read
+  localparam int BASE_READ_DELAY = mul_job_clocks(NUM_MUL, 1'b0) + 1 - SUM_DELAY;
+`else
   localparam int SUM_DELAY = SRAM_READ_LATENCY + 1;                          // lane read to its sum
   localparam int EXT_READ_DELAY = mul_job_clocks(NUM_MUL, 1'b1) - SUM_DELAY;   // acceptance to lane read
   localparam int BASE_READ_DELAY = mul_job_clocks(NUM_MUL, 1'b0) - SUM_DELAY;
+`endif
   localparam int SLOTS = (mul_issue_clocks(NUM_MUL, 1'b1) > 2) ? 3 : 4;       // records between fetch and issue
   localparam int PENDING = 3;     // records waiting for a base product, or in phase 0 for lane 0
   localparam int EXT_LIMIT = 4;   // extension products in the array
@@ -83,7 +91,12 @@ module sce_suffix_builder
 
   // BUILD CONTEXT
   logic [3:0]  phase;
+`ifdef SCE_GRADE_9600
+  logic [15:0] phase_pick;     // one-hot phase
+  logic [15:0] previous_pick;  // one-hot previous phase
+`else
   logic [3:0]  previous_phase;
+`endif
   logic [2:0]  table_code;
   logic [10:0] records;
   logic        bank;
@@ -95,7 +108,12 @@ module sce_suffix_builder
   always_ff @(posedge gated_clk) begin
     if (build_start) begin
       phase <= build_phase;
+`ifdef SCE_GRADE_9600
+      phase_pick <= 16'd1 << build_phase;
+      previous_pick <= 16'd1 << (build_phase - 4'd1);
+`else
       previous_phase <= build_phase - 4'd1;
+`endif
       table_code <= build_table;
       records <= build_records;
       bank <= build_bank;
@@ -138,7 +156,11 @@ module sce_suffix_builder
       if (fetch) begin
         fetch_count <= fetch_count + 11'd1;
       end
+`ifdef SCE_GRADE_9600
+      slots_used <= issue ? slots_used + 3'(fetch) - 3'd1 : slots_used + 3'(fetch);
+`else
       slots_used <= slots_used + 3'(fetch) - 3'(issue);
+`endif
     end
   end
 
@@ -166,22 +188,42 @@ module sce_suffix_builder
     endcase
   end
 
+`ifdef SCE_GRADE_9600
+  // The chunks are picked from the read word, which comes late from the north row, by AND-ORs
+  // over the one-hot phases.
+  always_comb begin
+    chunk = '0;
+    previous_chunk = '0;
+    for (int p = 0; p < 16; p++) begin
+      chunk |= {8{phase_pick[p]}} & read_index[8 * (15 - p) +: 8];
+      previous_chunk |= {8{previous_pick[p]}} & read_index[8 * (15 - p) +: 8];
+    end
+  end
+
+  // LT and EQ are compared in groups of 5 pairs and joined in the next clock, so that the read
+  // word meets a short compare.
+  localparam int GROUPS = 12;
+`else
   assign chunk = read_index[8 * (15 - phase) +: 8];
   assign previous_chunk = read_index[8 * (15 - previous_phase) +: 8];
 
   // LT and EQ are compared in groups of 15 pairs and joined in the next clock.
-  logic [59:0] staged_value;
-  logic [3:0]  staged_less;
-  logic [3:0]  staged_equal;
-  logic        compare;
-  logic        term_valid;
-  logic [1:0]  term_slot;
+  localparam int GROUPS = 4;
+`endif
+  localparam int GROUP_PAIRS = 60 / GROUPS;
+
+  logic [59:0]       staged_value;
+  logic [GROUPS-1:0] staged_less;
+  logic [GROUPS-1:0] staged_equal;
+  logic              compare;
+  logic              term_valid;
+  logic [1:0]        term_slot;
 
   always_ff @(posedge gated_clk) begin
     staged_value <= bitwise_value;
-    for (int g = 0; g < 4; g++) begin
-      staged_less[g] <= x_low[15*g +: 15] < y_low[15*g +: 15];
-      staged_equal[g] <= x_low[15*g +: 15] == y_low[15*g +: 15];
+    for (int g = 0; g < GROUPS; g++) begin
+      staged_less[g] <= x_low[GROUP_PAIRS*g +: GROUP_PAIRS] < y_low[GROUP_PAIRS*g +: GROUP_PAIRS];
+      staged_equal[g] <= x_low[GROUP_PAIRS*g +: GROUP_PAIRS] == y_low[GROUP_PAIRS*g +: GROUP_PAIRS];
     end
     term_slot <= fill_slot;
   end
@@ -191,7 +233,7 @@ module sce_suffix_builder
       compare = &staged_equal;
     end else begin
       compare = 1'b0;
-      for (int g = 0; g < 4; g++) begin
+      for (int g = 0; g < GROUPS; g++) begin
         compare = staged_less[g] || (staged_equal[g] && compare);
       end
     end
@@ -324,9 +366,23 @@ module sce_suffix_builder
   logic       e_array;
   logic [7:0] e_addr;
 
+`ifdef SCE_GRADE_9600
+  // The index word comes from the north row and the E request goes to the south row, so the
+  // request waits a clock in registers of its own on the way.
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      e_read <= 1'b0;
+    end else begin
+      e_read <= weighted && read_done;
+    end
+    e_array <= previous_chunk[0];
+    e_addr <= {1'b1, previous_chunk[7:1]};
+  end
+`else
   assign e_read = weighted && read_done;
   assign e_array = previous_chunk[0];
   assign e_addr = {1'b1, previous_chunk[7:1]};
+`endif
 
   // MULTIPLIER REQUESTS
   // Base products wait in the pending queue behind their extension product. Issue keeps at least
@@ -341,6 +397,9 @@ module sce_suffix_builder
   logic        base_wanted;
   logic        request_held;
   logic        request_base_held;
+`ifdef SCE_GRADE_9600
+  logic        mul_request;       // the builder's own copy of mul_req_valid
+`endif
   logic        request_base;
   logic        accept;
   logic        accept_ext;
@@ -364,13 +423,21 @@ module sce_suffix_builder
   assign base_wanted = bitwise && !base_recent && (weighted ? pending_count != '0 : issue_ready);
   assign request_base = request_held ? request_base_held : base_wanted;
 
+`ifndef SCE_GRADE_9600
   assign mul_req_valid = build_busy && (request_held || base_wanted || ext_wanted);
+`endif
   assign mul_req_ext = !request_base;
+`ifndef SCE_GRADE_9600
   assign mul_req_a = (request_base && weighted) ? head_pending_u : issue_u;
   assign mul_req_b = request_base ? {97'd0, weighted ? head_pending_term : issue_term} : issue_e;
+`endif
   assign mul_req_tag = request_base ? TAG_BASE : TAG_EXT;
 
+`ifdef SCE_GRADE_9600
+  assign accept = mul_request && mul_req_ready;
+`else
   assign accept = mul_req_valid && mul_req_ready;
+`endif
   assign accept_ext = accept && !request_base;
   assign accept_base = accept && request_base;
 
@@ -381,7 +448,11 @@ module sce_suffix_builder
       base_recent <= 1'b0;
       issue_recent <= 1'b0;
     end else begin
+`ifdef SCE_GRADE_9600
+      request_held <= mul_request && !mul_req_ready;
+`else
       request_held <= mul_req_valid && !mul_req_ready;
+`endif
       request_base_held <= request_base;
       base_recent <= accept_base;
       issue_recent <= issue;
@@ -409,14 +480,57 @@ module sce_suffix_builder
   logic [1:0]  ext_head;
   logic [1:0]  ext_tail;
   logic [9:0]  result_count;
+  logic [127:0] product;
 
+`ifdef SCE_GRADE_9600
+  // The lanes add each product a clock after it arrives, from registers of their own (see ADDEND
+  // REGISTERS), so the product that the write-back and the pending queue take, and the decode of
+  // its valid, wait a clock too. The product register is clocked only for the builder's own
+  // results, which the array announces a clock ahead.
+  logic result_due;
+  logic product_clk;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      result_due <= 1'b0;
+      result <= 1'b0;
+      result_ext <= 1'b0;
+      result_base <= 1'b0;
+    end else begin
+      result_due <= mul_res_next_valid && mul_res_next_client == 3'(MUL_CLIENT_BUILD);
+      result <= result_due;
+      result_ext <= result_due && mul_res_tag == TAG_EXT;
+      result_base <= result_due && mul_res_tag == TAG_BASE;
+    end
+  end
+
+  sce_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (rst || result_due),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= mul_res_data;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst) begin
+      assert (result_due == (mul_res_valid && mul_res_client == 3'(MUL_CLIENT_BUILD)))
+        else $error("suffix builder: announced result differs from the array's valid");
+    end
+  end
+`else
   assign result = mul_res_valid && mul_res_client == 3'(MUL_CLIENT_BUILD);
   assign result_ext = result && mul_res_tag == TAG_EXT;
   assign result_base = result && mul_res_tag == TAG_BASE;
+  assign product = mul_res_data;
+`endif
 
   assign write_valid = write_back && result_ext;
   assign write_record = result_count;
-  assign write_weight = mul_res_data;
+  assign write_weight = product;
 
   always_ff @(posedge gated_clk) begin
     if (rst || build_start) begin
@@ -455,11 +569,46 @@ module sce_suffix_builder
   logic [7:0]                 base_chunk;
   logic                       base_first;
 
+`ifdef SCE_GRADE_9600
+  // In phase 0 lane 0 follows the issue a clock later, so that the array's ready reaches neither
+  // the store requests nor the touched map. In the bitwise tables lane 1 takes its first flag in
+  // that clock too, when the touched map answers for the issued chunk. The first flag itself is
+  // looked up a clock ahead, on the chunk that lane 0 will hold, with the update of this clock
+  // folded in.
+  logic       issue_held;
+  logic [7:0] chunk_ahead;
+  logic       first_ahead;
+
+  assign chunk_ahead = weighted ? ext_read_chunk[EXT_READ_DELAY-2] : issue_chunk;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      issue_held <= 1'b0;
+    end else begin
+      issue_held <= !weighted && issue;
+    end
+    first_ahead <= build_start || !(touched[chunk_ahead] || (lane0_go && lane0_chunk == chunk_ahead));
+  end
+
+  assign lane0_go = weighted ? ext_read_valid[EXT_READ_DELAY-1] : issue_held;
+  assign lane0_chunk = weighted ? ext_read_chunk[EXT_READ_DELAY-1] : ext_read_chunk[0];
+  assign lane0_first = first_ahead;
+  assign base_chunk = weighted ? head_pending_chunk : issue_chunk;
+  assign base_first = weighted ? head_pending_first : lane0_first;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst && lane0_go) begin
+      assert (lane0_first == !touched[lane0_chunk])
+        else $error("suffix builder: lane 0 first flag differs from the touched map");
+    end
+  end
+`else
   assign lane0_go = weighted ? ext_read_valid[EXT_READ_DELAY-1] : issue;
   assign lane0_chunk = weighted ? ext_read_chunk[EXT_READ_DELAY-1] : issue_chunk;
   assign lane0_first = !touched[lane0_chunk];
   assign base_chunk = weighted ? head_pending_chunk : lane0_chunk;
   assign base_first = weighted ? head_pending_first : lane0_first;
+`endif
 
   always_ff @(posedge gated_clk) begin
     if (rst || build_start) begin
@@ -482,6 +631,11 @@ module sce_suffix_builder
       base_read_chunk[s] <= base_read_chunk[s-1];
       base_read_first[s] <= base_read_first[s-1];
     end
+`ifdef SCE_GRADE_9600
+    if (!weighted) begin
+      base_read_first[1] <= lane0_first;
+    end
+`endif
   end
 
   always_ff @(posedge gated_clk) begin
@@ -620,15 +774,41 @@ module sce_suffix_builder
         lane_pending[l] <= 1'b0;
       end else begin
         written_valid <= next_written_valid;
+`ifdef SCE_GRADE_9600
+        lane_pending[l] <= lane_go[l] && (stage_valid[SUM_DELAY] || lane_pending[l]);
+`else
         lane_pending[l] <= stage_valid[SUM_DELAY] || (lane_pending[l] && lane_go[l]);
+`endif
       end
     end
 
     assign lane_sum[l] = stage_valid[SUM_DELAY];
+`ifdef SCE_GRADE_9600
+    // The write request leaves in the clock of the sum, or a clock later if the lane reads then, so
+    // that the extra request register does not widen the window that the forwarding covers. The
+    // data follows a clock after the request, from a select registered with it for each limb.
+    logic [LIMBS-1:0] write_taken;
+
+    assign lane_write[l] = (stage_valid[SUM_DELAY] || lane_pending[l]) && !lane_go[l];
+    assign lane_free[l] = !lane_go[l] && !lane_pending[l] && !stage_valid[SUM_DELAY];
+    assign lane_addr[l] = lane_go[l] ? lane_chunk[l] : lane_pending[l] ? last_addr
+                        : stage_valid[SUM_DELAY] ? stage_addr[SUM_DELAY] : fill_addr[7:0];
+
+    always_ff @(posedge gated_clk) begin
+      write_taken <= {LIMBS{lane_write[l]}};
+    end
+
+    always_comb begin
+      for (int c = 0; c < LIMBS; c++) begin
+        lane_wdata[l][32*c +: 32] = {32{write_taken[c]}} & last_data[32*c +: 32];
+      end
+    end
+`else
     assign lane_write[l] = lane_pending[l] && !lane_go[l];
     assign lane_free[l] = !lane_go[l] && !lane_pending[l];
     assign lane_addr[l] = lane_go[l] ? lane_chunk[l] : lane_pending[l] ? last_addr : fill_addr[7:0];
     assign lane_wdata[l] = lane_pending[l] ? last_data : '0;
+`endif
 
     always_ff @(posedge gated_clk) begin
       if (!rst && build_busy) begin
@@ -640,8 +820,13 @@ module sce_suffix_builder
         end
         assert (!(lane_go[l] && stage_valid[1]))
           else $error("suffix builder: lane %0d updates on consecutive clocks", l);
+`ifdef SCE_GRADE_9600
+        assert (!(stage_valid[SUM_DELAY] && lane_pending[l]))
+          else $error("suffix builder: lane %0d write held twice", l);
+`else
         assert (!(stage_valid[SUM_DELAY] && lane_pending[l] && lane_go[l]))
           else $error("suffix builder: lane %0d write held twice", l);
+`endif
       end
     end
   end
@@ -688,7 +873,7 @@ module sce_suffix_builder
     logic         first_held;
 
     always_ff @(posedge push_clk) begin
-      u <= weighted ? mul_res_data : issue_u;
+      u <= weighted ? product : issue_u;
       term_held <= weighted ? ext_term[ext_head] : issue_term;
       chunk_held <= lane0_sum_chunk;
       first_held <= lane0_sum_first;
@@ -715,6 +900,77 @@ module sce_suffix_builder
     end
   end
 
+`ifdef SCE_GRADE_9600
+  // ADDEND REGISTERS
+  // Each lane adds from a register of its own, loaded a clock ahead with the product or the pending
+  // entry that its next sum takes, so that neither the array's distance nor a select stands before
+  // the adder. The selects follow the pending head and term bits of that clock, and the context,
+  // which is loaded long before the first sum.
+  logic [1:0]                               head_next;
+  logic [1:0]                               ext_head_next;
+  logic [LANES-1:0]                         take_result;
+  logic [LANES-1:0][PENDING-1:0]            take_pending;
+  logic [127:0]                             addend_next [0:LANES-1];
+  logic [LANES-1:0]                         addend_clk;
+  logic [LANES-1:0]                         taken_result;     // checks only
+  logic [LANES-1:0][PENDING-1:0]            taken_pending;
+
+  // Outside phase 0 no lane adds a pending entry, so the head follows the lane-0 sums alone.
+  assign head_next = (rst || build_start) ? 2'd0 : lane_sum[0] ? next_pending(pending_head) : pending_head;
+  assign ext_head_next = (rst || build_start) ? 2'd0 : ext_head + 2'(result_ext);
+  assign take_result[0] = weighted;
+  assign take_result[1] = bitwise || (weighted && ext_term[ext_head_next][0]);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int e = 0; e < PENDING; e++) begin
+        take_pending[l][e] = !weighted && head_next == 2'(e) && (l == 0 || (!bitwise && pending_term[e][0]));
+      end
+      addend_next[l] = {128{take_result[l]}} & mul_res_data;
+      for (int e = 0; e < PENDING; e++) begin
+        addend_next[l] |= {128{take_pending[l][e]}} & pending_u[e];
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_addend
+    sce_clock_gate u_addend_gate (
+      .clk         (clk),
+      .enable      (rst || g_lane[l].stage_valid[SUM_DELAY-1]),
+      .test_enable (scan_en),
+      .gated_clk   (addend_clk[l])
+    );
+
+    always_ff @(posedge addend_clk[l]) begin
+      lane_addend[l] <= addend_next[l];
+      taken_result[l] <= take_result[l];
+      taken_pending[l] <= take_pending[l];
+    end
+  end
+
+  logic [PENDING-1:0] head_onehot;   // checks only
+
+  always_comb begin
+    for (int e = 0; e < PENDING; e++) begin
+      head_onehot[e] = pending_head == 2'(e);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst && build_busy) begin
+      if (lane_sum[0]) begin
+        assert (taken_result[0] == weighted && taken_pending[0] == (head_onehot & {PENDING{!weighted}}))
+          else $error("suffix builder: lane 0 addend select differs from the pending head");
+      end
+      if (lane_sum[1]) begin
+        assert (taken_result[1] == (bitwise || (weighted && ext_term[ext_head][0]))
+                && taken_pending[1] == (head_onehot & {PENDING{!bitwise && !weighted && head_pending_term[0]}}))
+          else $error("suffix builder: lane 1 addend select differs from the table and term");
+      end
+    end
+  end
+
+`else
   // ADDEND SELECTS
   // Each addend is an AND-OR of the product and the pending entries. The selects are decoded a clock
   // ahead from the next context, pending head and term bits, with one copy for each limb, so that the
@@ -778,7 +1034,7 @@ module sce_suffix_builder
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int c = 0; c < LIMBS; c++) begin
-        lane_addend[l][32*c +: 32] = {32{take_result[l][c]}} & mul_res_data[32*c +: 32];
+        lane_addend[l][32*c +: 32] = {32{take_result[l][c]}} & product[32*c +: 32];
         for (int e = 0; e < PENDING; e++) begin
           lane_addend[l][32*c +: 32] |= {32{take_pending[l][c][e]}} & pending_u[e][32*c +: 32];
         end
@@ -786,6 +1042,162 @@ module sce_suffix_builder
     end
   end
 
+`endif
+
+`ifdef SCE_GRADE_9600
+  // REQUEST OPERANDS
+  // The request leaves from flops, because the array stands across the die and its pick would
+  // otherwise reach back into the slot muxes here. The next request is formed for both answers of
+  // the array, and the ready picks one at the end, since it comes back late. In phase 0 every
+  // request is a base product.
+  typedef struct packed {
+    logic               valid;
+    logic [SLOTS-1:0]   a_slot;
+    logic [PENDING-1:0] a_head;
+    logic [SLOTS-1:0]   b_slot;
+    logic [PENDING-1:0] b_term_head;
+    logic [SLOTS-1:0]   b_term_slot;
+  } request_select_t;
+
+  // The request state after this clock, if the array takes the request or not
+  function automatic request_select_t request_select(input logic taken);
+    request_select_t  next;
+    logic             taken_ext;
+    logic             taken_base;
+    logic             issued;
+    logic             pushed;
+    logic             popped;
+    logic [1:0]       slot;
+    logic [1:0]       head;
+    logic [1:0]       count;
+    logic             held;
+    logic             base;
+    logic             pend;
+    logic [SLOTS-1:0] ready;
+    logic             slot_ready_next;
+    logic [2:0]       inflight;
+    taken_ext = taken && !request_base;
+    taken_base = taken && request_base;
+    issued = weighted ? taken_ext : bitwise ? taken_base : issue_ready && !issue_recent;
+    pushed = weighted ? bitwise && lane_sum[0] : issued;
+    popped = weighted ? taken_base : lane_sum[0];
+    slot = issued ? next_slot(issue_slot) : issue_slot;
+    head = popped ? next_pending(pending_head) : pending_head;
+    count = pending_count + 2'(pushed) - 2'(popped);
+    held = mul_request && !taken;
+    base = !weighted || (held ? request_base : bitwise && !taken_base && count != '0);
+    pend = weighted && base;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (issued && issue_slot == 2'(s)) begin
+        ready[s] = 1'b0;
+      end else if ((!weighted && term_valid && term_slot == 2'(s)) || (e_return && e_slot == 2'(s))) begin
+        ready[s] = 1'b1;
+      end else begin
+        ready[s] = slot_ready[s];
+      end
+    end
+    slot_ready_next = ready[slot];
+    inflight = ext_inflight + 3'(taken_ext) - 3'(result_ext);
+    next.valid = build_busy && !finish
+        && (held
+            || (bitwise && !taken_base && (weighted ? count != '0 : slot_ready_next))
+            || (weighted && slot_ready_next && inflight < 3'(EXT_LIMIT)
+                && (!bitwise || inflight + {1'b0, count} < 3'(PENDING))));
+    for (int s = 0; s < SLOTS; s++) begin
+      next.a_slot[s] = !pend && slot == 2'(s);
+      next.b_slot[s] = !base && slot == 2'(s);
+      next.b_term_slot[s] = base && !weighted && slot == 2'(s);
+    end
+    for (int e = 0; e < PENDING; e++) begin
+      next.a_head[e] = pend && head == 2'(e);
+      next.b_term_head[e] = pend && head == 2'(e);
+    end
+    return next;
+  endfunction
+
+  request_select_t select_taken;
+  request_select_t select_kept;
+  request_select_t select_next;
+  request_select_t select_load;
+  logic [127:0]    slot_e_next [0:SLOTS-1];
+  logic [30:0]     slot_term_next [0:SLOTS-1];
+  logic [127:0]    pending_u_next [0:PENDING-1];
+  logic [30:0]     pending_term_next [0:PENDING-1];
+  logic [127:0]    operand_a_next;
+  logic [127:0]    operand_b_next;
+  logic            operand_clk;
+
+  assign select_taken = request_select(1'b1);
+  assign select_kept = request_select(1'b0);
+  assign select_next = (mul_request && mul_req_ready) ? select_taken : select_kept;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      mul_req_valid <= 1'b0;
+      mul_request <= 1'b0;
+    end else begin
+      mul_req_valid <= select_next.valid;
+      mul_request <= select_next.valid;
+    end
+  end
+
+  // The operands themselves leave from registers, which hold while a request waits and load the
+  // next request once it is taken, so that the ready only opens their clock gate. They are loaded
+  // from the values that the slots and pending entries will hold, since an E word, a term or a
+  // pending product can be requested in the clock after it lands.
+  assign select_load = mul_request ? select_taken : select_kept;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_e_next[s] = (e_return && e_slot == 2'(s)) ? e_data : slot_e[s];
+      slot_term_next[s] = (term_valid && term_slot == 2'(s)) ? term : slot_term[s];
+    end
+    for (int e = 0; e < PENDING; e++) begin
+      pending_u_next[e] = (weighted && pending_push && pending_tail == 2'(e)) ? product : pending_u[e];
+      pending_term_next[e] = (weighted && pending_push && pending_tail == 2'(e)) ? ext_term[ext_head] : pending_term[e];
+    end
+    operand_a_next = '0;
+    operand_b_next = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      operand_a_next |= {128{select_load.a_slot[s]}} & slot_u[s];
+      operand_b_next |= {128{select_load.b_slot[s]}} & slot_e_next[s];
+      operand_b_next[30:0] |= {31{select_load.b_term_slot[s]}} & slot_term_next[s];
+    end
+    for (int e = 0; e < PENDING; e++) begin
+      operand_a_next |= {128{select_load.a_head[e]}} & pending_u_next[e];
+      operand_b_next[30:0] |= {31{select_load.b_term_head[e]}} & pending_term_next[e];
+    end
+  end
+
+  sce_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (rst || (build_busy && (!mul_request || mul_req_ready))),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    mul_req_a <= operand_a_next;
+    mul_req_b <= operand_b_next;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst) begin
+      assert (mul_req_valid == (build_busy && (request_held || base_wanted || ext_wanted))
+              && mul_request == mul_req_valid)
+        else $error("suffix builder: request valid differs from the request state");
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst && mul_req_valid) begin
+      assert (mul_req_a == ((request_base && weighted) ? head_pending_u : issue_u)
+              && mul_req_b == (request_base ? {97'd0, weighted ? head_pending_term : issue_term} : issue_e))
+        else $error("suffix builder: request operands differ from the slots and pending entries");
+    end
+  end
+
+`endif
   // ZERO FILL
   // Entries that no record has reached yet are written with zero in clocks where both lanes are idle.
   // A record that reaches one later finds it untouched and writes instead of adding.
@@ -793,7 +1205,36 @@ module sce_suffix_builder
   logic fill_write;
 
   assign fill_step = build_busy && !fill_addr[8] && (&lane_free);
+`ifdef SCE_GRADE_9600
+  // The write flag goes straight to the request registers, so the touched map is read a clock
+  // ahead: at the entry after the fill address, which the fill moves to if it steps, with the
+  // update of this clock folded in. The flag of the current entry is the register itself.
+  logic [7:0] fill_ahead;
+  logic       fill_fresh;
+
+  assign fill_ahead = fill_addr[7:0] + 8'd1;
+
+  always_ff @(posedge gated_clk) begin
+    if (build_start) begin
+      fill_fresh <= 1'b1;
+    end else if (fill_step) begin
+      fill_fresh <= !(touched[fill_ahead] || (lane0_go && lane0_chunk == fill_ahead));
+    end else begin
+      fill_fresh <= fill_fresh && !(lane0_go && lane0_chunk == fill_addr[7:0]);
+    end
+  end
+
+  assign fill_write = fill_step && fill_fresh;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst && fill_step) begin
+      assert (fill_fresh == !touched[fill_addr[7:0]])
+        else $error("suffix builder: zero fill flag differs from the touched map");
+    end
+  end
+`else
   assign fill_write = fill_step && !touched[fill_addr[7:0]];
+`endif
 
   always_ff @(posedge gated_clk) begin
     if (rst || build_start) begin
@@ -805,6 +1246,57 @@ module sce_suffix_builder
 
   // STORE REQUESTS
   // Data and addresses go to every macro that a lane can reach, and only the valid bits select.
+`ifdef SCE_GRADE_9600
+  // Requests are registered here and reach the channel registers a clock later, because the lane
+  // and fill selects behind them are too late to cross the band in the same clock. Write data
+  // follows from the lanes a clock after its request.
+  logic [1:0][3:0] request_valid;
+  logic [1:0][3:0] request_write;
+  logic [7:0]      request_addr [0:LANES-1];
+  logic [7:0]      request_e_addr;
+
+  always_comb begin
+    request_valid = '0;
+    request_write = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_read[l] || lane_write[l] || fill_write) begin
+        request_valid[bank][lane_array[l]] = 1'b1;
+        request_write[bank][lane_array[l]] = !lane_go[l];
+      end
+    end
+
+    if (e_read) begin
+      request_valid[~bank][{1'b0, e_array}] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      store_valid <= '0;
+      store_write <= '0;
+    end else begin
+      store_valid <= request_valid;
+      store_write <= request_write;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      request_addr[l] <= lane_addr[l];
+    end
+    request_e_addr <= e_addr;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      store_addr[b][0] = (1'(b) == bank) ? request_addr[0] : request_e_addr;
+      store_addr[b][1] = (1'(b) == bank) ? request_addr[1] : request_e_addr;
+      store_addr[b][2] = request_addr[1];
+      store_addr[b][3] = request_addr[1];
+      store_wdata[b][0] = lane_wdata[0];
+      store_wdata[b][1] = lane_wdata[1];
+      store_wdata[b][2] = lane_wdata[1];
+      store_wdata[b][3] = lane_wdata[1];
+    end
+  end
+`else
   always_comb begin
     store_valid = '0;
     store_write = '0;
@@ -830,6 +1322,7 @@ module sce_suffix_builder
       store_valid[~bank][{1'b0, e_array}] = 1'b1;
     end
   end
+`endif
 
   // COMPLETION
   logic [10:0] sum_count;
