@@ -120,9 +120,19 @@ module sce_round_acc
   assign bitwise = table_code < 3'd3;
   assign is_eq = table_code == 3'd3;
   assign is_ltu = table_code == 3'd4;
+`ifdef SCE_GRADE_9600
+  // The table's arrays are registered a clock behind the table code, which is loaded at the phase
+  // start, two clocks ahead of the engine's first read. They select the store requests.
+  always_ff @(posedge clk) begin
+    second_array <= bitwise ? 2'd1 : (is_ltu ? 2'd2 : 2'd3);
+    sum_array[0] <= is_ltu ? 2'd3 : 2'd2;
+    sum_array[1] <= bitwise ? 2'd3 : 2'd1;
+  end
+`else
   assign second_array = bitwise ? 2'd1 : (is_ltu ? 2'd2 : 2'd3);
   assign sum_array[0] = is_ltu ? 2'd3 : 2'd2;
   assign sum_array[1] = bitwise ? 2'd3 : 2'd1;
+`endif
   assign sum_both = !is_eq;
   assign bind_both = !is_eq || last;
 
@@ -140,6 +150,16 @@ module sce_round_acc
   assign ck_y = round[0];
   assign ck_pair = pair;
   assign store_bank = bank;
+
+`ifdef SCE_GRADE_9600
+  // The lane-1 rotation follows the phase, which is loaded well ahead of the first value it
+  // rotates, so it is taken from registers a clock behind, one copy for each limb.
+  logic [3:0][4:0] low_rotate;
+
+  always_ff @(posedge clk) begin
+    low_rotate <= {4{low_shift}};
+  end
+`endif
 
   // DATAPATH CLOCK
   logic active;
@@ -195,11 +215,20 @@ module sce_round_acc
     rd_addr = rd_e;
     rd_lane = rd_k;
     rd_store = 1'b1;
+`ifdef SCE_GRADE_9600
+    // The offset stays below the lowest set bit of the base, so an OR stands in for the adder.
+    if (eng_mode == M_BIND && rd_hi) begin
+      rd_addr = rd_e | (8'd128 >> eng_round);
+    end
+    if (eng_mode == M_TABLE) begin
+      rd_addr = table_base({1'b0, eng_round}) | {1'b0, rd_e[7:1]};
+`else
     if (eng_mode == M_BIND && rd_hi) begin
       rd_addr = rd_e + (8'd128 >> eng_round);
     end
     if (eng_mode == M_TABLE) begin
       rd_addr = table_base({1'b0, eng_round}) + {1'b0, rd_e[7:1]};
+`endif
       rd_lane = {1'b0, rd_e[0]};
       rd_store = eng_round != 3'd0;
     end
@@ -285,11 +314,57 @@ module sce_round_acc
     end
   end
 
+`ifdef SCE_GRADE_9600
+  // The read word's mux takes one-hot selects, registered with the stage before, a copy for each
+  // limb, since the store's read data arrives late from the south row.
+  logic [3:0][3:0] rv_pick;
+  logic            rv_one;
+  logic [3:0]      rv_onehot;                // checks only
+  qm31_t           rv_next;
+
+  always_ff @(posedge data_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        rv_pick[c][k] <= !rp_one[1] && rp_lane[1] == 2'(k);
+      end
+    end
+    rv_one <= rp_one[1];
+  end
+
+  always_comb begin
+    rv_next = {127'd0, rv_one};
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        rv_next[32*c +: 32] |= {32{rv_pick[c][k]}} & store_rdata[k][32*c +: 32];
+      end
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    rv_kind <= rp_kind[2];
+    rv_tag <= rp_tag[2];
+    rv_data <= rv_next;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      rv_onehot[k] = !rp_one[2] && rp_lane[2] == 2'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && rp_valid[2]) begin
+      assert (rv_pick == {4{rv_onehot}} && rv_one == rp_one[2])
+        else $error("round accumulator: read data select differs from the read stage");
+    end
+  end
+`else
   always_ff @(posedge data_clk) begin
     rv_kind <= rp_kind[2];
     rv_tag <= rp_tag[2];
     rv_data <= rp_one[2] ? ONE : store_rdata[rp_lane[2]];
   end
+`endif
 
   // Ring of first operands, one clock gate for each slot
   qm31_t       ring [0:SLOTS-1];
@@ -362,10 +437,49 @@ module sce_round_acc
     end
   end
 
+`ifdef SCE_GRADE_9600
+  // The requests leave from flops, set from the next queue count and mode. The operand muxes take
+  // the mode from a copy for each limb a clock behind, since a stream's queue fills only after its
+  // first reads.
+  logic [1:0]  queue_count_next;
+  mode_t       queue_mode_next;
+  logic [3:0]  job_bind;
+
+  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+  assign queue_mode_next = eng_start ? eng_start_mode : eng_mode;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bind_valid <= 1'b0;
+      table_valid <= 1'b0;
+    end else begin
+      bind_valid <= (queue_count_next != 2'd0) && (queue_mode_next == M_BIND);
+      table_valid <= (queue_count_next != 2'd0) && (queue_mode_next == M_TABLE);
+    end
+    job_bind <= {4{eng_mode == M_BIND}};
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      job_a[32*c +: 32] = job_bind[c] ? chal_value[32*c +: 32] : queue[0][32*c +: 32];
+      job_b[32*c +: 32] = job_bind[c] ? queue[0][32*c +: 32] : chal_value[32*c +: 32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (bind_valid == ((queue_count != 2'd0) && (eng_mode == M_BIND))
+              && table_valid == ((queue_count != 2'd0) && (eng_mode == M_TABLE))
+              && (!(bind_valid || table_valid) || job_bind == {4{eng_mode == M_BIND}}))
+        else $error("round accumulator: bind or table request differs from the queue and mode");
+    end
+  end
+`else
   assign bind_valid = (queue_count != 2'd0) && (eng_mode == M_BIND);
   assign table_valid = (queue_count != 2'd0) && (eng_mode == M_TABLE);
   assign job_a = (eng_mode == M_BIND) ? chal_value : queue[0];
   assign job_b = (eng_mode == M_BIND) ? queue[0] : chal_value;
+`endif
   assign queue_pop = (bind_valid && bind_ready) || (table_valid && table_ready);
 
   // ENTRY WEIGHTS
@@ -453,12 +567,45 @@ module sce_round_acc
   qm31_t       sum_reg;
   logic        term_at2;
 
+`ifdef SCE_GRADE_9600
+  // The array announces each result a clock ahead, so its decodes are registered here and the
+  // array's valid does not fan out across the die.
+  logic        result_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_job <= 1'b0;
+      res_table <= 1'b0;
+      res_term <= 1'b0;
+    end else begin
+      res_job <= res_next_valid && (res_next_client == MUL_CLIENT_W'(MUL_CLIENT_BIND)
+                                    || res_next_client == MUL_CLIENT_W'(MUL_CLIENT_TABLE));
+      res_table <= res_next_valid && res_next_client == MUL_CLIENT_W'(MUL_CLIENT_TABLE);
+      res_term <= res_next_valid && res_next_client == MUL_CLIENT_W'(MUL_CLIENT_ROUND);
+    end
+    result_tag <= res_next_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (res_job == (res_valid && (res_client == MUL_CLIENT_W'(MUL_CLIENT_BIND)
+                                        || res_client == MUL_CLIENT_W'(MUL_CLIENT_TABLE)))
+              && res_table == (res_valid && res_client == MUL_CLIENT_W'(MUL_CLIENT_TABLE))
+              && res_term == (res_valid && res_client == MUL_CLIENT_W'(MUL_CLIENT_ROUND))
+              && (!res_term || result_tag == res_tag))
+        else $error("round accumulator: announced result differs from the array's");
+    end
+  end
+
+  assign g_dest = res_term ? result_tag : term_at2;
+`else
   assign res_job = res_valid && (res_client == MUL_CLIENT_W'(MUL_CLIENT_BIND) || res_client == MUL_CLIENT_W'(MUL_CLIENT_TABLE));
   assign res_table = res_valid && res_client == MUL_CLIENT_W'(MUL_CLIENT_TABLE);
   assign res_term = res_valid && res_client == MUL_CLIENT_W'(MUL_CLIENT_ROUND);
+  assign g_dest = res_term ? res_tag : term_at2;
+`endif
   assign res_k = eng_both ? (wr_job[0] ? second_array : 2'd0) : second_array;
   assign res_e = eng_both ? wr_job[8:1] : wr_job[7:0];
-  assign g_dest = res_term ? res_tag : term_at2;
 
   // The operand choice follows registered state, not the arriving result, to keep it off the
   // adder's path. Its one-hot selects are registered a clock ahead, one copy for each limb (see
@@ -534,7 +681,26 @@ module sce_round_acc
   logic [1:0]  stage_target;
   logic        wr_clk;
 
+`ifdef SCE_GRADE_9600
+  assign res_table_addr = table_base({1'b0, eng_round} + 4'd1) | res_e;
+`else
   assign res_table_addr = table_base({1'b0, eng_round} + 4'd1) + res_e;
+`endif
+
+`ifdef SCE_GRADE_9600
+  always_ff @(posedge clk) begin
+    if (!rst && rd_go) begin
+      assert (!(eng_mode == M_BIND && rd_hi) || rd_addr == rd_e + (8'd128 >> eng_round))
+        else $error("round accumulator: bind address differs from the sum");
+      assert (eng_mode != M_TABLE || rd_addr == table_base({1'b0, eng_round}) + {1'b0, rd_e[7:1]})
+        else $error("round accumulator: table read address differs from the sum");
+    end
+    if (!rst && res_table) begin
+      assert (res_table_addr == table_base({1'b0, eng_round} + 4'd1) + res_e)
+        else $error("round accumulator: table write address differs from the sum");
+    end
+  end
+`endif
   assign sum_value = rv_valid && rv_kind == R_SUM;
   assign stage_load = res_job || sum_value;
   assign stage_weights = sum_value ? rv_weights : entry_weights(table_code, res_k, res_e, {1'b0, eng_round} + 4'd1);
@@ -599,7 +765,13 @@ module sce_round_acc
 
   always_comb begin
     qm31_t rotated;
+`ifdef SCE_GRADE_9600
+    for (int c = 0; c < 4; c++) begin
+      rotated[32*c +: 32] = fp_mul_pow2(wr_data[32*c +: 32], wr_weights.shifted ? low_rotate[c] : 5'd0);
+    end
+`else
     rotated = qm31_rot(wr_data, wr_weights.shifted ? low_shift : 5'd0);
+`endif
     case (fold_mode)
       F_LANE: begin
         fold_op[0] = wr_weights.weight[0] ? rotated : '0;
@@ -629,6 +801,19 @@ module sce_round_acc
     endcase
   end
 
+`ifdef SCE_GRADE_9600
+  always_ff @(posedge clk) begin
+    if (!rst && fold_load && fold_mode == F_LANE) begin
+      assert (low_rotate == {4{low_shift}})
+        else $error("round accumulator: lane-1 rotation differs from the phase");
+    end
+    if (!rst && fold_load && fold_mode == F_PI) begin
+      assert (pi_slot == slot && pi_shift == pair_shift)
+        else $error("round accumulator: prefix operands differ from the term");
+    end
+  end
+
+`endif
   always_ff @(posedge clk) begin
     if (rst) begin
       fold_valid <= 1'b0;
@@ -800,6 +985,49 @@ module sce_round_acc
   assign term_lane = term_q[0];
   assign term_high = term_at2 && !claim;
 
+`ifdef SCE_GRADE_9600
+  // The kind of each term is registered from the next term number, since the store requests and
+  // the array's operand muxes that it selects stand across the die. The round and table are held
+  // whenever terms run.
+  function automatic term_kind_t term_kind_of(input logic [2:0] table_sel, input logic [3:0] r,
+                                              input logic [2:0] q);
+    term_kind_t kind;
+    logic       at_claim;
+    logic       at_odd;
+    at_claim = r == 4'd8;
+    at_odd = r[0] && !at_claim;
+    kind = T_NONE;
+    if (at_claim) begin
+      if (!q[1]) begin
+        if (!q[2]) begin
+          if (table_sel < 3'd3) begin
+            kind = q[0] ? T_DIRECT : T_PRODUCT;
+          end else if (table_sel == 3'd4 || !q[0]) begin
+            kind = T_PRODUCT;
+          end
+        end else if (q[0] == (table_sel == 3'd3)) begin
+          kind = T_DIRECT;
+        end
+      end
+    end else if (!(at_odd && q[1])) begin
+      if (table_sel < 3'd3) begin
+        kind = q[0] ? T_DIRECT : T_PRODUCT;
+      end else if (table_sel == 3'd3) begin
+        if (!q[0] && !(!at_odd && !q[2] && q[1])) begin
+          kind = T_PRODUCT;
+        end
+      end else if (!q[0] || !(!at_odd && !q[2] && q[1])) begin
+        kind = T_PRODUCT;
+      end
+    end
+    return kind;
+  endfunction
+
+  term_kind_t  term_decode;                 // checks only
+  logic        term_high_held;
+
+  assign term_decode = term_kind_of(table_code, round, term_q);
+`else
   always_comb begin
     term_kind = T_NONE;
     if (claim) begin
@@ -828,6 +1056,8 @@ module sce_round_acc
     end
   end
 
+`endif
+
   // Prefix value pi as a sum of four signed, optionally doubled operands
   typedef struct packed {
     logic [1:0] source;
@@ -836,9 +1066,24 @@ module sce_round_acc
   } operand_t;
 
   operand_t    slot [0:3];
+  operand_t    pi_slot [0:3];               // the operands that the fold takes
   qm31_t       pair_power;
 
+`ifdef SCE_GRADE_9600
+  // The fold takes the operands from registers a clock behind their decode, because the round and
+  // term hold for at least three clocks before the step that folds them.
+  logic [4:0]  pi_shift;
+
+  always_ff @(posedge clk) begin
+    pi_slot <= slot;
+    pi_shift <= pair_shift;
+  end
+
+  assign pair_power = {96'd0, 32'd1 << pi_shift};
+`else
+  assign pi_slot = slot;
   assign pair_power = {96'd0, 32'd1 << pair_shift};
+`endif
 
   always_comb begin
     logic [1:0] op_value;                   // op(X, b) as 0, 1, 2, or 3 for -1
@@ -908,30 +1153,30 @@ module sce_round_acc
 
   always_comb begin
     qm31_t raw [0:3];
-    case (slot[0].source)
+    case (pi_slot[0].source)
       2'd1:    raw[0] = ck_bl;
       2'd2:    raw[0] = ck_eq;
       default: raw[0] = '0;
     endcase
-    case (slot[1].source)
+    case (pi_slot[1].source)
       2'd1:    raw[1] = ck_xr;
       2'd2:    raw[1] = ck_eq;
       default: raw[1] = '0;
     endcase
-    case (slot[2].source)
+    case (pi_slot[2].source)
       2'd1:    raw[2] = pair_power;
       2'd2:    raw[2] = ck_xr;
       default: raw[2] = '0;
     endcase
-    raw[3] = (slot[3].source != 2'd0) ? ck_xr : '0;
+    raw[3] = (pi_slot[3].source != 2'd0) ? ck_xr : '0;
     for (int s = 0; s < 4; s++) begin
       for (int c = 0; c < 4; c++) begin
         logic [30:0] limb;
         limb = raw[s][32*c +: 31];
-        if (slot[s].twice) begin
+        if (pi_slot[s].twice) begin
           limb = {limb[29:0], limb[30]};
         end
-        if (slot[s].negate) begin
+        if (pi_slot[s].negate) begin
           limb = ~limb;
         end
         pi_op[s][32*c +: 32] = {1'b0, limb};
@@ -942,11 +1187,35 @@ module sce_round_acc
   // Term sequencing
   logic        sum_load;
 
+`ifdef SCE_GRADE_9600
+  assign term_read = terms_run && term_kind != T_NONE
+      && (term_step == TS_LOW || (term_step == TS_HIGH && term_high_held));
+`else
   assign term_read = terms_run && term_kind != T_NONE
       && (term_step == TS_LOW || (term_step == TS_HIGH && term_high));
+`endif
   assign term_read_lane = sum_array[term_lane];
   assign term_read_addr = {6'd0, term_step == TS_HIGH, term_group};
+`ifdef SCE_GRADE_9600
+  // The round products' request leaves from a flop, set from the next step of the term
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= terms_run && !term_start && !term_next && term_kind == T_PRODUCT
+                    && (term_step == TS_ACT || (term_step == TS_PI_WAIT && fold_value_valid));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (term_valid == (terms_run && term_step == TS_ACT && term_kind == T_PRODUCT))
+        else $error("round accumulator: round product request differs from the term step");
+    end
+  end
+`else
   assign term_valid = terms_run && term_step == TS_ACT && term_kind == T_PRODUCT;
+`endif
   assign term_a = fold_value;
   assign term_b = sum_reg;
   assign term_tag = term_at2;
@@ -1064,6 +1333,48 @@ module sce_round_acc
     end
   end
 
+`ifdef SCE_GRADE_9600
+  // Outside the table steps the round sums' arrays take run writes alone, and the table steps
+  // write no run sums, so their write data follows the mode rather than the late run writes.
+  logic        run_data;
+  logic [3:1][1:0][3:0] sum_take;           // lane k takes round sum j, for each limb
+
+  assign run_data = eng_mode != M_TABLE;
+
+  // The selects are registered a clock behind the mode and table, which are set well before the
+  // first write of a stream.
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < 4; k++) begin
+      for (int j = 0; j < 2; j++) begin
+        sum_take[k][j] <= {4{run_data && sum_array[j] == 2'(k)}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int j = 0; j < 2; j++) begin
+        assert (!run_write[j] || run_data)
+          else $error("round accumulator: run sum written in a table step");
+        assert (!(run_data && write_lanes[sum_array[j]] && !run_write[j]))
+          else $error("round accumulator: round sum array written by another source");
+        for (int k = 1; k < 4; k++) begin
+          assert (!write_lanes[k] || sum_take[k][j] == {4{run_data && sum_array[j] == 2'(k)}})
+            else $error("round accumulator: lane %0d write data select differs from the mode", k);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (eng_busy || terms_run)) begin
+      assert (second_array == (bitwise ? 2'd1 : (is_ltu ? 2'd2 : 2'd3))
+              && sum_array[0] == (is_ltu ? 2'd3 : 2'd2) && sum_array[1] == (bitwise ? 2'd3 : 2'd1))
+        else $error("round accumulator: table arrays differ from the table code");
+    end
+  end
+
+`endif
   for (genvar k = 0; k < 4; k++) begin : g_store_lane
     always_comb begin
       store_req[k] = write_lanes[k];
@@ -1078,12 +1389,27 @@ module sce_round_acc
           store_wdata[k][32*c +: 32] = res_data[32*c +: 32];
         end
       end
+`ifdef SCE_GRADE_9600
+      for (int j = 0; j < 2; j++) begin
+        if (run_write[j] && sum_array[j] == 2'(k)) begin
+          store_addr[k] = {6'd0, run_target[j]};
+        end
+        if (k != 0) begin
+          for (int c = 0; c < 4; c++) begin
+            if (sum_take[k][j][c]) begin
+              store_wdata[k][32*c +: 32] = lane_sum[j][32*c +: 32];
+            end
+          end
+        end
+      end
+`else
       for (int j = 0; j < 2; j++) begin
         if (run_write[j] && sum_array[j] == 2'(k)) begin
           store_addr[k] = {6'd0, run_target[j]};
           store_wdata[k] = lane_sum[j];
         end
       end
+`endif
       if (!write_lanes[k]) begin
         store_req[k] = (rd_go && rd_store && rd_lane == 2'(k)) || (term_read && term_read_lane == 2'(k));
         store_addr[k] = term_read ? term_read_addr : rd_addr;
@@ -1097,7 +1423,26 @@ module sce_round_acc
       && !(|rp_valid) && !rv_valid
       && ((eng_mode == M_SUM) || ((wr_job == eng_jobs) && !wr_valid)) && !acc_valid
       && !fold_valid && !fold_value_valid;
+`ifdef SCE_GRADE_9600
+  // The flush of the open runs is registered a clock after the stream drains, because its writes
+  // select the store requests across the band. The stream finishes a clock later for it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_flush <= 1'b0;
+    end else begin
+      lane_flush <= eng_drained && (|run_open);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && lane_flush) begin
+      assert (eng_drained)
+        else $error("round accumulator: run flush after the stream restarted");
+    end
+  end
+`else
   assign lane_flush = eng_drained && (|run_open);
+`endif
   assign eng_finished = eng_drained && !(|run_open);
   assign lane_reset = eng_start;
 
@@ -1399,6 +1744,20 @@ module sce_round_acc
     end
   end
 
+`ifdef SCE_GRADE_9600
+  always_ff @(posedge clk) begin
+    term_kind <= term_kind_of(table_code, round, term_q_next);
+    term_high_held <= term_q_next[2] && round != 4'd8;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && terms_run) begin
+      assert (term_kind == term_decode && term_high_held == term_high)
+        else $error("round accumulator: term kind differs from its decode");
+    end
+  end
+
+`endif
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       result_limb[c] <= result_select(acc_next, terms_next, mode_next == M_TABLE, slot_next,
