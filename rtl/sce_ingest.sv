@@ -45,8 +45,7 @@ module sce_ingest
   logic        last_ahead;     // the staged record is the pass's last
   logic        cfg_one;
   logic        cfg_two;
-  logic        one_left;       // a record of the pass after the staged ones
-  logic        two_left;
+  logic [10:0] left;           // records of the pass not yet counted
 
   assign pin_take = rec_valid && rec_ready;
   assign take = store_valid;
@@ -87,15 +86,19 @@ module sce_ingest
 
 `ifdef SCE_GRADE_9600
   // The commit slot holds still for at least a clock before any take, so its compares are
-  // registered, and so are those of the count, from its next value.
+  // registered. Within a pass the records left are counted down, so that only compares with
+  // constants stand before rec_ready.
   always_ff @(posedge clk) begin
     cfg_one <= cfg_records == 11'd1;
     cfg_two <= cfg_records == 11'd2;
-    one_left <= {1'b0, last ? 10'd0 : count + 10'(take)} + 11'd1 == (first ? cfg_records : records);
-    two_left <= {1'b0, last ? 10'd0 : count + 10'(take)} + 11'd2 == (first ? cfg_records : records);
+    if (first) begin
+      left <= cfg_records - 11'd1;
+    end else if (take) begin
+      left <= left - 11'd1;
+    end
   end
 
-  assign at_last_next = !active_next ? cfg_one : first ? cfg_two : take ? two_left : one_left;
+  assign at_last_next = !active_next ? cfg_one : first ? cfg_two : take ? left == 11'd2 : left == 11'd1;
 
   always_ff @(posedge clk) begin
     last_ahead <= at_last_next;
@@ -205,17 +208,25 @@ module sce_ingest
 `ifdef SCE_GRADE_9600
   assign store_record = count;
 
-  // The error flag crosses the die to the registers, so it passes two flops on the way and
-  // arrives two clocks later.
-  logic staged_noncanonical;
+  // The error flag crosses the die to the registers, so the limbs are checked as they are staged,
+  // beside the pins, and the flag leaves from a flop a clock after the staged record. It needs no
+  // reset, since store_valid clears it within the reset.
+  logic [3:0] staged_noncanonical;
+
+  always_ff @(posedge staging_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      staged_noncanonical[c] <= !fp_is_canonical(rec_data[128 + 32*c +: 32]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      staged_noncanonical <= 1'b0;
-      weight_noncanonical <= 1'b0;
-    end else begin
-      staged_noncanonical <= store_valid && (|limb_noncanonical);
-      weight_noncanonical <= staged_noncanonical;
+    weight_noncanonical <= store_valid && (|staged_noncanonical);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && store_valid) begin
+      assert (staged_noncanonical == limb_noncanonical)
+        else $error("ingest: staged weight check differs from the staged weight");
     end
   end
 `else
