@@ -151,16 +151,6 @@ module sce_round_acc
   assign ck_pair = pair;
   assign store_bank = bank;
 
-`ifdef SCE_GRADE_9600
-  // The lane-1 rotation follows the phase, which is loaded well ahead of the first value it
-  // rotates, so it is taken from registers a clock behind, one copy for each limb.
-  logic [3:0][4:0] low_rotate;
-
-  always_ff @(posedge clk) begin
-    low_rotate <= {4{low_shift}};
-  end
-`endif
-
   // DATAPATH CLOCK
   logic active;
   logic data_clk;
@@ -340,10 +330,15 @@ module sce_round_acc
     end
   end
 
+  // The fold takes a copy of the read word of its own, since the word also fans out to the ring,
+  // the queue and the write stage across the accumulator.
+  qm31_t           rv_fold;
+
   always_ff @(posedge data_clk) begin
     rv_kind <= rp_kind[2];
     rv_tag <= rp_tag[2];
     rv_data <= rv_next;
+    rv_fold <= rv_next;
   end
 
   always_comb begin
@@ -730,6 +725,16 @@ module sce_round_acc
     .gated_clk   (wr_clk)
   );
 
+`ifdef SCE_GRADE_9600
+  // The lane-1 rotation is registered with the value, one copy for each limb, so that the rotator
+  // starts behind flops.
+  logic [3:0][4:0] wr_rotate;
+
+  always_ff @(posedge wr_clk) begin
+    wr_rotate <= {4{stage_weights.shifted ? low_shift : 5'd0}};
+  end
+
+`endif
   always_ff @(posedge wr_clk) begin
     wr_lane <= res_table ? 2'd0 : res_k;
     wr_addr <= res_table ? res_table_addr : res_e;
@@ -767,7 +772,7 @@ module sce_round_acc
     qm31_t rotated;
 `ifdef SCE_GRADE_9600
     for (int c = 0; c < 4; c++) begin
-      rotated[32*c +: 32] = fp_mul_pow2(wr_data[32*c +: 32], wr_weights.shifted ? low_rotate[c] : 5'd0);
+      rotated[32*c +: 32] = fp_mul_pow2(wr_data[32*c +: 32], wr_rotate[c]);
     end
 `else
     rotated = qm31_rot(wr_data, wr_weights.shifted ? low_shift : 5'd0);
@@ -780,7 +785,11 @@ module sce_round_acc
         fold_op[3] = '0;
       end
       F_DIFF: begin
+`ifdef SCE_GRADE_9600
+        fold_op[0] = rv_fold;
+`else
         fold_op[0] = rv_data;
+`endif
         for (int c = 0; c < 4; c++) begin
           fold_op[1][32*c +: 32] = {1'b0, ~ring[rv_tag][32*c +: 31]};
         end
@@ -788,7 +797,11 @@ module sce_round_acc
         fold_op[3] = '0;
       end
       F_SUM: begin
+`ifdef SCE_GRADE_9600
+        fold_op[0] = qm31_double(rv_fold);
+`else
         fold_op[0] = qm31_double(rv_data);
+`endif
         for (int c = 0; c < 4; c++) begin
           fold_op[1][32*c +: 32] = {1'b0, ~sum_reg[32*c +: 31]};
         end
@@ -804,7 +817,7 @@ module sce_round_acc
 `ifdef SCE_GRADE_9600
   always_ff @(posedge clk) begin
     if (!rst && fold_load && fold_mode == F_LANE) begin
-      assert (low_rotate == {4{low_shift}})
+      assert (wr_rotate == {4{wr_weights.shifted ? low_shift : 5'd0}})
         else $error("round accumulator: lane-1 rotation differs from the phase");
     end
     if (!rst && fold_load && fold_mode == F_PI) begin
@@ -1270,6 +1283,28 @@ module sce_round_acc
     end
   end
 
+`ifdef SCE_GRADE_9600
+  // Terms run only in S_TERMS and no stream runs then, so terms_run picks the fold's mode, in place
+  // of the state's decode, which fans out across the accumulator.
+  always_comb begin
+    if (terms_run) begin
+      fold_mode = (term_step == TS_WAIT_HIGH) ? F_SUM : F_PI;
+      fold_load = (term_step == TS_WAIT_HIGH && rv_valid) || term_step == TS_PI;
+    end else begin
+      fold_mode = diff_request ? F_DIFF : F_LANE;
+      fold_load = diff_request || lane_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (state == S_TERMS
+              ? fold_load == (terms_run && ((term_step == TS_WAIT_HIGH && rv_valid) || term_step == TS_PI))
+              : !terms_run)
+        else $error("round accumulator: fold step differs from the state");
+    end
+  end
+`else
   always_comb begin
     fold_mode = diff_request ? F_DIFF : F_LANE;
     fold_load = diff_request || lane_request;
@@ -1278,6 +1313,7 @@ module sce_round_acc
       fold_load = terms_run && ((term_step == TS_WAIT_HIGH && rv_valid) || term_step == TS_PI);
     end
   end
+`endif
 
   // Beat registers: g(0) low, g(2) high
   logic        g_fire;
