@@ -143,8 +143,34 @@ module sce_suffix_builder
   logic [1:0]  fill_slot;
   logic        issue;
 
+`ifdef SCE_GRADE_9600
+  // The fetch goes straight to the north row's channel registers, so it takes the open state of
+  // the build from a flop of its own, set from the next count.
+  logic fetch_open;
+
+  assign fetch = fetch_open && slots_used != 3'(SLOTS)
+              && !(write_valid && write_record[1:0] == fetch_count[1:0]);
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      fetch_open <= 1'b0;
+    end else if (build_start) begin
+      fetch_open <= 1'b1;
+    end else if (fetch) begin
+      fetch_open <= fetch_count + 11'd1 != records;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst) begin
+      assert (fetch_open == (build_busy && fetch_count != records))
+        else $error("suffix builder: fetch state differs from the count");
+    end
+  end
+`else
   assign fetch = build_busy && fetch_count != records && slots_used != 3'(SLOTS)
               && !(write_valid && write_record[1:0] == fetch_count[1:0]);
+`endif
   assign read_valid = fetch;
   assign read_record = fetch_count[9:0];
 
@@ -368,7 +394,8 @@ module sce_suffix_builder
 
 `ifdef SCE_GRADE_9600
   // The index word comes from the north row and the E request goes to the south row, so the
-  // request waits a clock in registers of its own on the way.
+  // request waits a clock in registers of its own on the way, which stand in for the request
+  // registers of the lanes (see STORE REQUESTS).
   always_ff @(posedge gated_clk) begin
     if (rst || build_start) begin
       e_read <= 1'b0;
@@ -399,6 +426,8 @@ module sce_suffix_builder
   logic        request_base_held;
 `ifdef SCE_GRADE_9600
   logic        mul_request;       // the builder's own copy of mul_req_valid
+  logic        request_kind;      // request_base and issue_ready, registered
+  logic        slot_open;
 `endif
   logic        request_base;
   logic        accept;
@@ -484,20 +513,24 @@ module sce_suffix_builder
 
 `ifdef SCE_GRADE_9600
   // The lanes add each product a clock after it arrives, from registers of their own (see ADDEND
-  // REGISTERS), so the product that the write-back and the pending queue take, and the decode of
-  // its valid, wait a clock too. The product register is clocked only for the builder's own
-  // results, which the array announces a clock ahead.
+  // REGISTERS), so the product that the write-back takes, and the decode of its valid, wait a
+  // clock too. The product register is clocked only for the builder's own results, which the
+  // array announces a clock ahead.
   logic result_due;
+  logic result_due_ext;
   logic product_clk;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       result_due <= 1'b0;
+      result_due_ext <= 1'b0;
       result <= 1'b0;
       result_ext <= 1'b0;
       result_base <= 1'b0;
     end else begin
       result_due <= mul_res_next_valid && mul_res_next_client == 3'(MUL_CLIENT_BUILD);
+      result_due_ext <= mul_res_next_valid && mul_res_next_client == 3'(MUL_CLIENT_BUILD)
+                        && mul_res_next_tag == TAG_EXT;
       result <= result_due;
       result_ext <= result_due && mul_res_tag == TAG_EXT;
       result_base <= result_due && mul_res_tag == TAG_BASE;
@@ -539,7 +572,11 @@ module sce_suffix_builder
       ext_tail <= '0;
       result_count <= '0;
     end else begin
+`ifdef SCE_GRADE_9600
+      ext_inflight <= ext_inflight + 3'(accept_ext) - 3'(result_due_ext);
+`else
       ext_inflight <= ext_inflight + 3'(accept_ext) - 3'(result_ext);
+`endif
       if (accept_ext) begin
         ext_tail <= ext_tail + 2'd1;
       end
@@ -573,9 +610,12 @@ module sce_suffix_builder
   // In phase 0 lane 0 follows the issue a clock later, so that the array's ready reaches neither
   // the store requests nor the touched map. In the bitwise tables lane 1 takes its first flag in
   // that clock too, when the touched map answers for the issued chunk. The first flag itself is
-  // looked up a clock ahead, on the chunk that lane 0 will hold, with the update of this clock
-  // folded in.
+  // looked up a clock ahead, on the chunk that lane 0 will hold, with the updates in flight folded
+  // in. The map takes its update from registers of its own a clock behind lane 0, since its 256
+  // enables would otherwise load lane 0's go.
   logic       issue_held;
+  logic       touch_go;
+  logic [7:0] touch_chunk;
   logic [7:0] chunk_ahead;
   logic       first_ahead;
 
@@ -587,7 +627,8 @@ module sce_suffix_builder
     end else begin
       issue_held <= !weighted && issue;
     end
-    first_ahead <= build_start || !(touched[chunk_ahead] || (lane0_go && lane0_chunk == chunk_ahead));
+    first_ahead <= build_start || !(touched[chunk_ahead] || (touch_go && touch_chunk == chunk_ahead)
+                                    || (lane0_go && lane0_chunk == chunk_ahead));
   end
 
   assign lane0_go = weighted ? ext_read_valid[EXT_READ_DELAY-1] : issue_held;
@@ -598,7 +639,7 @@ module sce_suffix_builder
 
   always_ff @(posedge gated_clk) begin
     if (!rst && lane0_go) begin
-      assert (lane0_first == !touched[lane0_chunk])
+      assert (lane0_first == !(touched[lane0_chunk] || (touch_go && touch_chunk == lane0_chunk)))
         else $error("suffix builder: lane 0 first flag differs from the touched map");
     end
   end
@@ -638,6 +679,24 @@ module sce_suffix_builder
 `endif
   end
 
+`ifdef SCE_GRADE_9600
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      touch_go <= 1'b0;
+    end else begin
+      touch_go <= lane0_go;
+    end
+    touch_chunk <= lane0_chunk;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (build_start) begin
+      touched <= '0;
+    end else if (touch_go) begin
+      touched[touch_chunk] <= 1'b1;
+    end
+  end
+`else
   always_ff @(posedge gated_clk) begin
     if (build_start) begin
       touched <= '0;
@@ -645,6 +704,7 @@ module sce_suffix_builder
       touched[lane0_chunk] <= 1'b1;
     end
   end
+`endif
 
   // LANE INPUTS
   // Lane 0 adds u_j(p) into array 0. Lane 1 adds the selected term into the table's array:
@@ -703,7 +763,13 @@ module sce_suffix_builder
     logic [7:0]         next_older_addr;
     logic [1:0]         next_written_valid;
 
+`ifdef SCE_GRADE_9600
+    // The lane reads on every update, an untouched entry included, whose data the sum ignores, so
+    // that the touched map stays out of the store requests.
+    assign lane_read[l] = lane_go[l];
+`else
     assign lane_read[l] = lane_go[l] && !lane_first[l];
+`endif
 
     always_ff @(posedge gated_clk) begin
       if (rst || build_start) begin
@@ -836,9 +902,17 @@ module sce_suffix_builder
   logic [7:0] lane0_sum_chunk;
   logic       lane0_sum_first;
 
+`ifdef SCE_GRADE_9600
+  // Outside phase 0 a product enters the queue as it leaves the array, a clock before the lane-0
+  // sum, as in the release timing, so that the queue's and the array's limits see it no later.
+  assign lane0_sum_chunk = g_lane[0].stage_addr[SUM_DELAY-1];
+  assign lane0_sum_first = g_lane[0].stage_first[SUM_DELAY-1];
+  assign pending_push = weighted ? (bitwise && g_lane[0].stage_valid[SUM_DELAY-1]) : issue;
+`else
   assign lane0_sum_chunk = g_lane[0].stage_addr[SUM_DELAY];
   assign lane0_sum_first = g_lane[0].stage_first[SUM_DELAY];
   assign pending_push = weighted ? (bitwise && lane_sum[0]) : issue;
+`endif
   assign pending_pop = weighted ? accept_base : lane_sum[0];
 
   always_ff @(posedge gated_clk) begin
@@ -873,7 +947,7 @@ module sce_suffix_builder
     logic         first_held;
 
     always_ff @(posedge push_clk) begin
-      u <= weighted ? product : issue_u;
+      u <= weighted ? mul_res_data : issue_u;
       term_held <= weighted ? ext_term[ext_head] : issue_term;
       chunk_held <= lane0_sum_chunk;
       first_held <= lane0_sum_first;
@@ -915,9 +989,10 @@ module sce_suffix_builder
   logic [LANES-1:0]                         taken_result;     // checks only
   logic [LANES-1:0][PENDING-1:0]            taken_pending;
 
-  // Outside phase 0 no lane adds a pending entry, so the head follows the lane-0 sums alone.
-  assign head_next = (rst || build_start) ? 2'd0 : lane_sum[0] ? next_pending(pending_head) : pending_head;
-  assign ext_head_next = (rst || build_start) ? 2'd0 : ext_head + 2'(result_ext);
+  // Outside phase 0 no lane adds a pending entry, so the head follows the lane-0 sums alone. No
+  // sum follows a build start in the next clock, so the start is left out.
+  assign head_next = lane_sum[0] ? next_pending(pending_head) : pending_head;
+  assign ext_head_next = ext_head + 2'(result_ext);
   assign take_result[0] = weighted;
   assign take_result[1] = bitwise || (weighted && ext_term[ext_head_next][0]);
 
@@ -1052,6 +1127,8 @@ module sce_suffix_builder
   // request is a base product.
   typedef struct packed {
     logic               valid;
+    logic               base;
+    logic               ready;
     logic [SLOTS-1:0]   a_slot;
     logic [PENDING-1:0] a_head;
     logic [SLOTS-1:0]   b_slot;
@@ -1076,16 +1153,16 @@ module sce_suffix_builder
     logic [SLOTS-1:0] ready;
     logic             slot_ready_next;
     logic [2:0]       inflight;
-    taken_ext = taken && !request_base;
-    taken_base = taken && request_base;
-    issued = weighted ? taken_ext : bitwise ? taken_base : issue_ready && !issue_recent;
-    pushed = weighted ? bitwise && lane_sum[0] : issued;
+    taken_ext = taken && !request_kind;
+    taken_base = taken && request_kind;
+    issued = weighted ? taken_ext : bitwise ? taken_base : slot_open && !issue_recent;
+    pushed = weighted ? bitwise && g_lane[0].stage_valid[SUM_DELAY-1] : issued;
     popped = weighted ? taken_base : lane_sum[0];
     slot = issued ? next_slot(issue_slot) : issue_slot;
     head = popped ? next_pending(pending_head) : pending_head;
     count = pending_count + 2'(pushed) - 2'(popped);
     held = mul_request && !taken;
-    base = !weighted || (held ? request_base : bitwise && !taken_base && count != '0);
+    base = !weighted || (held ? request_kind : bitwise && !taken_base && count != '0);
     pend = weighted && base;
     for (int s = 0; s < SLOTS; s++) begin
       if (issued && issue_slot == 2'(s)) begin
@@ -1097,12 +1174,15 @@ module sce_suffix_builder
       end
     end
     slot_ready_next = ready[slot];
-    inflight = ext_inflight + 3'(taken_ext) - 3'(result_ext);
-    next.valid = build_busy && !finish
-        && (held
-            || (bitwise && !taken_base && (weighted ? count != '0 : slot_ready_next))
-            || (weighted && slot_ready_next && inflight < 3'(EXT_LIMIT)
-                && (!bitwise || inflight + {1'b0, count} < 3'(PENDING))));
+    inflight = ext_inflight + 3'(taken_ext) - 3'(result_due_ext);
+    // Once the last record is issued, no slot is ready and no product waits, so the valid needs no
+    // term for the end of the build.
+    next.valid = held
+        || (bitwise && !taken_base && (weighted ? count != '0 : slot_ready_next))
+        || (weighted && slot_ready_next && inflight < 3'(EXT_LIMIT)
+            && (!bitwise || inflight + {1'b0, count} < 3'(PENDING)));
+    next.base = held ? request_kind : bitwise && !taken_base && (weighted ? count != '0 : slot_ready_next);
+    next.ready = slot_ready_next;
     for (int s = 0; s < SLOTS; s++) begin
       next.a_slot[s] = !pend && slot == 2'(s);
       next.b_slot[s] = !base && slot == 2'(s);
@@ -1135,9 +1215,13 @@ module sce_suffix_builder
     if (rst || build_start) begin
       mul_req_valid <= 1'b0;
       mul_request <= 1'b0;
+      request_kind <= 1'b0;
+      slot_open <= 1'b0;
     end else begin
       mul_req_valid <= select_next.valid;
       mul_request <= select_next.valid;
+      request_kind <= select_next.base;
+      slot_open <= select_next.ready;
     end
   end
 
@@ -1153,7 +1237,7 @@ module sce_suffix_builder
       slot_term_next[s] = (term_valid && term_slot == 2'(s)) ? term : slot_term[s];
     end
     for (int e = 0; e < PENDING; e++) begin
-      pending_u_next[e] = (weighted && pending_push && pending_tail == 2'(e)) ? product : pending_u[e];
+      pending_u_next[e] = (weighted && pending_push && pending_tail == 2'(e)) ? mul_res_data : pending_u[e];
       pending_term_next[e] = (weighted && pending_push && pending_tail == 2'(e)) ? ext_term[ext_head] : pending_term[e];
     end
     operand_a_next = '0;
@@ -1184,7 +1268,7 @@ module sce_suffix_builder
   always_ff @(posedge gated_clk) begin
     if (!rst) begin
       assert (mul_req_valid == (build_busy && (request_held || base_wanted || ext_wanted))
-              && mul_request == mul_req_valid)
+              && mul_request == mul_req_valid && request_kind == request_base && slot_open == issue_ready)
         else $error("suffix builder: request valid differs from the request state");
     end
   end
@@ -1208,7 +1292,7 @@ module sce_suffix_builder
 `ifdef SCE_GRADE_9600
   // The write flag goes straight to the request registers, so the touched map is read a clock
   // ahead: at the entry after the fill address, which the fill moves to if it steps, with the
-  // update of this clock folded in. The flag of the current entry is the register itself.
+  // updates in flight folded in. The flag of the current entry is the register itself.
   logic [7:0] fill_ahead;
   logic       fill_fresh;
 
@@ -1218,7 +1302,8 @@ module sce_suffix_builder
     if (build_start) begin
       fill_fresh <= 1'b1;
     end else if (fill_step) begin
-      fill_fresh <= !(touched[fill_ahead] || (lane0_go && lane0_chunk == fill_ahead));
+      fill_fresh <= !(touched[fill_ahead] || (touch_go && touch_chunk == fill_ahead)
+                      || (lane0_go && lane0_chunk == fill_ahead));
     end else begin
       fill_fresh <= fill_fresh && !(lane0_go && lane0_chunk == fill_addr[7:0]);
     end
@@ -1228,7 +1313,7 @@ module sce_suffix_builder
 
   always_ff @(posedge gated_clk) begin
     if (!rst && fill_step) begin
-      assert (fill_fresh == !touched[fill_addr[7:0]])
+      assert (fill_fresh == !(touched[fill_addr[7:0]] || (touch_go && touch_chunk == fill_addr[7:0])))
         else $error("suffix builder: zero fill flag differs from the touched map");
     end
   end
@@ -1247,13 +1332,14 @@ module sce_suffix_builder
   // STORE REQUESTS
   // Data and addresses go to every macro that a lane can reach, and only the valid bits select.
 `ifdef SCE_GRADE_9600
-  // Requests are registered here and reach the channel registers a clock later, because the lane
-  // and fill selects behind them are too late to cross the band in the same clock. Write data
-  // follows from the lanes a clock after its request.
+  // The lanes' requests are registered here and reach the channel registers a clock later,
+  // because the lane and fill selects behind them are too late to cross the band in the same
+  // clock. Write data follows from the lanes a clock after its request. The E request comes from
+  // registers of its own (see E READ) and joins after them.
   logic [1:0][3:0] request_valid;
   logic [1:0][3:0] request_write;
+  logic [1:0][3:0] requested;
   logic [7:0]      request_addr [0:LANES-1];
-  logic [7:0]      request_e_addr;
 
   always_comb begin
     request_valid = '0;
@@ -1264,30 +1350,29 @@ module sce_suffix_builder
         request_write[bank][lane_array[l]] = !lane_go[l];
       end
     end
-
-    if (e_read) begin
-      request_valid[~bank][{1'b0, e_array}] = 1'b1;
-    end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      store_valid <= '0;
+      requested <= '0;
       store_write <= '0;
     end else begin
-      store_valid <= request_valid;
+      requested <= request_valid;
       store_write <= request_write;
     end
     for (int l = 0; l < LANES; l++) begin
       request_addr[l] <= lane_addr[l];
     end
-    request_e_addr <= e_addr;
   end
 
   always_comb begin
+    store_valid = requested;
+    if (e_read) begin
+      store_valid[~bank][{1'b0, e_array}] = 1'b1;
+    end
     for (int b = 0; b < 2; b++) begin
-      store_addr[b][0] = (1'(b) == bank) ? request_addr[0] : request_e_addr;
-      store_addr[b][1] = (1'(b) == bank) ? request_addr[1] : request_e_addr;
+      store_addr[b][0] = (1'(b) == bank) ? request_addr[0] : e_addr;
+      store_addr[b][1] = (1'(b) == bank) ? request_addr[1] : e_addr;
       store_addr[b][2] = request_addr[1];
       store_addr[b][3] = request_addr[1];
       store_wdata[b][0] = lane_wdata[0];
@@ -1335,7 +1420,30 @@ module sce_suffix_builder
     end
   end
 
+`ifdef SCE_GRADE_9600
+  // The count's compare is registered from its next value, since the finish reaches the build's
+  // state and the sequencer.
+  logic sums_done;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst || build_start) begin
+      sums_done <= 1'b0;
+    end else begin
+      sums_done <= (lane_sum[1] ? sum_count + 11'd1 : sum_count) == records;
+    end
+  end
+
+  assign finish = build_busy && sums_done && !(|lane_pending) && fill_addr[8];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst && build_busy) begin
+      assert (sums_done == (sum_count == records))
+        else $error("suffix builder: sum count flag differs from the count");
+    end
+  end
+`else
   assign finish = build_busy && sum_count == records && !(|lane_pending) && fill_addr[8];
+`endif
 
   // CHECKS
   always_ff @(posedge gated_clk) begin
