@@ -790,9 +790,27 @@ module sce_suffix_builder
     end
 
     // The forward compare is made a clock early against the writes that will be held then.
+`ifdef SCE_GRADE_9600
+    // The compare takes a copy of the sum's valid of its own, since the valid fans out across the
+    // lane and the queue.
+    logic sum_shift;
+
+    always_ff @(posedge gated_clk) begin
+      if (rst || build_start) begin
+        sum_shift <= 1'b0;
+      end else begin
+        sum_shift <= stage_valid[SUM_DELAY-1];
+      end
+    end
+
+    assign next_last_addr = sum_shift ? stage_addr[SUM_DELAY] : last_addr;
+    assign next_older_addr = sum_shift ? last_addr : older_addr;
+    assign next_written_valid = sum_shift ? {written_valid[0], 1'b1} : written_valid;
+`else
     assign next_last_addr = stage_valid[SUM_DELAY] ? stage_addr[SUM_DELAY] : last_addr;
     assign next_older_addr = stage_valid[SUM_DELAY] ? last_addr : older_addr;
     assign next_written_valid = stage_valid[SUM_DELAY] ? {written_valid[0], 1'b1} : written_valid;
+`endif
 
     // The choice among zero, the two writes and the read data is also made a clock early, as one-hot
     // registers, so that the adder starts behind a single AND-OR.
