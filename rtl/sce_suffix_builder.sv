@@ -712,7 +712,7 @@ module sce_suffix_builder
   logic [LANES-1:0] lane_go;
   logic [7:0]       lane_chunk [0:LANES-1];
   logic [LANES-1:0] lane_first;
-  logic [127:0]     lane_addend [0:LANES-1];
+  logic [LANES-1:0][127:0] lane_addend;
   logic [1:0]       lane_array [0:LANES-1];
 
   assign lane_go[0] = lane0_go;
