@@ -61,6 +61,10 @@ configuration into the pass, and the slot is free again.
   pass finishes its last phase, so a committed next pass keeps the array busy.
 - ``rec_ready`` can fall for a few cycles in the middle of a pass. A source that holds ``rec_valid``
   high sees one record taken per clock on average.
+- In the speed grade ``sce_slice_9600`` the ingest handshake runs a clock behind the pins. ``rec_ready``
+  then also falls for one clock after each clock in which the pass's last record could have been taken
+  and was not offered, and ``ERROR.WEIGHT_NONCANONICAL`` is set one clock later than in ``sce_slice``.
+  Every other outcome in this document is the same for both levels.
 - A pass emits 8P round beats and then one claim beat (Round and claim beats in the algorithm section).
   After round beat n is taken, the slice waits for challenge r_n.
 - Passes finish in commit order. ``PASS_COUNT`` counts claim beats taken.

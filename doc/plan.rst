@@ -284,7 +284,8 @@ transcript-hash block that two slices share. Its area is 13/15 of W x H. Utiliza
 tap and macro area over that L-shaped core, and starts at 53%.
 
 - With 22,471 um2 of macros and about 8,000 um2 of cells the core is about 57,500 um2, so W x H is about
-  66,300 um2, near 295 x 225 um. The flow computes the outline from the synthesized area.
+  66,300 um2, near 295 x 225 um. The flow computes A0's outline from the synthesized area. The speed
+  grade takes A0's box as a setting of its level (Speed grade 9600).
 - The cycle store stands in one row along the north edge of the west arm, in four facing pairs (I_k in
   MY, W_k in R0) whose 12 um pin channels open south, with 10 um kept between the row and the notch.
   The row needs about 197 um, so W is at least 295 um and 2H/5 at least 88 um.
@@ -515,9 +516,18 @@ selects (Early selects section) and registered copies of a valid beside each con
   checkpoints in one clock, so a result one clock behind another (a base product after an extension
   product, at NUM_MUL 4 and up) needs no forwarding. Splitting the add from the write instead would
   have kept the wire and about 560 ps of update logic in one clock.
-- Builder, stores and round accumulator. Selects that cross the band to a macro's channel registers,
-  and the builder's addend and forwarding selects, are registered a clock early from the next value of
-  the state they decode. The suffix accumulate's modular add and forwarding mux still close in one cycle.
+- Builder. Each lane adds from an addend register of its own, loaded a clock ahead, so the lane reads
+  its entry one clock earlier to keep the sum beside its product, and a product register feeds the
+  weight write-back. The store requests, the multiplier requests (valid and both operands) and the
+  zero fill's first-touch lookup leave from registers. The suffix accumulate's modular add and
+  forwarding mux still close in one cycle, and back-to-back updates of one entry still forward.
+- Round accumulator. The term kind, table arrays, rotation, prefix operands and fold mode are
+  registered from the next term number, the bind, table and round-product requests leave from flops,
+  the fold takes its own copy of the read word, and the write-data and read-word muxes take one-hot
+  selects.
+- Cycle store and ingest. The read mux takes one-hot bank selects, a copy for each limb. ``rec_valid``
+  reaches only the staging registers, and the handshake state runs a clock behind the pins with a
+  down-count of the records left (Interface, Passes).
 
 Every job returns after the fixed latency of ``mul_job_clocks``, from which the builder and the round
 accumulator take their timing, so they follow the lane stage without other change.
