@@ -31,3 +31,17 @@ b0_1_2,eco,56.61,0,5.13,,0,11061,"ECO at 88226c1 with transition repaired to 17%
 a0_1_2,extraction,50.36,,6.80,,,,"release 1.2 final layout extracted again at two metal layers of surroundings (make extract, commit 8db5f85); sign-off setup +58.8; over 4,714 data nets above 80 ps sign-off/flow transition at most 1.112, margin 10.1% (1.303 and 23.3% at one layer)"
 b0_trial_17,eco,50.36,0,5.10,,0,,"trial ECO at 17% on the release 1.2 A0 extracted at two layers: 18 instances added; sign-off slack and electrical pass, setup +58.8, hold +3.35 FF, worst transition 100.6 ps (flow 99.3)"
 b0_trial_11,eco,50.36,0,5.10,,0,,"trial ECO repairing transition to 11% under 120 ps (ECO_TRIAL_SLEW_LIMIT=128.675) on the release 1.2 A0 extracted at two layers: 15 instances added; sign-off slack and electrical pass, setup +58.8, hold +3.68 FF, worst transition 104.85 ps (flow 106.67); make slew-correlation-b0 SLEW_MARGIN=11 PASS"
+grade_9600_floorplan,placement,19.30,0,-12.44,,,,"outline sized at 53%: die 297.324 x 231.66 um, 68,878 um2 over the 68,640 goal; -147.83 before setup repair"
+grade_9600_floorplan,placement,22.68,0,-12.51,,,,"release 1.2's die box 297.324 x 230.85 um, 53.15% of the L-shaped core; -120.78 before setup repair"
+grade_9600_1,global_route,1.51,,5.07,126,,,"builder's BUFx4f trunk read 124.5 ps on global routes: stage stopped on limits; overflow 213/195/126"
+grade_9600_2,final,22.57,0,5.13,,0,,"trunk BUFx24; 773 hold cells, none on SRAM inputs; partial sign-off: setup +13.5, hold +4.67 FF, electrical failed on rnd_ready's port buffer"
+grade_9600_3,placement,22.68,0,-12.51,,,,"layout of fba22ee (release RTL); 58.57% of the L-shaped core; -120.78 before setup repair"
+grade_9600_3,clock_tree,-23.04,-73.83,-52.41,,,,"BUFx24 trunk, SRAM rows tuned on each macro's lead (41.0 to 48.7 ps), rnd_ready buffer put back; STAGE_SLACK=off"
+grade_9600_3,global_route,-21.10,-890.12,5.03,114,,,"-25.53 before repair; data nets to 99.6 ps; hold 5 ps over 10 ps; overflow 183/161/114, none beyond the reserve"
+grade_9600_3,detailed_route,21.08,0,-2.41,,0,,"extracted; 24 ends under the 5 ps margin at FF"
+grade_9600_3,post_route_hold,21.06,0,5.09,,0,,"24 delay cells, 48 nets routed again"
+grade_9600_3,final,21.06,0,5.09,,0,11877,"91,264 cells, 782 hold cells (none on SRAM inputs), worst transition 96.8 ps; partial sign-off 7 of 7 checks pass: setup +15.2, hold +4.65 FF"
+a0_each_macro_trial,final,46.12,0,5.93,,,,"A0 placement with per-macro SRAM tuning, three threads: 0 SRAM hold cells (78 in release 1.2), south leads 45.2 to 48.5 ps"
+grade_rtl_mul,placement,7.10,,,,,,"array and prefix pipeline (lane operand registers, checkpoint result register, hold on lower-priority jobs): -189.0 before setup repair, all of it in cycle store to builder paths"
+grade_rtl_merged,placement,13.45,,,,,,"array, prefix, builder, stores, ingest and round accumulator changes together (try-merge of 0cea374 and d54752a): -22.79 before setup repair, 62,019 synthesized cells, 13,628 registers"
+grade_rtl_merged,final,40.05,0,5.22,148,0,,"same RTL to GDS: clock tree +26.63, global route +31.80 (overflow 198/190/148, none beyond the reserve), macro leads 35.3 to 46.4 ps; trial sign-off: rtl check could not map the builder's per-lane addend array"
