@@ -26,13 +26,9 @@ RESULTS_DIR ?= $(GRADE_RESULTS_DIR)
 LEVEL_NAME = grade 9600
 CHECKS_DIR ?= build/checks_9600
 RTL_DEFINES = SCE_GRADE_9600=1
-# The grade's timing is open at the clock tree and global route stages, where it read setup 21 to 23 ps
-# short on estimates while its routed layout met it, so its stages only report slack and sign-off
-# judges it.
-STAGE_SLACK ?= off
 PICTURE_DOC ?= $(RESULTS_DIR)/sce_slice_placed.png
-ROUTED_PICTURE ?= $(RESULTS_DIR)/sce_slice_routed_small.png
-CONGESTION_PICTURE ?= $(RESULTS_DIR)/sce_slice_congestion.png
+ROUTED_PICTURE ?= doc/images/sce_slice_9600_routed.png
+CONGESTION_PICTURE ?= doc/images/sce_slice_9600_congestion.png
 else
 $(error LEVEL is sce_slice or sce_slice_9600, not $(LEVEL))
 endif
