@@ -597,12 +597,15 @@ Margins
 ~~~~~~~
 
 - Hold. The grade repairs hold to 5 ps over its own 10 ps uncertainty, the margin of A0 (release 1.2's
-  flow extraction read at most 3.1 ps more hold slack than sign-off at FF on the 1,000 worst ends). The
-  grade's first routed layout measures it again with ``make hold-correlation``, and the flow takes the
-  measured figure.
-- Transition. The flow repairs every data net to 120 ps less a margin taken from the flow's slew
-  against sign-off's on every data net above 80 ps, in A0, B0 and the grade (``make slew-correlation``),
-  not from one net.
+  flow extraction read at most 3.1 ps more hold slack than sign-off at FF on the 1,000 worst ends). On
+  the grade's own routed layout ``make hold-correlation`` read the flow at most 2.6 ps over sign-off at
+  FF and 3.3 ps at SS, so 5 ps stands.
+- Transition. The grade's extraction counts two metal layers of surroundings, and it repairs every data
+  net 11% under 120 ps, to 106.8 ps. Over every data net above 80 ps of release 1.2's A0 and B0,
+  sign-off read at most 1.112 times the flow's transition at that depth, which needs 10.1%
+  (``make slew-correlation``, transition correlation run record). At one layer the ratio was 1.303,
+  from M7 wires under the M9 straps and M2 along the south edge. A0 and B0 keep one layer, so that they
+  build as released.
 - Hold at 10 ps on scan hops. Release 1.2's routed layout read with the grade's constraints has 12 of
   12,308 scan inputs under the 5 ps margin at FF, all inside one branch, so hold cells land on a few
   hops of both kinds.
