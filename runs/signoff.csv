@@ -15,6 +15,23 @@ sce_slice,setup_slack_ns,0.058758
 sce_slice,synth_cells,55543
 sce_slice,timed_endpoints,54283
 sce_slice,wire_length_um,966446
+sce_slice_9600,bench_multipliers,3
+sce_slice_9600,bench_pass_cycles,133953
+sce_slice_9600,cell_area_um2,12682.4
+sce_slice_9600,core_area_um2,67501.1
+sce_slice_9600,die_area_um2,68637.2
+sce_slice_9600,excepted_endpoints,2954
+sce_slice_9600,exceptions,12
+sce_slice_9600,hold_slack_ns,0.004951
+sce_slice_9600,max_delays_ns,15.833
+sce_slice_9600,pass_cycles_at_4_multipliers,100465
+sce_slice_9600,pass_ns_at_4_multipliers,83687.1
+sce_slice_9600,period_ns,0.833
+sce_slice_9600,power_mw,156.703
+sce_slice_9600,setup_slack_ns,0.050471
+sce_slice_9600,synth_cells,60932
+sce_slice_9600,timed_endpoints,59555
+sce_slice_9600,wire_length_um,953419
 sce_slice_b0,b0_added_pct,0.0223378
 sce_slice_b0,bench_multipliers,3
 sce_slice_b0,bench_pass_cycles,133448
