@@ -8,6 +8,55 @@ the check. Sign-off's reports list output pins only, so each wire counts with th
 except the wire into the end pin. Latencies are in ps from the clock edge; skew is the capture latency
 less the launch latency.
 
+Speed grade 9600 (layout of commit e2fd8f9)
+-------------------------------------------
+
+From the grade's sign-off run with ``--record`` on that layout (SIGNOFF PASS, 28 checks, 0.833 ns and
+10 ps hold uncertainty).
+
+Setup at SS
+~~~~~~~~~~~
+
+::
+
+    start   rec_data[182]
+    end     u_ingest.staged_noncanonical[1]$_DFF_P_
+    group   clk (max), slack 50.5 ps
+    the start is a port: its external delay of 418.0 ps counts from the launch clock's latency at the SDC's reference register
+    launch clock latency 350.8, data path 254.3 (end wire 0.1), capture clock latency 302.6 after the edge at 833.0, skew -48.2, uncertainty -30.0, common path 0.0, library -32.0 (ps)
+        0.0310    0.0020    0.3508 ^ u_round_acc.wr_addr[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+        0.4180    0.7688 ^ input external delay
+        1    0.6301    0.0134    0.0014    0.7702 ^ rec_data[182] (in)
+        2    2.6483    0.0182    0.0218    0.7920 ^ input47767/Y (BUFx2_ASAP7_75t_SL)
+        1    0.6279    0.0156    0.0280    0.8200 ^ _070418_/Y (AND4x1_ASAP7_75t_SL)
+        1    0.4109    0.0210    0.0540    0.8740 ^ _070419_/Y (AND5x1_ASAP7_75t_R)
+        1    0.6598    0.0209    0.0331    0.9070 ^ hold51279/Y (HB1xp67_ASAP7_75t_R)
+        1    0.5481    0.0228    0.0562    0.9633 ^ _070421_/Y (AND5x1_ASAP7_75t_R)
+        1    0.7610    0.0168    0.0249    0.9881 ^ _070426_/Y (AO32x1_ASAP7_75t_SL)
+        1    0.6622    0.0136    0.0348    1.0230 ^ hold51625/Y (BUFx4_ASAP7_75t_R)
+        0.0136    0.0001    1.0231 ^ u_ingest.staged_noncanonical[1]$_DFF_P_/D (SDFHx3_ASAP7_75t_R)
+
+The worst setup end is an ingest input: the 418 ps budget leaves 254 ps inside the block, which the
+weight's canonical check (an AND tree over each limb) and two hold cells from the FF repair take. The
+worst register-to-register path, the prefix unit's update select into BL_c
+(``u_prefix.limb_select[1][4]`` to ``u_prefix.ck_bl[49]``), has +82.6 ps in the same run.
+
+Hold at FF
+~~~~~~~~~~
+
+::
+
+    start   u_mul_array.combine_sum[2][3]$_DFFE_PP_
+    end     u_mul_array.combine_carry[2][14]$_DFFE_PP_
+    group   clk (min), slack 5.0 ps
+    launch clock latency 209.8, data path 38.4 (end wire 0.7), capture clock latency 241.5 after the edge at 0.0, skew +31.7, uncertainty 10.0, common path -14.5, library 6.2 (ps)
+        0.0228    0.0014    0.2098 ^ u_mul_array.combine_sum[2][3]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_L)
+        4    3.6567    0.0205    0.0377    0.2475 v u_mul_array.combine_sum[2][3]$_DFFE_PP_/QN (SDFHx2_ASAP7_75t_L)
+        0.0206    0.0007    0.2482 v u_mul_array.combine_carry[2][14]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+
+A scan hop inside the array's combine registers: the capture branch is 31.7 ps later than the launch,
+and the hop holds no delay cell because it meets the 10 ps uncertainty with 5.0 ps to spare.
+
 A0, release 1.2 layout (commit 88226c1)
 ---------------------------------------
 
