@@ -2,8 +2,9 @@ Closure
 =======
 
 Two revisions of ``sce_slice`` are handed over. A0 is built by the flow from the RTL. B0 is a scripted
-ECO on A0's routed database that meets the B0 stepping's tighter hold and transition limits. Both are
-built and signed off by one ``make signoff``.
+ECO on A0's routed database that meets the B0 stepping's tighter hold and transition limits. A third
+layout, the speed grade ``sce_slice_9600``, is built by the flow from the same RTL with its define. All
+three are built and signed off by one ``make signoff``.
 
 A0
 --
@@ -189,7 +190,86 @@ Not checked
   extraction, one set of RC rules, static IR only.
 - The ECO's buffering for transition and its route retry were not needed on this A0. They have run
   only in trials at 100 ps and 90 ps limits and on a first route cut short (B0 ECO trial run record).
-- The 17% transition margin rests on one net of one layout, whose extraction difference was not
-  explained. The first B0 of release 1.2, at a 2% margin, failed sign-off on that net.
+- The 17% transition margin was set from one net of one layout. That net's difference is now traced to
+  the extraction's single layer of surroundings (transition correlation run record), under which the
+  margin that covers every B0 net above 80 ps would be 23.3%; the nets beyond 17% are south-edge M2
+  nets the flow reads at 65 to 73 ps, and sign-off reads B0's worst transition at 101.85 ps.
 - The ECO's 5 ps hold margin covers the flow's extraction on this layout (at most 3.1 ps optimistic at
   FF over the 1,000 worst ends, hold correlation run record).
+
+Speed grade 9600
+----------------
+
+Start
+~~~~~
+
+The grade is the RTL with ``SCE_GRADE_9600`` at 0.833 ns, in A0's die box and pins, at the B0
+stepping's hold uncertainty (10 ps) and transition limit (120 ps). The release RTL placed with the
+grade's constraints missed the period by 120.8 ps before setup repair, and a first run that sized its
+box from the synthesized area came out 0.81 um taller than A0's, over the grade's die goals. Sign-off's
+report of release 1.2's A0, read at 0.833 ns, had 455 register ends under zero.
+
+Violations and their causes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===================================================== ================================================
+class              cause                                                 fix
+================== ===================================================== ================================================
+setup at           wires and fan-outs ahead of the arithmetic: the       the pipeline changes of the plan's Speed grade
+placement          array's result valid across the die, the job          9600 section, under the define: -120.8 ps became
+                   register into the lanes, the result into the          -43.65 ps (one end; -22.8 ps on a trial merge)
+                   checkpoints, selects into the macro channels          (speed grade RTL run record)
+die box            the outline was sized from the synthesized area       A0's box as a setting of the level
+transition         a BUFx4f on 118 um of clock trunk (124.5 ps on        the trunk takes BUFx24; setup repair's own
+                   global routes); setup repair left two pins at 136 ps  misses repaired once more after it
+                   in the clock tree stage
+transition margin  one layer of surroundings read M7 under the M9        two layers in the grade's extraction, 11% margin
+                   straps and south-edge M2 light (ratio 1.303)          (ratio 1.112 on release 1.2, 1.019 on the grade)
+port buffer        setup repair removed ``rnd_ready``'s buffer           port buffers restored after each setup repair
+hold at SRAM       tuning on a row's mean left two macros 6 ps short     each macro tuned against its own channel flops,
+inputs                                                                   trim buffers ahead of the branch root
+================== ===================================================== ================================================
+
+Signed-off figures
+~~~~~~~~~~~~~~~~~~
+
+SIGNOFF PASS, 28 checks with signoff/sce_slice_9600.toml, both modes at SS, TT and FF, from the
+grade's sign-off run with ``--record`` on the layout of commit e2fd8f9 (figures in runs/signoff.csv):
+
+=================================== ==================================== =============================
+figure                              value                                limit
+=================================== ==================================== =============================
+setup slack, func SS                +50.5 ps (an ingest input)           0, 30 ps uncertainty
+hold slack, func FF and SS          +4.95 ps, +19.6 ps                   0, 10 ps uncertainty
+worst data transition               99.5 ps                              120 ps
+clock skew, ``make clock-skew``     local 17.0 / 11.9 ps, branches -7.7  30 / 20 ps, 10 ps, 40 ps
+                                    to +4.2 ps, spread 18.9 ps
+free-tree insertion at SS, OCV      327.9 ps, 29.7 ps on the worst       320 ps (plan's target)
+                                    setup pair
+SRAM clock lead at FF               41.9 ps at least, no hold cell on    40 ps
+                                    an SRAM input
+global route overflow               111 / 103 / 80 gcell edges, none     no edge beyond the reserve
+                                    beyond the reserve
+cells                               60,932 synthesized, 96,019 routed    100,000 planned
+die, utilization                    68,637 um2, 60.6% of the L           68,640 um2
+static IR drop                      VDD 2.40%, VSS 2.47%                 3%, 4.5 mW per macro
+power at the workload               156.7 mW, 8.1 mW in the clock
+pass cycles at NUM_MUL 3            133,953, 83,687 ns at four           160,000 and 84,400 ns
+                                    multipliers
+challenge to checkpoints            19 cycles worst (unit test)          21
+SLVT share, hold-cell area          15.6%, 0.51%                         32%, 10%
+=================================== ==================================== =============================
+
+The project's checks passed on the grade: the clock skew budget, four-state reset at 0.833 ns with the
+define, a shift through the eight scan chains of its netlist, SLVT share and hold-cell area, the
+floorplan check against A0's box, rows and pins, and the pin order.
+
+Not checked
+~~~~~~~~~~~
+
+- Placement before setup repair misses its -42 ps bar by 1.65 ps on one end, and the free tree's
+  insertion misses the plan's 320 ps target by 7.9 ps. Both are open.
+- The placement figures come from one run each; netlists a few registers apart placed single groups up
+  to 60 ps apart.
+- What holds for A0 holds for the grade: typical-only SRAM views, a sample of DRC windows, LVS without
+  device extraction, one set of RC rules, static IR only.

@@ -587,6 +587,37 @@ LEF has obstructions on M1 to M9, none in the notch and none on a pin's way to i
 west and notch pins follow the committed order. It fails on any miss. ``make pin-table`` checks the
 order of the A0 layout and rewrites the table above.
 
+Speed grade 9600
+----------------
+
+``sce_slice_9600`` drops into the same slot as ``sce_slice``: the same die box (297.32 x 230.85 um),
+notch, supply straps and pin positions, with the same ports and functions. Its views are built by
+``make views REVISION=sce_slice_9600`` into ``/var/cache/bowbells/views/sce_slice_9600``, with the same
+file names as A0's, because the block's cell is still named ``sce_slice``. A chip uses one grade or the
+other. What differs for an integrator:
+
+=============================== ========================================= =========================================
+figure                          sce_slice                                 sce_slice_9600
+=============================== ========================================= =========================================
+clk period                      0.937 ns                                  0.833 ns
+hold uncertainty                5 ps (B0 10 ps)                           10 ps at SS and FF
+data transition                 160 ps (B0 120 ps)                        120 ps
+ingest, round output budgets    470 ps in and out                         418 ps in and out
+challenge budget                330 ps in                                 293 ps in
+clk mean insertion, SS/TT/FF    327.2 / 252.2 / 213.2 ps                  328.0 / 261.0 / 226.3 ps
+pclk mean insertion, SS/TT/FF   74.8 / 58.0 / 49.7 ps                     76.2 / 59.0 / 50.4 ps
+power at sign-off's workload    137.0 mW                                  156.7 mW, 8.1 mW of it in the clock
+SRAM power for IR               4 mW per macro                            4.5 mW per macro
+static IR drop                  VDD 2.16%, VSS 2.41%                      VDD 2.40%, VSS 2.47%
+=============================== ========================================= =========================================
+
+- The APB budgets (4 ns on ``pclk``), the shift mode, the resets' lengths and the scan chains are the
+  same. The crossings' bounds inside the block follow the core period (0.833 ns).
+- The ingest handshake runs a clock behind the pins: ``rec_ready`` can also fall for one clock just
+  before a pass's last record when no record is offered (Interface, Passes).
+- The Liberty views carry the grade's own arcs and must not be mixed with A0's. The grade's figures
+  come from its sign-off run on the layout of commit e2fd8f9 (Closure, Speed grade 9600).
+
 Figures of the signed-off layouts
 ---------------------------------
 

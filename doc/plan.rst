@@ -588,6 +588,9 @@ The free tree's mean insertion at SS is 327 ps on release 1.2, and the 5% derate
 registers do not share cost its worst path about 28 ps, 3.4% of the grade's period. The same die and
 sink count set the tree's depth, so we hold the insertion at or under 320 ps at SS, which limits that
 cost to about 30 ps, and the clock tree record reports insertion, OCV cost and clock power against it.
+The signed-off grade reads 327.9 ps (``make clock-skew`` on sign-off's extraction), 7.9 ps over the
+target, with 29.7 ps of OCV on its worst setup pair and 8.1 mW of clock power at sign-off's workload.
+The BUFx24 trunk that its 120 ps limit needs adds to the insertion; the miss is open.
 
 The macro branch keeps its planned lead of 40 ps at FF on every macro. Release 1.2 left two suffix
 store macros at 34 ps, which took 78 hold cells at A0's 5 ps. At 10 ps the grade needs the full lead.
@@ -636,6 +639,11 @@ early selects), each with a scan inverter. Timing repair grows with the tighter 
 90,000 routed cells and about 12,500 um2 of cell area, which gives about 60% of the L-shaped core
 (58,500 um2). Sign-off's planned size is 100,000 cells; the grade stops for a look at the cell account
 (``scripts/cell_account.py``) if it routes above 95,000.
+
+The signed-off grade routes at 96,019 cells and 12,682 um2 (60.6% of the L-shaped core). The account
+gives 13,630 registers (1,322 more than A0), 32,022 timing buffers and inverters (about 10,000 more
+than A0) and 857 hold cells. Every class answers the clock or a limit, as in A0, so no repair was
+turned off; the estimate missed the timing repair that a 0.833 ns clock draws on the same wires.
 
 Status
 ------
