@@ -18,7 +18,7 @@ the part that two registers do not share cost the worst path about 30 ps.
 =================================== ================== ================== ==================
 figure                              A0, release 1.2    grade              target
 =================================== ================== ================== ==================
-free-tree insertion at SS           327.1 ps           327.9 ps           320 ps
+free-tree insertion at SS           327.2 ps           327.9 ps           320 ps
 OCV on the worst setup pair         about 28 ps        29.7 ps            about 30 ps
 gated branches against the free     -4.7 to +8.0 ps    -7.7 to +4.2 ps    10 ps
 tree, SS
