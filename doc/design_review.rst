@@ -152,20 +152,20 @@ I5      the flow sized the grade's die from its synthesized area:    serious  th
 I6      IR drop scaled by the clock alone (2.7%); scaled by power    serious  drop measured at the grade's first routed layout by sign-    sign-off ``ir`` on the grade
         (macros 72 mW, logic 93 mW) it is 2.9%, and 3.06% where the           off's analysis; denser straps over the band above 2.8%
         worst spot follows the logic
-I7      the challenge table was one clock high: counted from the     minor    table recounted from the RTL with its convention stated      directed count; assertion in
-        sampling edge to the checkpoint load, the release path is             (grade path 18/16/16/14, worst 19/17/17/15)                  ``sce_prefix`` at NUM_MUL 3 to 6
-        17/15/15/13 and its worst case 20/17/17/14
-I8      the hold-off as worded never starts for a challenge at its   minor    hold-off from a taken beat or the open window and from the   bench ``challenge_timing``; the assertion
-        beat's edge, so a job loaded two clocks later delays the              input flop, held until the checkpoint job is taken           with free lower-priority requests
-        checkpoint job by 3 at NUM_MUL 3
-I9      a request raised from the accepted challenge is issued again minor    the request counter loads the products less the one taken in assertion: checkpoint jobs taken equal
-        by the counter's old load, so an EQ y challenge issues three          that clock                                                   results expected
-        jobs and ``ck_busy`` sticks
+I7      the challenge table was one clock high: counted from the     minor    table recounted from the RTL with its convention stated      ``make unit``: worst cases measured at
+        sampling edge to the checkpoint load, the release path is             (grade path 18/16/16/14, worst 19/16/16/14 with the hold)    NUM_MUL 3 to 6 for both levels equal the
+        17/15/15/13 and its worst case 20/17/17/14                                                                                         table
+I8      the hold-off as worded never starts for a challenge at its   minor    the hold starts from the challenge's input flop and lasts    ``make unit`` with lower-priority jobs at
+        beat's edge, so a job loaded two clocks later delays the              while its transport register holds it, whatever the window   every offset; a copy without the hold
+        checkpoint job by 3 at NUM_MUL 3                                                                                                   reaches 21 and fails
+I9      a request raised from the accepted challenge is issued again minor    the request counter loads the products less the one taken in ``make unit`` counts checkpoint jobs and
+        by the counter's old load, so an EQ y challenge issues three          that clock                                                   results per challenge; a copy with the old
+        jobs and ``ck_busy`` sticks                                                                                                        load fails
 I10     with a two-clock update the bound's assertion, fired on the  minor    assertion on the clock that loads the checkpoint register    mutants on the grade's RTL
         result's arrival, passes a 22-cycle update
-I11     scan-hop hold at FF: an SLVT scan flop gives about 30 ps     minor    budget restated; hold repair pads hops inside a branch too,  hold cells on scan inputs by hop kind in
-        from clock to SI, which leaves about 9 ps with the 10 ps              and the record counts them                                   the grade's run record
-        uncertainty and the 5 ps margin, not 22
+I11     scan-hop hold at FF: an SLVT scan flop gives about 30 ps     minor    budget restated; hold repair pads hops inside a branch too,  ``make clock-skew`` on the grade: 75 delay
+        from clock to SI, which leaves about 9 ps with the 10 ps              and the record counts them                                   cells on hops within a branch, none
+        uncertainty and the 5 ps margin, not 22                                                                                            between
 I12     the pass-time headroom was given as 1,254 cycles; at NUM_MUL minor    headroom corrected to 1,646 cycles at NUM_MUL 3, the grade's bench ``workload`` pass_cycles on the
         3 it is 1,646, and at NUM_MUL 4 and 6 the grade's extra               lane count; the cost at 4 and 6 stated                       grade at NUM_MUL 3 to 6
         latency costs 2,155 and 3,353 cycles through fixed in-flight
