@@ -8,7 +8,7 @@ of release 1.0 against the B0 stepping: A0 built to B0's hold margin and an ECO 
 run. The H rows are the margins that release 1.1's clock tree and flow gave away: skew between gated
 branches, scan hops between branches, the flow's extraction against sign-off's, and an ECO repair path
 that had not run. The I rows are the findings of the review of release 1.2 and of the review of the
-speed grade's plan section, made by a reviewer who did not write it. Each row gives the failing case,
+speed grade's plan section, made apart from its writing. Each row gives the failing case,
 its severity, the change or the reason for none, and the run that covers it. Bench runs are named by
 their ``+test`` plusarg.
 

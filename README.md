@@ -147,8 +147,8 @@ Closed:
   floorplan check and the pin order check. Each was seen to fail on a broken copy (the clock skew
   report on release 1.1's layout and on tables without their power report), and all pass on both
   layouts.
-- The speed grade `sce_slice_9600`: its plan section, reviewed by a reviewer who did not write it (rows
-  I5 to I13); its RTL configuration under `SCE_GRADE_9600` (four-stage lanes, a checkpoint result
+- The speed grade `sce_slice_9600`: its plan section, reviewed apart from its writing (rows I5 to
+  I13); its RTL configuration under `SCE_GRADE_9600` (four-stage lanes, a checkpoint result
   register, a hold on lower-priority jobs while a challenge is captured, registered result valids,
   addends, requests and selects in the builder and round accumulator, and an ingest handshake a clock
   behind the pins), with A0's synthesized netlist unchanged; its layout in A0's box and pins with its
