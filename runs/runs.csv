@@ -45,3 +45,4 @@ a0_each_macro_trial,final,46.12,0,5.93,,,,"A0 placement with per-macro SRAM tuni
 grade_rtl_mul,placement,7.10,,,,,,"array and prefix pipeline (lane operand registers, checkpoint result register, hold on lower-priority jobs): -189.0 before setup repair, all of it in cycle store to builder paths"
 grade_rtl_merged,placement,13.45,,,,,,"array, prefix, builder, stores, ingest and round accumulator changes together (try-merge of 0cea374 and d54752a): -22.79 before setup repair, 62,019 synthesized cells, 13,628 registers"
 grade_rtl_merged,final,40.05,0,5.22,148,0,,"same RTL to GDS: clock tree +26.63, global route +31.80 (overflow 198/190/148, none beyond the reserve), macro leads 35.3 to 46.4 ps; trial sign-off: rtl check could not map the builder's per-lane addend array"
+release_1_3,final,,,,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone of e2fd8f9 in 111 minutes: SIGNOFF PASS for A0 (29), the grade (29) and B0 (30) with the project's checks; A0 and B0 DEFs as in release 1.2, the grade's as its record run; make views 72 checks"

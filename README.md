@@ -44,7 +44,11 @@ Release 1.3 adds the speed grade `sce_slice_9600` as a third layout beside A0 an
 release 1.2 (the same final DEFs). The grade is the RTL with `SCE_GRADE_9600` defined, closed at
 0.833 ns with 10 ps of hold uncertainty and a 120 ps transition limit in A0's die box and pin
 positions; `make LEVEL=sce_slice_9600` builds it, and its views come from `make views
-REVISION=sce_slice_9600`. Its release run from a clean clone is recorded in runs/release_1_3.rst.
+REVISION=sce_slice_9600`. Release 1.3 is commit e2fd8f9. From a clean clone of it,
+`make signoff SIGNOFF_FLAGS=--release` built and signed off the three layouts with the release bars in
+111 minutes: SIGNOFF PASS for A0 (29 checks), the grade (29 checks) and B0 (30 checks), with the
+project's checks passing on each, A0's and B0's final DEFs the same files as in release 1.2, and
+`make views` built the views of all three (72 checks passed; runs/release_1_3.rst).
 
 The views are built outside the checkout and are not committed. doc/integration.rst has what an
 integrator needs, and doc/closure.rst the closure of each revision.
