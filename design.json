@@ -15,6 +15,7 @@
     "rtl/sce_prefix.sv",
     "rtl/sce_round_acc.sv",
     "rtl/sce_sequencer.sv",
+    "rtl/sce_revision.sv",
     "rtl/sce_apb_regs.sv",
     "rtl/sce_apb_bridge.sv",
     "rtl/sce_slice.sv"

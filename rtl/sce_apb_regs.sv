@@ -1,6 +1,7 @@
 // Control and status registers in the core clock domain.
 module sce_apb_regs #(
-  parameter int NUM_MUL = 4
+  parameter int NUM_MUL = 4,
+  parameter logic [7:0] REVISION = 8'h01   // ID[15:8], counts revisions of function
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -38,7 +39,18 @@ module sce_apb_regs #(
   localparam logic [9:0] ADDR_STATUS = 10'h003;
   localparam logic [9:0] ADDR_ERROR = 10'h004;
   localparam logic [9:0] ADDR_PASS_COUNT = 10'h005;
-  localparam logic [31:0] ID_VALUE = {16'h5CE5, 8'h01, 8'(NUM_MUL)};
+
+  // ID, with the revision byte from kept tie cells
+  logic [7:0]  revision;
+  logic [31:0] id_value;
+
+  sce_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign id_value = {16'h5CE5, revision, 8'(NUM_MUL)};
 
   // REGISTERS
   logic [2:0]  config_table;
@@ -79,7 +91,7 @@ module sce_apb_regs #(
     end else begin
       case (word)
         ADDR_ID: begin
-          access_rdata = ID_VALUE;
+          access_rdata = id_value;
           access_error = access_write;
         end
         ADDR_CONFIG: begin

@@ -18,7 +18,7 @@ else
     runs+=("+test=$test")
   done
 fi
-cells=${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells="${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 period_ns=${PERIOD_NS:-$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file" 2>/dev/null || echo 0.937)}
 
 # BUILD AND RUN
@@ -34,7 +34,7 @@ for num_mul in ${NUM_MUL_VALUES:-4 5 6}; do
   bench_files="tb/sce_tb_pkg.sv tb/fakeram_256x128.sv $out/sce_slice_tb.sv"
 
   verilator --binary --timing -Wno-fatal --build-jobs 4 --threads 1 --top-module sce_slice_tb \
-    -Mdir "$out/obj" "${defines[@]}" $rtl_files "$cells" $bench_files > "$out/build.log" 2>&1
+    -Mdir "$out/obj" "${defines[@]}" $rtl_files $cells $bench_files > "$out/build.log" 2>&1
 
   for args in "${runs[@]}"; do
     name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
