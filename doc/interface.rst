@@ -99,7 +99,7 @@ to the clk domain and back. ``apb_pprot`` is not decoded. Reads of unused bits r
 ========= ============ ====== =========================================================================
 offset    name         access fields
 ========= ============ ====== =========================================================================
-0x000     ID           RO     [31:16] 0x5CE5, [15:8] 0x01 revision, [7:0] number of multiplier lanes
+0x000     ID           RO     [31:16] 0x5CE5, [15:8] revision, [7:0] number of multiplier lanes
 0x004     CONFIG       RW     [2:0] TABLE, [7:4] PHASES_M1, [26:16] RECORDS
 0x008     COMMAND      WO     [0] START, reads as 0
 0x00C     STATUS       RO     [0] SLOT_FULL, [1] INGEST, [2] BUILD, [3] ROUNDS, [4] WAIT_CHALLENGE
@@ -107,6 +107,8 @@ offset    name         access fields
 0x014     PASS_COUNT   RO     [31:0] claim beats taken since the core reset, wrapping
 ========= ============ ====== =========================================================================
 
+- ``ID.REVISION`` counts revisions of function. It reads 0x01 in ``sce_slice`` (A0 and B0) and in
+  ``sce_slice_9600``, and 0x02 in revision B1.
 - ``CONFIG.TABLE`` is 0 AND, 1 OR, 2 XOR, 3 EQ, 4 LTU. ``PHASES_M1`` is the phase count less one (P = 1
   to 16). ``RECORDS`` is N (1 to 1,024). The reset value is AND, 16 phases, 1,024 records (0x0400_00F0).
 - ``CONFIG`` is a staging register. Writing it never changes a committed or running pass.
@@ -180,3 +182,54 @@ Scan is inserted after synthesis. In the ``shift`` mode both clocks run at 100 M
 ``test_mode`` at 1. There are eight chains: chains 0 to 6 hold clk flip-flops and chain 7 holds pclk
 flip-flops. The scan flip-flops have only an inverted output, so a chain may invert the pattern. No chain
 ends on a synchronizer's first stage. ``scan_out`` carries no function in the ``func`` mode.
+
+Revision B1
+-----------
+
+Revision B1 is a metal-only stepping of B0. It keeps every port, timing figure and rule of this document
+except the three below, which are what software and a testbench see change.
+
+========= ===================== ======================================================
+register  field                 B1
+========= ===================== ======================================================
+ID        [15:8] REVISION       0x02
+ERROR     [2] CHAL_UNEXPECTED   set only while a pass is in its round phase (below)
+ERROR     [3]                   reserved, reads 0, writes ignored
+ERROR     [4] START_REJECTED    new, RW1C: set when the core refuses a START (below)
+========= ===================== ======================================================
+
+``ERROR.CHAL_UNEXPECTED`` in B1:
+
+- A challenge outside the window sets the bit only if the slice has a pass in its round phase at the
+  edge that samples ``chal_valid`` high. A slice with no pass in its rounds ignores the challenges that
+  the top broadcasts for other slices and leaves the bit clear.
+- The round phase of a pass ends at the edge at which its claim beat is taken. A challenge sampled at an
+  edge before that one, including any while the claim beat waits for ``rnd_ready``, sets the bit. A
+  challenge sampled at that edge or later does not, until the next pass's round phase begins.
+- The round phase begins when ``STATUS.ROUNDS`` rises, some clocks before the pass offers its first
+  round beat. No port shows that edge, so the outcome for a challenge sampled after ``ROUNDS`` rises
+  (or while it is about to rise) and before the first round beat is offered is free: a testbench may
+  accept either. From the first round beat being offered until the claim beat is taken the bit is set
+  as in ``sce_slice``.
+- A challenge in the window is accepted as before and never sets the bit. ``CHAL_NONCANONICAL`` is
+  unchanged.
+- While one pass is in its round phase the next may be taking records or building. A challenge outside
+  the window then sets the bit because of the pass in its rounds.
+
+``ERROR.START_REJECTED`` in B1:
+
+- The bit is set when the core refuses an aligned ``COMMAND`` write with ``apb_pstrb[0]`` and
+  ``apb_pwdata[0]`` set, because the slot is full or ``CONFIG`` is invalid (the two cases that end with
+  PSLVERR in the Registers section). It is set before the write's PSLVERR is returned, so any later
+  read of ``ERROR`` sees it.
+- It is cleared by a write of ``ERROR`` with ``apb_pstrb[0]`` and ``apb_pwdata[4]`` set, alone or with
+  other bits, and by the core reset. The APB reset leaves it as it is. A set and a clear cannot come in
+  the same clock, since both arrive one access at a time through the bridge.
+- Accesses that the bridge refuses while the core is in reset, or within 4 pclk cycles after the core
+  reset ends, never reach the core and leave the bit clear, although they end with PSLVERR. After a core
+  reset, software confirms a commit through ``STATUS.SLOT_FULL`` or ``STATUS.INGEST``.
+- Writes that commit nothing leave the bit as it is: a misaligned ``COMMAND`` write (PSLVERR, as any
+  misaligned access), and a ``COMMAND`` write without ``apb_pstrb[0]`` or without ``apb_pwdata[0]``.
+  A committed START leaves it as it is.
+- ``ERROR`` reads as ``{27'd0, START_REJECTED, 1'b0, CHAL_UNEXPECTED, CHAL_NONCANONICAL,
+  WEIGHT_NONCANONICAL}``.
