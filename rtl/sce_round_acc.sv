@@ -916,13 +916,45 @@ module sce_round_acc
   assign fold_mode_lane_out = fold_lane_pipe[1];
   assign fold_diff_out = fold_diff_pipe[1];
 
+`ifdef SCE_GRADE_9600
+  // A restarting lane-1 value's run write is registered from the fold's first stage, since the suffix
+  // store request that it selects stands across the band.
+  logic        lane1_restart_write;
+  logic        run_open1_next;
+
+  assign run_open1_next = !(rst || lane_reset) && (lane_valid[1] || (!lane_flush && run_open[1]));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane1_restart_write <= 1'b0;
+    end else begin
+      lane1_restart_write <= fold_valid && fold_lane_pipe[0] && fold_restart && run_open1_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (lane1_restart_write == (lane_valid[1] && run_open[1] && run_restart[1]))
+        else $error("round accumulator: registered lane-1 run write differs from its decode");
+    end
+  end
+
+`endif
   assign lane0_operand = wr_weights.lane0 ? wr_data : '0;
 
   for (genvar j = 0; j < 2; j++) begin : g_lane
     logic  lane_clk;
     qm31_t sum;
 
+`ifdef SCE_GRADE_9600
+    if (j == 1) begin : g_registered
+      assign run_write[j] = lane1_restart_write || (lane_flush && run_open[j]);
+    end else begin : g_decoded
+      assign run_write[j] = (lane_valid[j] && run_open[j] && run_restart[j]) || (lane_flush && run_open[j]);
+    end
+`else
     assign run_write[j] = (lane_valid[j] && run_open[j] && run_restart[j]) || (lane_flush && run_open[j]);
+`endif
 
     sce_clock_gate u_gate (
       .clk         (clk),
