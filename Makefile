@@ -81,7 +81,7 @@ $(RESULTS_DIR)/3_pdn.odb: $(RESULTS_DIR)/2_floorplan.odb flow/setup.tcl flow/pdn
 
 # PLACEMENT
 place: $(RESULTS_DIR)/4_place.odb
-$(RESULTS_DIR)/4_place.odb: $(RESULTS_DIR)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+$(RESULTS_DIR)/4_place.odb: $(RESULTS_DIR)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 	@mkdir -p $(LOGS_DIR)
 	$(call place_route,place)
 
@@ -92,13 +92,15 @@ $(RESULTS_DIR)/5_detail_place.odb: $(RESULTS_DIR)/4_place.odb flow/setup.tcl flo
 
 # EQUIVALENCE
 # The placed netlist has scan. Its scan outputs are taken off a copy, as they are off the reference, and
-# scan_en is held low. The checker refuses paths through links, so it runs in the real folder.
+# scan_en is held low. The spare cells, which the RTL lacks and nothing reads in the function, are taken
+# off the copy as well. The checker refuses paths through links, so it runs in the real folder.
 EQUIV_DIR = $(abspath $(realpath $(RESULTS_DIR)))/equiv
 equiv: $(RESULTS_DIR)/5_detail_place.odb
 	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist
+	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist $(EQUIV_DIR)/scan
 	python3 scripts/remove_ports.py $(reference_words) $(EQUIV_DIR)/reference/sce_slice.v scan_out
-	python3 scripts/remove_ports.py $(RESULTS_DIR)/5_detail_place.v $(EQUIV_DIR)/netlist/sce_slice.v scan_out
+	python3 scripts/remove_ports.py $(RESULTS_DIR)/5_detail_place.v $(EQUIV_DIR)/scan/sce_slice.v scan_out
+	python3 scripts/remove_spares.py $(EQUIV_DIR)/scan/sce_slice.v $(EQUIV_DIR)/netlist/sce_slice.v
 	$(call equivalence_job,$(LIB_FILES)) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(call equivalence,job.yaml,$(abspath $(LOGS_DIR))/equivalence.log)
 

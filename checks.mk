@@ -9,6 +9,18 @@ HOLD_PREFIX ?= hold
 cell-check:
 	python3 scripts/check_cells.py $(LAYOUT) --lef $(SC_LEF) $(ADDITIONAL_LEFS) $(foreach prefix,$(HOLD_PREFIX),--hold-prefix $(prefix))
 
+# SPARE CELLS
+# The spare islands, the revision ties and their partners of a placed or routed layout, against the
+# island list that the placement stage wrote. The picture draws A0's islands over its cells.
+SPARE_LIST ?= $(REPORTS_DIR)/4_spares.rpt
+SPARES_PICTURE ?= $(if $(filter sce_slice,$(LEVEL)),doc/images/sce_slice_spares.png,$(RESULTS_DIR)/sce_slice_spares.png)
+spare-check:
+	python3 scripts/check_spares.py $(LAYOUT) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --islands $(SPARE_LIST)
+
+spares_picture:
+	python3 scripts/check_spares.py $(LAYOUT) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --islands $(SPARE_LIST) \
+	  --picture $(SPARES_PICTURE)
+
 # RESET X CHECK
 XCHECK_FILES = $(RTL_FILES) tb/fakeram_256x128.sv -f tests/unit/asap7_cells.f tests/reset_xcheck_tb.sv
 xcheck:
@@ -29,4 +41,4 @@ scan-check:
 	$(call netlist_sim,$(SCAN_FILES),scan_shift_tb,$(SCAN_DIR)/sim.log); status=$$?; \
 	  grep -E '^chain [0-9]+:|SCAN' $(SCAN_DIR)/sim.log; exit $$status
 
-.PHONY: cell-check xcheck scan-check
+.PHONY: cell-check spare-check spares_picture xcheck scan-check

@@ -35,6 +35,11 @@ puts [format "placement density %.2f: cells %.1f um2 over %.1f um2 of rows" $den
 # The chains are stitched by where their flops land, so a plain placement comes first.
 global_placement -density $density -skip_io
 
+# SPARE CELLS
+# The spare islands and the revision ties take fixed places before the chains are stitched, so that
+# the spare flops join the chains of their clocks.
+source flow/spares.tcl
+
 source flow/scan_stitch.tcl
 
 # TIMING-DRIVEN PLACEMENT

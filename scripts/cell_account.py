@@ -17,7 +17,8 @@ STAGES = [
 ]
 
 # CLASSES
-# Cells count toward the total, physical cells only toward the total with taps and fill, macros never.
+# The design's own cells count toward the standard cells. Spare cells, taps and fill count only toward the
+# last total, macros never.
 CLASSES = [
     ("registers", "cell"),
     ("clock gates", "cell"),
@@ -34,6 +35,7 @@ CLASSES = [
     ("port buffers", "cell"),
     ("clock tree buffers", "cell"),
     ("hold cells", "cell"),
+    ("spare cells", "spare"),
     ("taps and endcaps", "physical"),
     ("fill cells", "physical"),
     ("decap cells", "physical"),
@@ -51,8 +53,10 @@ FAMILIES = [
     ("decap", re.compile(r"^DECAP")),
 ]
 
-# Names given by synthesis and by each step of the layout flow.
+# Names given by synthesis and by each step of the layout flow. Spare islands and the revision ties'
+# partners are named spare_<island>_<cell>.
 ORIGINS = [
+    ("spare", re.compile(r"^spare_\w+$")),
     ("synthesis", re.compile(r"^_\d+_$")),
     ("timing", re.compile(r"^rebuffer\d+$")),
     ("design repair", re.compile(r"^load_slew\d+$")),
@@ -243,7 +247,9 @@ def classify(stage, on_flop):
         plain = name.replace("\\", "")
         origin = next((label for label, pattern in ORIGINS if pattern.match(plain)), None)
         label = None
-        if kind == "macro":
+        if origin == "spare" and kind != "macro":
+            label = "spare cells"
+        elif kind == "macro":
             label = "SRAM macros"
         elif kind == "register":
             label = "registers"
@@ -373,14 +379,15 @@ def main():
         sys.exit("\n".join(failures))
 
     # TOTALS
-    rows = [label for label, _ in CLASSES]
-    kind_of = dict(CLASSES)
+    # The spare cells stand on their own line below the design's total.
+    rows = [label for label, kind in CLASSES if kind == "cell"]
     for stage in wanted:
         for table in (counts[stage], areas[stage]):
-            table["standard cells"] = sum(table[label] for label in rows if kind_of[label] == "cell")
-            table["with taps and fill"] = table["standard cells"] + sum(
-                table[label] for label in rows if kind_of[label] == "physical")
-    rows += ["standard cells", "with taps and fill"]
+            table["standard cells"] = sum(table[label] for label in rows)
+            table["with spares, taps and fill"] = table["standard cells"] + sum(
+                table[label] for label, kind in CLASSES if kind in ("spare", "physical"))
+    rows += ["standard cells"] + [label for label, kind in CLASSES if kind == "spare"]
+    rows += [label for label, kind in CLASSES if kind == "physical"] + ["with spares, taps and fill"]
 
     # REPORT
     header = ["class"] + wanted

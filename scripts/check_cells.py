@@ -7,8 +7,10 @@ import sys
 SLVT_LIMIT_PCT = 32.0
 HOLD_LIMIT_PCT = 10.0
 
-# Fill, decap and tap cells (SPACER, WELLTAP) and macros (BLOCK) carry no logic and are left out.
+# Fill, decap and tap cells (SPACER, WELLTAP) and macros (BLOCK) carry no logic and are left out. Spare
+# cells, named spare_<island>_<cell>, are counted on a line of their own, apart from the function's.
 COUNTED_CLASSES = {"CORE", "CORE TIEHIGH", "CORE TIELOW"}
+SPARE = re.compile(r"^spare_\w+$")
 
 
 def read_lef(path, masters):
@@ -78,6 +80,8 @@ def main():
     cell_area = 0.0
     hold_count = 0
     hold_area = 0.0
+    spare_count = 0
+    spare_area = 0.0
     unknown = set()
     for name, master in reader(args.layout):
         if master not in masters:
@@ -86,6 +90,10 @@ def main():
         if masters[master]["class"] not in COUNTED_CLASSES:
             continue
         area = masters[master]["area"]
+        if SPARE.match(name.replace("\\", "")):
+            spare_count += 1
+            spare_area += area
+            continue
         counted += 1
         cell_area += area
         if master.endswith("_SL"):
@@ -113,6 +121,8 @@ def main():
         failures += not ok
     print("      hold cells are named %s%s" % (" or ".join(p + "*" for p in prefixes),
           "".join(" or are " + pattern for pattern in args.hold_master)))
+    print("      spare cells, left out above: %d, %.1f um2 (%.2f%% of the function's cells, %.2f%% of their area)"
+          % (spare_count, spare_area, 100.0 * spare_count / counted, 100.0 * spare_area / cell_area))
     sys.exit(1 if failures else 0)
 
 

@@ -185,18 +185,26 @@ if {$reference ne ""} {
 }
 
 # UTILIZATION
+# Spare cells, named spare_<island>_<cell>, are reported apart.
 set used 0.0
+set spare_used 0.0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  set used [expr {$used + [micron [$box getDX]] * [micron [$box getDY]]}]
+  set area [expr {[micron [$box getDX]] * [micron [$box getDY]]}]
+  set used [expr {$used + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_used [expr {$spare_used + $area}]
+  }
 }
 set utilization [expr {100.0 * $used / $core_area}]
+set without_spares [expr {100.0 * ($used - $spare_used) / $core_area}]
+set spare_text [format "%.2f%% without the %.1f um2 of spare cells" $without_spares $spare_used]
 if {$reference ne ""} {
-  note utilization [format "%.2f%% of the L-shaped core in the fixed die box at the %s stage" $utilization $stage]
+  note utilization [format "%.2f%% of the L-shaped core in the fixed die box at the %s stage, %s" $utilization $stage $spare_text]
 } elseif {$stage eq "floorplan"} {
   verdict utilization [expr {abs($utilization - 53.0) <= 1.0}] [format "%.2f%% of the L-shaped core (53 +- 1)" $utilization]
 } else {
-  verdict utilization 1 [format "%.2f%% of the L-shaped core after scan and repair" $utilization]
+  verdict utilization 1 [format "%.2f%% of the L-shaped core after scan and repair, %s" $utilization $spare_text]
 }
 
 # MACROS
@@ -323,11 +331,12 @@ if {$stage eq "floorplan"} {
 }
 
 # THRESHOLD VOLTAGES
+# The share is the function's, without the spare cells.
 set counted 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match spare_* [$inst getName]]} {
     continue
   }
   incr counted
