@@ -22,12 +22,12 @@ if {[info exists ::env(ECO_TRIAL_SLEW_LIMIT)]} {
 # Hold is repaired to the flow's shared margin of 5 ps (flow/corners.tcl) over B0's 10 ps uncertainty,
 # since the ECO reads the same extraction as A0's stages: on release 1.1 it read up to 4.75 ps more hold
 # slack than sign-off's on the 1,000 worst ends (extraction correlation run record). Transition is
-# repaired to 17% under the limit, the margin that release 1.2's B0 was built and signed off with. On
-# the extraction at two layers of surroundings 11% covers every data net over 80 ps (transition
-# correlation run record), and 17% is kept until B0 is built again. Delay cells are
+# repaired to 11% under the limit: on the extraction at two layers of surroundings, which A0 and the ECO
+# now use, sign-off read every data net over 80 ps at most 1.112 times the flow (transition correlation
+# run record). Delay cells are
 # lengthened only where setup keeps 10 ps. A cell that exists moves at most 2 um, and a new delay cell
 # stands within 2 um of the pin that it drives.
-set slew_margin_pct 17
+set slew_margin_pct 11
 set setup_margin 10
 set max_move_um 2
 set hold_options {}

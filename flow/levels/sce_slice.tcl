@@ -21,7 +21,7 @@ set frozen_transition 120
 set transition_margin 0.0
 
 # EXTRACTION
-# A0's stages count one metal layer of surroundings, as when A0 and B0 were signed off, so that their
-# databases stay as released. Two layers read closer to sign-off (transition correlation run record),
-# and sign-off itself measured B0's worst transition at 101.85 ps with A0's, so B0 is not at risk.
-set extraction_depth 1
+# Two metal layers of surroundings, the smallest depth that reaches the M9 straps over M7 and the M2 along
+# the south edge (transition correlation run record). At one layer sign-off read nets up to 1.30 times
+# the flow; at two, 1.112.
+set extraction_depth 2
