@@ -127,3 +127,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # The same bound applies from pclk into clk, for the request toggle, write data and address.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# In the merged mode scan_en, timed from clk, would meet the bound above at the pclk flops' scan
+# enables, although it changes only between shift and capture. It takes the shift period there instead,
+# as its multicycle gives it at the clk flops. The func and shift modes hold scan_en constant.
+if {$sdc_mode eq "merged"} {
+  set_max_delay $shift_period -from [get_ports scan_en] -to [get_clocks pclk]
+}

@@ -42,6 +42,11 @@ set tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
   set tree_options $::env(CTS_ARGS)
 }
+# A level may bound the wire between two cells of the tree (tree_buffer_distance, um), where one net of
+# the tree would otherwise run far enough to break the transition limit on global routes.
+if {[info exists tree_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $tree_buffer_distance
+}
 
 # FREE TREE AIM
 # The builder balances the gated branches against the free tree on placement estimates, but routing

@@ -8,6 +8,9 @@ set die_box {297.324 230.85}
 # 120 ps on global routes. With 10 ps of hold uncertainty every SRAM needs the whole lead, so each macro
 # is measured against its own channel flops and the row is tuned on the smallest lead.
 set trunk_buffer BUFx24_ASAP7_75t_SL
+# With the spare islands in, one gated branch's first net ran from its BUFx24 to loads 95 um away and
+# read 129.6 ps on global routes. A bound of 60 um between tree cells buffers such runs.
+set tree_buffer_distance 60
 set macro_lead 40.0
 set macro_tuning each_macro
 
