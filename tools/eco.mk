@@ -20,3 +20,16 @@ export ECO_HOLD_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
 ifdef ECO_TRIAL_RETRY
 export ECO_FIRST_ROUTE_ARGS = -droute_end_iter 1 -quick
 endif
+
+# HELD ROUTE
+# A metal-only revision routes its changed nets in a scratch layout in which every other net is special
+# wiring, and the router reads the held wiring once more to show that it took it as the patched DEF has
+# it. No timing is loaded, so global routing says that it routes without (GRT-0300, GRT-0301), and the
+# router does not apply the density rules, as in the flow (DRT-9890).
+held_session = laypnr -threads $(THREADS) -no_init -no_splash --no-guess --allow GRT-0300,GRT-0301,DRT-9890 \
+  -exit eco/$(1).tcl > $(2) 2>&1
+
+# B1 PATCH
+# The patch stage only rewires spares on B0's database, so it loads no timing and routes nothing.
+b1_patch_stage = laypnr -threads $(THREADS) -no_init -no_splash --run-record $(1).json --no-guess \
+  -exit eco/b1.tcl > $(1).log 2>&1
