@@ -151,4 +151,6 @@ congestion_picture: $(RESULTS_DIR)/7_grt.odb scripts/congestion_picture.py
 .PHONY: picture congestion_picture
 include checks.mk
 include eco/b0.mk
+include eco/b1_source.mk
+include eco/b1.mk
 include handoff.mk

@@ -3,8 +3,8 @@ include tools/views.mk
 # HAND-OFF VIEWS
 # Each revision's views go to a folder of their own outside the checkout. The final DEF stands for the
 # layout, so the views follow whatever layout the flow left and never ask make to rebuild it. The 1.2 GHz
-# grade is handed off as a revision of its own, sce_slice_9600.
-REVISION ?= a0 b0 sce_slice_9600
+# grade is handed off as a revision of its own, sce_slice_9600. B1 is B0's metal-only stepping.
+REVISION ?= a0 b0 sce_slice_9600 b1
 VIEWS_ROOT ?= /var/cache/bowbells/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
@@ -13,9 +13,11 @@ VIEWS_LIB_MODE = func
 VIEWS_LAYOUT_a0 = $(A0_RESULTS_DIR)/final/sce_slice
 VIEWS_LAYOUT_b0 = build/b0/final/sce_slice_b0
 VIEWS_LAYOUT_sce_slice_9600 = $(GRADE_RESULTS_DIR)/final/sce_slice
+VIEWS_LAYOUT_b1 = build/b1/final/sce_slice_b1
 VIEWS_SDC_a0 = constraints/sce_slice.sdc
 VIEWS_SDC_b0 ?= $(B0_SDC)
 VIEWS_SDC_sce_slice_9600 = constraints/sce_slice_9600.sdc
+VIEWS_SDC_b1 ?= $(B0_SDC)
 
 ifneq ($(and $(VIEWS_DIR),$(word 2,$(REVISION))),)
 $(error VIEWS_DIR holds one revision's views, and REVISION is $(REVISION))
@@ -33,9 +35,6 @@ define revision_views
 views_dir_$(1) = $$(or $$(VIEWS_DIR),$$(VIEWS_ROOT)/$(1))
 views_files_$(1) = $$(addprefix $$(views_dir_$(1))/sce_slice,.gds .lef .v \
   $$(foreach corner,$$(VIEWS_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$$(VIEWS_MODES),_$$(mode).sdc))
-
-$$(VIEWS_LAYOUT_$(1)).def:
-	@echo "views: no $(1) layout at $$@" >&2; exit 1
 
 $$(views_dir_$(1))/sce_slice.gds: $$(VIEWS_LAYOUT_$(1)).def
 	@mkdir -p $$(@D)
@@ -76,6 +75,14 @@ views-$(1): $$(views_files_$(1))
 .PHONY: views-$(1)
 endef
 $(foreach revision,$(REVISION),$(eval $(call revision_views,$(revision))))
+
+# A missing layout stops the views instead of being built. B1's final DEF has its own rule in eco/b1.mk,
+# whose inputs make checks in turn.
+define missing_layout
+$$(VIEWS_LAYOUT_$(1)).def:
+	@echo "views: no $(1) layout at $$@" >&2; exit 1
+endef
+$(foreach revision,$(filter-out b1,$(REVISION)),$(eval $(call missing_layout,$(revision))))
 
 views: $(addprefix views-,$(REVISION))
 

@@ -27,9 +27,10 @@ bench-num-mul:
 	DESIGN_FILE=$(DESIGN_FILE) bash scripts/bench_num_mul.sh
 
 # CONTINUOUS INTEGRATION
-# A0 and the grade are checked alike, side by side in CI_LANES lanes. A0's floorplan comes first,
-# because the grade's floorplan check compares against it.
-CI_LANES ?= 2
+# A0 and the grade are checked alike, side by side, with B1's lock, design and patched bench in a third
+# lane; B1's coverage and mutants run in make signoff. A0's floorplan comes first, because the grade's
+# floorplan check compares against it.
+CI_LANES ?= 3
 ci-level:
 	$(MAKE) function-ci
 	$(MAKE) bench-num-mul
@@ -40,7 +41,7 @@ ci-level:
 
 ci:
 	$(MAKE) -j $(CI_LANES) --output-sync=target model-check floorplan unit
-	$(MAKE) -j $(CI_LANES) --output-sync=target ci-level grade-ci
+	$(MAKE) -j $(CI_LANES) --output-sync=target ci-level grade-ci b1-bench
 
 grade-ci:
 	$(call other_level,sce_slice_9600) ci-level

@@ -66,13 +66,14 @@ signoff-level: $(FINAL_DIR)/sce_slice.gds
 	$(MAKE) xcheck
 	$(MAKE) scan-check NETLIST=$(FINAL_DIR)/sce_slice.v
 	$(MAKE) cell-check LAYOUT=$(FINAL_DIR)/sce_slice.def
+	$(MAKE) spare-check LAYOUT=$(FINAL_DIR)/sce_slice.def
 	$(MAKE) check_floorplan
 	python3 scripts/pin_table.py $(FINAL_DIR)/sce_slice.def constraints/pin_order.txt
 
 # A0, B0 AND THE GRADE
 # A whole sign-off run takes 20 to 40 minutes and up to 36 GB, so two never run at once on the 48 GB
-# machine. The grade's layout (3 GB at most) is built beside A0's sign-off, and the B0 ECO (2 GB) beside
-# the grade's sign-off. A failure of the grade is recorded and ends make signoff with an error after B0,
+# machine. The grade's layout (3 GB at most) is built beside A0's sign-off, the B0 ECO (2 GB) and B1's
+# coverage and mutants beside the grade's sign-off, and B1's layout beside B0's sign-off. A failure of the grade is recorded and ends make signoff with an error after B0,
 # so that A0 and B0 are signed off whatever the grade's state.
 GRADE_FAILED = build/signoff/sce_slice_9600.failed
 ifeq ($(LEVEL),sce_slice)
@@ -80,8 +81,9 @@ signoff:
 	@mkdir -p build/signoff
 	rm -f $(GRADE_FAILED)
 	$(MAKE) -j 2 --output-sync=target signoff-level grade-layout
-	$(MAKE) -j 2 --output-sync=target grade-signoff b0
-	$(MAKE) signoff-b0
+	$(MAKE) -j 3 --output-sync=target grade-signoff b0 b1-function SIGNOFF_JOBS=4
+	$(MAKE) -j 2 --output-sync=target signoff-b0 b1
+	$(MAKE) signoff-b1
 	@if [ -f $(GRADE_FAILED) ]; then echo "sce_slice_9600: $$(cat $(GRADE_FAILED))"; exit 1; fi
 else
 signoff: signoff-level

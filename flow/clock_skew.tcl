@@ -5,7 +5,12 @@ source flow/corners.tcl
 # hangs on, or the free tree of its clock port) and its clock arrival at SS and FF, and the registers and
 # macros that drive each register's data pins through logic. scripts/clock_skew.py turns them into the
 # skew report.
-read_db $::env(CLOCK_DB)
+# A revision routed outside the flow, such as B1, has its final DEF alone.
+if {[file extension $::env(CLOCK_DB)] eq ".def"} {
+  read_def $::env(CLOCK_DB)
+} else {
+  read_db $::env(CLOCK_DB)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
