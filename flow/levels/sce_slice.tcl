@@ -1,6 +1,8 @@
 # FLOORPLAN
-# The outline is sized from the synthesized area at this utilization of the L-shaped core.
+# The die box is release 1.2's, the chip's slot, which came from 53% utilization of the L-shaped core at
+# the RTL freeze. Sized from the area again, the revision byte's logic gave a box one row lower.
 set utilization 0.53
+set die_box {297.324 230.85}
 
 # CLOCK TREE
 # The tree's trunk keeps the buffers that the builder chose. Each macro row hangs on one branch, tuned
