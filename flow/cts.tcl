@@ -93,6 +93,33 @@ if {$trunk_buffer ne ""} {
   }
 }
 
+# INNER BUFFERS
+# A tree buffer that drives other tree buffers takes at least inner_buffer where a level names one. The
+# builder sized one BUFx4f in A0 for 16 leaf buffers on placement estimates (76 ps), and sign-off's
+# extraction read 126.6 ps there, over the 120 ps of B0, which keeps A0's tree.
+if {[info exists inner_buffer]} {
+  set inner_master [[ord::get_db] findMaster $inner_buffer]
+  set inner_width [$inner_master getWidth]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match clkbuf* [$inst getName]] || ![string match BUF* [$master getName]]
+        || [$master getWidth] >= $inner_width} {
+      continue
+    }
+    set inner 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+        set inner 1
+      }
+    }
+    if {$inner} {
+      puts "inner: [$inst getName] [$master getName] becomes $inner_buffer"
+      $inst swapMaster $inner_master
+    }
+  }
+  detailed_placement
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

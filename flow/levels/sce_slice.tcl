@@ -9,6 +9,8 @@ set die_box {297.324 230.85}
 # by trial on the row: the mean clock of its macros leads the mean clock of their channel flops by
 # macro_lead at FF, on placement estimates.
 set trunk_buffer ""
+# B0 keeps this tree under its 120 ps, so no buffer inside the tree is smaller than BUFx12f.
+set inner_buffer BUFx12f_ASAP7_75t_SL
 set macro_lead 40.0
 set macro_tuning row_mean
 
