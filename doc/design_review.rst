@@ -8,9 +8,10 @@ of release 1.0 against the B0 stepping: A0 built to B0's hold margin and an ECO 
 run. The H rows are the margins that release 1.1's clock tree and flow gave away: skew between gated
 branches, scan hops between branches, the flow's extraction against sign-off's, and an ECO repair path
 that had not run. The I rows are the findings of the review of release 1.2 and of the review of the
-speed grade's plan section, made apart from its writing. Each row gives the failing case,
-its severity, the change or the reason for none, and the run that covers it. Bench runs are named by
-their ``+test`` plusarg.
+speed grade's plan section, made apart from its writing. The J rows are the findings of the review of
+release 1.3, and the T rows those of the review of the plan for spare cells and revision B1. Each row
+gives the failing case, its severity, the change or the reason for none, and the run that covers it.
+Bench runs are named by their ``+test`` plusarg.
 
 ======= ============================================================ ======== ============================================================ ==========================================
 item    failing case                                                 severity fix                                                          covered by
@@ -173,4 +174,38 @@ I12     the pass-time headroom was given as 1,254 cycles; at NUM_MUL minor    he
 I13     for EQ and LTU one result loads both EQ_c and LT_c, so the   minor    the update stays in one clock behind a 128-bit result        cell account at the grade's synthesis;
         two-clock update held 256 bits, not 128                               register beside the checkpoints, which ends the wire from    bench at NUM_MUL 3 to 6
                                                                               the array and needs no forwarding
+J1      no layout carries spare cells, and the ID's revision byte is serious  spare islands in the base layers of A0, B0 and the grade,    ``make spare-check`` on each layout; B1's
+        a constant that synthesis folds into the read mux, so a late          one within about 20 um of every cell, and the revision byte  sign-off with its base layers frozen
+        change of function needs new base masks                               from kept tie cells with a tie of the other polarity beside  against B0, and its mask comparison
+                                                                              each; proved by revision B1 of B0, made in metal alone
+J2      the grade's placement before setup repair read -43.65 ps     minor    the lane-1 run write of a restarting value is registered     the grade's placement stage; the assertion
+        against its -42 ps bar, on the round accumulator's lane-1             from the fold's first stage, with an assertion against its   in every bench run of the grade
+        fold into a suffix store chip enable                                  decode
+J3      the README's closed list said no hold cell sits on an SRAM   minor    the README gives each SRAM-input hold figure with its layout ``make sram-hold`` on each layout
+        input, while its open list gave A0's 78                               and stage
+J4      CI took 23.6 minutes against the 20 aimed at, and B1 adds    minor    B1's lock, design and bench run in a CI lane of their own;   CI's run time in the README
+        function runs                                                         its coverage and mutants run in ``make signoff``; the README
+                                                                              gives CI's measured time
+J5      the grade's free-tree insertion was 327.9 ps at SS against   minor    the grade's new layout reports its insertion against the     ``make clock-skew`` on the grade
+        its plan's 320 ps                                                     target, which it meets or which is restated from the
+                                                                              measured cause
+T1      START_REJECTED defined by PSLVERR misses refusals during and serious  the bit is set by the core's own refusal (slot full or       B1 bench: refusals at every offset around
+        just after a core reset: a START within 4 pclk of the                 invalid CONFIG) of an aligned COMMAND write with pstrb[0]    a core reset, full slot and each invalid
+        release ends with PSLVERR in the bridge and never reaches             and pwdata[0]; refusals around a core reset leave it clear,  CONFIG
+        the core, so software waits for a pass that was never                 and software confirms a commit after a reset through STATUS
+        committed
+T2      one gate of each kind per island spreads B1's patch over     serious  islands under the notch hold two of each gate, NAND3 and     B1 trial on A0's spares (B1 run record);
+        three or four islands about 25 um apart, and the islands by           NOR3, and flops on both clocks; B1 mapped onto A0's spares   ``make b1``
+        the APB bridge held pclk flops while B1's register is on clk          as a trial before A0 is released
+T3      B1 cannot resize, and a buffer sized to drive 20 um at       serious  every island gate x1 or stronger, a buffer that drives 50 um ``make spare-check`` (drive strengths);
+        exactly 120 ps, or an xp33 gate on a 25 to 50 um net, fails           within 107 ps at SS, and B1 extracted at two layers of       B1's sign-off electrical check and the
+        120 ps at sign-off                                                    surroundings                                                 transition of every changed net in its
+                                                                                                                                           record
+T4      B1's testbench patch was neither locked nor written apart    serious  the bench patch is written from B1's interface text, apart   ``make b1-bench`` in CI, ``make
+        from the RTL patch, and three CHAL_UNEXPECTED cases, both ID          from the RTL patch; the README states that the lock does not b1-function`` in ``make signoff``
+        checks and five exact ERROR reads of the locked bench change          cover it; B1's design file names the copy that make builds
+        under B1                                                              first
+T5      sign-off's DRC checks a fifth of the 10 um windows, so most  serious  further ``--seed`` draws until every window that a changed   B1's DRC window record
+        of B1's new metal, all in a few dozen windows, would go               net crosses has been checked, listed in B1's record beside
+        unchecked                                                             the mask comparison
 ======= ============================================================ ======== ============================================================ ==========================================

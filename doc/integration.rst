@@ -618,6 +618,30 @@ static IR drop                  VDD 2.16%, VSS 2.41%                      VDD 2.
 - The Liberty views carry the grade's own arcs and must not be mixed with A0's. The grade's figures
   come from its sign-off run on the layout of commit e2fd8f9 (Closure, Speed grade 9600).
 
+Spare cells and revision B1
+---------------------------
+
+Every layout carries 67 spare islands in its base layers, about 1.3% of the instances, and the ID's
+revision byte is wired from tie cells. A0, B0 and the grade read ``ID[15:8]`` = 0x01. The spares are
+unconnected logic with tied inputs and flops in the scan chains, so they change no port, mode or
+budget; the views include them.
+
+Revision B1 is a metal-only stepping of B0. It fits the same slot with the same base layers, pins,
+outline and clock tree, and its views come from ``make views REVISION=b1``. What changes for software
+and integration:
+
+- ``ID[15:8]`` reads 0x02. Software that tells B0 from B1 reads this byte.
+- ``ERROR.CHAL_UNEXPECTED`` is set only while the slice has a pass in its round phase. On a chip whose
+  top broadcasts challenges to every slice, an idle slice no longer flags them, so the bit can be
+  polled without clearing it after every other slice's rounds.
+- ``ERROR[4]`` ``START_REJECTED`` is set when the core refuses a START (slot full or invalid
+  ``CONFIG``), and cleared by writing 1. Behind a fabric that posts writes and drops PSLVERR, software
+  reads it to learn that a commit was refused. A START that the bridge refuses during or just after a
+  core reset leaves it clear; after a core reset, software confirms a commit through
+  ``STATUS.SLOT_FULL`` or ``STATUS.INGEST`` (Interface, Revision B1).
+- Timing, power and the Liberty arcs are B0's within the figures of B1's sign-off run (Closure,
+  Revision B1). The few changed nets run in metal that B0 left free; the clock tree is B0's.
+
 Figures of the signed-off layouts
 ---------------------------------
 

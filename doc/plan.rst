@@ -645,6 +645,95 @@ gives 13,630 registers (1,322 more than A0), 32,022 timing buffers and inverters
 than A0) and 857 hold cells. Every class answers the clock or a limit, as in A0, so no repair was
 turned off; the estimate missed the timing repair that a 0.833 ns clock draws on the same wires.
 
+Spare cells and revision B1
+---------------------------
+
+Every layout carries spare cells in its base layers, so that a late change of function can be made in
+the metal layers alone, and the ID's revision byte is wired from tie cells that a metal change can
+swap. Revision B1 of B0 proves both: it changes function with new wiring only.
+
+Islands
+~~~~~~~
+
+The flow places spare islands after the first global placement, on legal sites in free row space, and
+fixes them there, so that the timing-driven placement, repair and legalization work around them. The
+islands sit at the centres of tiles about 28 um a side over the standard-cell rows, which puts every
+standard cell within about 20 um of one. A plain grid of 28 um left cells in the SRAM pin channels up to
+38 um from an island, so the rows are grouped into zones of equal free stretches (the two macro rows
+with their channels, the band between them, the arm under the notch) and each zone is cut into tiles.
+A0 holds 67 islands, 1,085 spare cells, 1.35% of its instances and 1.28% of its cell area, and no cell
+lies more than 18.1 um from an island (``make spare-check``).
+
+====================== ==============================================================================
+island                 cells
+====================== ==============================================================================
+every island           two scan flops on the free branch of ``clk``, NAND2x1, NOR2x1, AND2x2, OR2x2,
+                       INVx1, AOI22x1, OAI22x1, XOR2x1, BUFx4, HB1xp67, HB3xp67, TIEHIx1, TIELOx1
+under the notch        two of each gate, NAND3x1 and NOR3x1, two scan flops on ``clk`` and two on
+                       ``pclk``, the buffer, the delay cells and the ties
+====================== ==============================================================================
+
+- Every gate is x1 or stronger, so that a spare can drive the 20 to 50 um that a patch may need. BUFx4
+  is the smallest buffer that drives 50 um of M2 into five inputs within 107 ps at SS, the grade's
+  repair target 11% under 120 ps. The kit's only delay cells are the HB cells, all xp67, and they serve
+  only on short hold nets.
+- Gate and tie inputs are tied to the island's TIELO, and gates and ties are kept (dont_touch), so that
+  no repair sizes, removes or uses them. The flops take their data input from the same tie and are left
+  to the tree builder, which stops on a kept flop; the scan stitching puts them in the chain of their
+  clock branch.
+- The islands under the notch serve the APB registers, the bridge and the sequencer, where a change of
+  register function lands. The review's estimate for B1 was about eight gates and a clk flop there.
+
+Revision ties
+~~~~~~~~~~~~~
+
+Each bit of ID[15:8] is driven by a kept tie cell of its own behind the wrapper ``sce_revision``, so
+that synthesis cannot fold the byte into the read multiplexer. The flow places each one legally where
+global placement put it, beside the read path, with a spare tie of the other polarity on the next sites
+of the same row. A0, B0 and the grade read 0x01; a change of revision moves a bit's one wire from one
+tie to the other.
+
+Closure with the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A0's die box, notch, rows and pins stay as in release 1.2. The spares take whitespace, and the
+floorplan check reports utilization with and without them. A0, B0 and the grade are closed again at
+their own limits. Their synthesized netlists and final DEFs change for this reason, so the speed grade
+section's rule that ``sce_slice`` synthesizes as released dates from release 1.3. Since every layout is
+built again, A0 and B0 extract at two layers of surroundings, as the grade does, and the B0 ECO repairs
+transition 11% under 120 ps. The B0 ECO keeps its rules and uses no spare.
+
+Revision B1
+~~~~~~~~~~~
+
+B1 is B0 with the three changes of the interface's revision note: ID 0x02, ``CHAL_UNEXPECTED`` only in
+the round phase, and ``START_REJECTED``. Its RTL and testbench are patches in eco/ that make applies to
+a copy; the testbench patch is written from the revision note, apart from the RTL patch, and the lock
+does not cover it. The copy is synthesized for reference. ``make b1`` then works on B0's final
+database:
+
+- A script maps the difference onto the spares nearest the changed logic, by signals that it names by
+  registers and synthesized cells of B0's netlist. No cell is added, removed, moved or resized.
+- ``CHAL_UNEXPECTED`` takes one AND2 on the flag register's next state with ``STATUS.ROUNDS``.
+  ``START_REJECTED`` takes a spare clk flop near the ERROR register and 11 gates (set, clear, reset
+  and the read of PRDATA[4]). The two revision bits move to their partner ties.
+- Every signal read from B0 goes through a spare buffer (or an AND2 or OR2 with joined inputs) from
+  the island nearest its driver, with repeaters every 40 um: B0's x1 drivers cannot take a patch's
+  wire, and B1 cannot resize them. Each such signal is found by a pin of B0's netlist and checked
+  against its function by simulation, since timing repair can leave a synthesized net inverted.
+- Only the changed nets are routed. In a scratch layout every other net becomes special wiring, so the
+  router cannot move it, and the new wiring is spliced into the patched DEF. A check compares the
+  final DEF with B0's: only the changed nets may differ.
+- B1 extracts at two layers of surroundings. Its sign-off configuration holds B0's base layers, pins,
+  outline and clock tree frozen, and checks equivalence against the copy's synthesis.
+- The record lists the spares used, the masks that changed (B0's and B1's GDS compared layer by layer),
+  the slack and transition of each changed net, and the DRC draws (``--seed``) that cover every 10 um
+  window that a changed net crosses.
+
+B1 leaves unchecked what no revision of metal can change: the base layers' own timing, which B0's
+sign-off covers, and scan through the used spare flop, which keeps its chain position. Its coverage
+and mutants run on the copy in ``make signoff``, not in CI.
+
 Status
 ------
 

@@ -46,3 +46,12 @@ grade_rtl_mul,placement,7.10,,,,,,"array and prefix pipeline (lane operand regis
 grade_rtl_merged,placement,13.45,,,,,,"array, prefix, builder, stores, ingest and round accumulator changes together (try-merge of 0cea374 and d54752a): -22.79 before setup repair, 62,019 synthesized cells, 13,628 registers"
 grade_rtl_merged,final,40.05,0,5.22,148,0,,"same RTL to GDS: clock tree +26.63, global route +31.80 (overflow 198/190/148, none beyond the reserve), macro leads 35.3 to 46.4 ps; trial sign-off: rtl check could not map the builder's per-lane addend array"
 release_1_3,final,,,,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone of e2fd8f9 in 111 minutes: SIGNOFF PASS for A0 (29), the grade (29) and B0 (30) with the project's checks; A0 and B0 DEFs as in release 1.2, the grade's as its record run; make views 72 checks"
+spares_a0_low_box,placement,,,,,,,"A0 with spare islands in a box sized from the area (230.58 um high, one row low): -25.11 before setup repair"
+spares_grade_issue_select,placement,,,,,,,"grade with the J2 select and a registered array readiness, no spares: -69.46 before setup repair on another end; the readiness change was dropped"
+spares_grade,final,37.92,0,5.08,101,0,12540,"grade with spares at ff6edca: -3.58 before setup repair, 152/154/101 gcell edges over, tree bound 60 um; sign-off setup +36.8, hold +4.7 (FF), insertion 432.1 ps mean at SS"
+spares_a0,final,55.19,0,6.38,147,0,11023,"A0 with spares at c5df5ae: -80.89 before setup repair, 218/209/147 gcell edges over, 91 inner tree buffers upsized; sign-off setup +59.5, hold +6.5 (FF); clock skew budget over"
+b1_trial_1,final,,,,,,,"B1 on the first B0, signals by cell name: 12 spares, 30 nets; response_rdata[4] not equivalent, 29 pins over 120 ps (557 ps)"
+b1_trial_2,final,,,,,,,"B1 on the first B0, the spare flop renamed as the register: response_rdata[4] still not equivalent"
+b1_trial_3,final,,,,,,,"B1 on the first B0, signals checked by function: frozen and equivalence pass"
+b1_trial_4,final,50.72,,4.49,,,,"B1 on the first B0 with taps: 22 spares, 43 nets; 2 pins over 120 ps (199.7 ps over 70 um)"
+b1_trial_5,final,50.21,,4.49,,,,"B1 on the first B0 with repeaters every 40 um: 27 spares, 52 nets; electrical, slack, frozen and equivalence pass"
