@@ -183,7 +183,15 @@
  
      // read-only and unmapped offsets
      expect_slverr(1'b1, ADDR_ID, 32'h0, 4'b1111, "write to ID");
-@@ -899,17 +1015,22 @@
+@@ -885,6 +1001,7 @@
+     expect_slverr(1'b1, 12'h005, 32'h0001_0004, 4'b1111, "write to 0x005");
+     expect_read(ADDR_PASS_COUNT, 32'h0, "PASS_COUNT after the refused write");
+     expect_read(ADDR_CONFIG, CONFIG_RESET, "CONFIG after the refused writes");
++    expect_read(ADDR_ERROR, 32'h0, "ERROR after the refused accesses");
+ 
+     // byte strobes and unused bits
+     write_config_checked(32'hffff_ffff, 4'b1111, CONFIG_FIELDS);
+@@ -899,17 +1016,22 @@
      // invalid CONFIG, and COMMAND writes that do not commit
      write_config_checked(32'hffff_ffff, 4'b1111, CONFIG_FIELDS);
      expect_slverr(1'b1, ADDR_COMMAND, 32'h1, 4'b0001, "START with table 7 and 2,047 records");
@@ -206,7 +214,7 @@
      if (records_taken != 0) fail("record taken with no commit");
  
      // CONFIG writes at every stage of the first pass, and the second pass committed during it
-@@ -928,6 +1049,7 @@
+@@ -928,6 +1050,7 @@
          apb_read(ADDR_STATUS, status);
          if (!status[STATUS_SLOT_FULL]) fail("slot empty after a commit with no record offered");
          expect_slverr(1'b1, ADDR_COMMAND, 32'h1, 4'b0001, "START while the slot is full");
@@ -214,7 +222,7 @@
          apb_write(ADDR_CONFIG, 32'h0000_0014);
        end
      end
-@@ -955,9 +1077,71 @@
+@@ -955,9 +1078,71 @@
      expect_read(ADDR_PASS_COUNT, 32'h0, "PASS_COUNT after the core reset");
      commit_all();
      wait_passes(1, 100000);
@@ -286,7 +294,7 @@
    task automatic run_noncanonical();
      load_case("noncanonical");
      delay_min = 2;
-@@ -1052,14 +1236,81 @@
+@@ -1052,14 +1237,81 @@
      if (!completed || !slverr) fail("ID read during the core reset ended without PSLVERR");
      release_core_reset(0.0);
      expect_read(ADDR_CONFIG, CONFIG_RESET, "CONFIG after a write during the core reset");
@@ -368,7 +376,7 @@
    // Asserts the APB reset some pclk cycles into an access; a write in flight must be applied whole or not at all.
    task automatic run_reset_apb();
      logic [31:0] config_value;
-@@ -1110,6 +1361,14 @@
+@@ -1110,6 +1362,14 @@
      wait_idle();
      expect_read(ADDR_PASS_COUNT, 32'd2, "PASS_COUNT after APB resets");
  
@@ -383,7 +391,7 @@
      // both resets together
      rst_n = 1'b0;
      presetn = 1'b0;
-@@ -1120,6 +1379,7 @@
+@@ -1120,6 +1380,7 @@
      start_plan('{0, 1});
      expect_read(ADDR_ID, id, "first access after both resets");
      expect_read(ADDR_CONFIG, CONFIG_RESET, "CONFIG after both resets");
@@ -391,7 +399,7 @@
      commit_all();
      wait_passes(2, 100000);
      finish_run(32'h0);
-@@ -1150,7 +1410,7 @@
+@@ -1150,7 +1411,7 @@
      core_reset(reset_min_ns());
      wait_core_cycles(2000);
      send_stray_challenge();
@@ -400,7 +408,7 @@
  
      // both resets through test_mode, which bypasses the synchronizers
      test_mode = 1'b1;
-@@ -1162,7 +1422,7 @@
+@@ -1162,7 +1423,7 @@
      presetn = 1'b1;
      wait_core_cycles(12);
      test_mode = 1'b0;
@@ -409,7 +417,7 @@
      expect_read(ADDR_CONFIG, CONFIG_RESET, "CONFIG after a reset in test mode");
  
      // first beat held for a long time, then taken with its challenge at the same edge
-@@ -1228,6 +1488,8 @@
+@@ -1228,6 +1489,8 @@
        beat_extra[i] = -1;
      end
      stray_request = 1'b0;

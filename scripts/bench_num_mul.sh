@@ -21,6 +21,15 @@ fi
 cells="${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 period_ns=${PERIOD_NS:-$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file" 2>/dev/null || echo 0.937)}
 
+# BENCH
+# The design file names the bench, the locked one or a revision's patched copy.
+bench_top=tb/sce_slice_tb.sv
+bench_rest="tb/sce_tb_pkg.sv tb/fakeram_256x128.sv"
+if [ -f "$design_file" ]; then
+  bench_top=$(python3 -c 'import json, sys; print(next(f for f in json.load(open(sys.argv[1]))["bench"]["files"] if f.endswith("sce_slice_tb.sv")))' "$design_file")
+  bench_rest=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["bench"]["files"] if not f.endswith("sce_slice_tb.sv")))' "$design_file")
+fi
+
 # BUILD AND RUN
 # The sign-off bench cannot override parameters, so each lane count gets its own copy with NUM_MUL set on dut.
 status=0
@@ -29,9 +38,9 @@ level=$(basename "$design_file" .json)
 for num_mul in ${NUM_MUL_VALUES:-4 5 6}; do
   out=build/bench/${level}_num_mul_$num_mul
   mkdir -p "$out"
-  sed "s/^  sce_slice dut (/  sce_slice #(.NUM_MUL($num_mul)) dut (/" tb/sce_slice_tb.sv > "$out/sce_slice_tb.sv"
+  sed "s/^  sce_slice dut (/  sce_slice #(.NUM_MUL($num_mul)) dut (/" "$bench_top" > "$out/sce_slice_tb.sv"
   grep -q "NUM_MUL($num_mul)" "$out/sce_slice_tb.sv"
-  bench_files="tb/sce_tb_pkg.sv tb/fakeram_256x128.sv $out/sce_slice_tb.sv"
+  bench_files="$bench_rest $out/sce_slice_tb.sv"
 
   verilator --binary --timing -Wno-fatal --build-jobs 4 --threads 1 --top-module sce_slice_tb \
     -Mdir "$out/obj" "${defines[@]}" $rtl_files $cells $bench_files > "$out/build.log" 2>&1
