@@ -33,3 +33,7 @@ held_session = laypnr -threads $(THREADS) -no_init -no_splash --no-guess --allow
 # The patch stage only rewires spares on B0's database, so it loads no timing and routes nothing.
 b1_patch_stage = laypnr -threads $(THREADS) -no_init -no_splash --run-record $(1).json --no-guess \
   -exit eco/b1.tcl > $(1).log 2>&1
+
+# B1 CHANGED NETS
+# Transition and slack of each changed net on sign-off's extraction; a report, with no checks of a stage.
+b1_nets_stage = laypnr -threads $(THREADS) -no_init -no_splash -exit eco/b1_nets.tcl > $(1) 2>&1
