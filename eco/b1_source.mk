@@ -86,3 +86,14 @@ signoff-b1: b1
 
 .PHONY: b1 b1-picture signoff-b1
 endif
+
+# B1 CHANGED NETS ON SIGN-OFF'S EXTRACTION
+ifeq ($(LEVEL),sce_slice)
+b1-nets:
+	B1_DEF=$(B1_DIR)/final/sce_slice_b1.def SDC_FILE=$(B0_SDC) B1_NETS=$(B1_DIR)/changed_nets.txt \
+	  B1_SPEF_SS=build/signoff/sce_slice_b1/parasitics/SS.spef B1_SPEF_FF=build/signoff/sce_slice_b1/parasitics/FF.spef \
+	  B1_NETS_REPORT=$(B1_DIR)/reports/changed_nets.rpt $(call b1_nets_stage,$(B1_DIR)/logs/nets.log)
+	cat $(B1_DIR)/reports/changed_nets.rpt
+
+.PHONY: b1-nets
+endif
