@@ -81,6 +81,7 @@ signoff-b1: b1
 	$(MAKE) xcheck RTL_FILES="$(B1_RTL_FILES)" CHECKS_DIR=$(B1_DIR)/checks
 	$(MAKE) scan-check NETLIST=$(B1_DIR)/final/sce_slice_b1.v CHECKS_DIR=$(B1_DIR)/checks
 	$(MAKE) cell-check LAYOUT=$(B1_DIR)/final/sce_slice_b1.def
+	$(MAKE) b1-nets
 	$(MAKE) b1-masks
 	$(MAKE) b1-drc-windows
 
