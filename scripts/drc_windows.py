@@ -215,6 +215,13 @@ def main():
         grid = Grid(die_box(args.gds))
         boxes = wiring_boxes(args.def_file, nets)
         missing = sorted(nets - set(name for name, found in boxes.items() if found))
+        # A net left with its driver alone, such as a tie whose load moved to its partner, has no wire.
+        text = open(args.def_file).read()
+        nets_section = text[text.index("\nNETS"):text.index("END NETS")]
+        for name in list(missing):
+            statement = re.search(r"-\s+%s\s[^;]*;" % re.escape(name), nets_section)
+            if statement and statement.group(0).split("+")[0].count("(") <= 1:
+                missing.remove(name)
         if missing:
             raise WindowError("%d changed nets have no wiring in %s: %s" % (len(missing), args.def_file, " ".join(missing[:5])))
         wanted = changed_windows(grid, boxes, args.margin)
