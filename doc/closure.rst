@@ -3,8 +3,12 @@ Closure
 
 Two revisions of ``sce_slice`` are handed over. A0 is built by the flow from the RTL. B0 is a scripted
 ECO on A0's routed database that meets the B0 stepping's tighter hold and transition limits. A third
-layout, the speed grade ``sce_slice_9600``, is built by the flow from the same RTL with its define. All
-three are built and signed off by one ``make signoff``.
+layout, the speed grade ``sce_slice_9600``, is built by the flow from the same RTL with its define.
+Revision B1 is B0 changed in metal alone, on spare cells that every layout now carries. All four are
+built and signed off by one ``make signoff``.
+
+The sections A0, B0 and Speed grade 9600 give the closure of the layouts of release 1.3, without
+spares. The layouts with spare islands are closed in the section of that name, and B1 in its own.
 
 A0
 --
@@ -273,3 +277,110 @@ Not checked
   to 60 ps apart.
 - What holds for A0 holds for the grade: typical-only SRAM views, a sample of DRC windows, LVS without
   device extraction, one set of RC rules, static IR only.
+
+Layouts with spare islands
+--------------------------
+
+The spare islands and the revision ties changed every layout, so A0, B0 and the grade were closed
+again (run record of the spare islands and revision B1). What each needed:
+
+================== ===================================================== ================================================
+layout             what stopped the flow or sign-off                     fix
+================== ===================================================== ================================================
+A0                 its box came out one row lower, sized from the area   release 1.2's box as a level setting
+                   with the revision byte's logic
+A0 and B0          B0, which keeps A0's tree, read 17 clock buffer       A0's inner tree buffers at least BUFx12f, after
+                   inputs at up to 126.6 ps over its 120 ps              the tree is built (91 upsized)
+grade              84 pclk scan enables missed the clk-to-pclk bound     scan_en into pclk flops on the shift period in
+                   from scan_en after the tree                           the merged flow mode only
+grade              one gated branch's first net read 129.6 ps on         60 um bound between tree cells
+                   global routes
+================== ===================================================== ================================================
+
+=================================== ============================ ============================ ==========================
+figure                              A0 (c5df5ae)                 B0 on that A0                grade (ff6edca)
+=================================== ============================ ============================ ==========================
+sign-off                            PASS, 28 checks              PASS, 29 checks                   PASS, 28 checks
+setup slack, func SS                +59.5 ps                     +59.5 ps                     +36.8 ps
+hold slack, FF                      +6.5 ps                      +1.8 ps                      +4.7 ps
+worst data transition, SS           118.6 ps (160)               112.6 ps (120)                      88.4 ps (120)
+static IR drop, VDD and VSS         2.32%, 2.43%                 2.32%, 2.43%                        2.36%, 2.50%
+placed WNS before setup repair      -80.9 ps (bar -47)                                        -3.6 ps (bar -42)
+clock insertion, SS mean            306.9 ps                     the same tree                432.1 ps (target 320)
+clock skew budget                   over (branches to +17.4 ps,  the same tree                met
+                                    local 39.8 / 27.0 ps)
+spare islands, worst distance       67, 18.13 um                 A0's                         67, 18.14 um
+=================================== ============================ ============================ ==========================
+
+The project's checks other than the clock skew budget passed on A0 and on the grade: four-state reset,
+the scan shift through all eight chains with the spare flops in them, SLVT share and hold-cell area,
+the spare check, the floorplan check and the pin order. On B0 the scan shift, cell mix and ECO check
+passed (26 instances added of 2,448, largest move 0.540 um, no frozen cell changed). B0's hold at FF is
++1.8 ps on sign-off's extraction, with its 10 ps uncertainty; the ECO repairs to 5 ps on the flow's. The open items are in the README's status.
+
+Revision B1
+-----------
+
+Start
+~~~~~
+
+B1 starts from a copy of B0's final database. Its function is the RTL copy patched by
+eco/b1_rtl.patch, synthesized for reference; its layout may change metal and vias only, and its
+configuration (signoff/sce_slice_b1.toml) holds B0's base layers, pins, outline and clock tree
+frozen and checks equivalence against the copy's synthesis.
+
+Mapping
+~~~~~~~
+
+========================================= ===================================================== =======================
+change                                    spares                                                nets
+========================================= ===================================================== =======================
+CHAL_UNEXPECTED in the round phase        one AND2 on the flag register's next state; the       the round phase through
+                                          round phase from the sequencer through four BUFx4     four stages, the flag's
+                                          about 40 um apart                                     next state
+START_REJECTED                            a clk scan flop near the ERROR register, renamed as   set, clear, reset, the
+                                          the register; 11 gates (INV, NAND2, NAND3, three      read of PRDATA[4], ten
+                                          NOR2 and a NOR3, two OR2, two AND2 with the flag's);  taps
+                                          ten taps and repeaters (four BUFx4, three AND2 and
+                                          three OR2 with joined inputs)
+ID[15:8] 0x02                             none: bits 8 and 9 move to their partner ties         two tie nets
+total                                     26 spares; no cell added, removed, moved or resized   51 nets routed
+========================================= ===================================================== =======================
+
+The taps took the AND2 and OR2 gates of the islands by the APB registers as buffers, so the flop's
+next-state AND2 and the PRDATA[4] OR2 came from islands 27 and 33 um away. The islands by the APB
+registers are short of buffers for a patch of this size: the next build of the base layers gives them
+two BUFx4 each, as it gives them two of each gate.
+
+Signed-off figures
+~~~~~~~~~~~~~~~~~~
+
+SIGNOFF PASS, 29 checks, both modes at SS, TT and FF, from B1's sign-off run with ``--record`` on B1 mapped
+onto the B0 of commit c5df5ae (figures in runs/signoff.csv):
+
+=================================== ==================================== =============================
+figure                              value                                limit
+=================================== ==================================== =============================
+setup slack, func SS                +59.5 ps                            0, 30 ps uncertainty
+hold slack, FF                      +1.8 ps                             0, 10 ps uncertainty
+worst data transition, SS           112.6 ps                             120 ps
+static IR drop                      VDD 2.32%, VSS 2.43%                 3%
+frozen against B0                   base layers, pins, outline, clock    the spare flop's rename only
+                                    tree
+equivalence                         against the copy's synthesis         all points
+=================================== ==================================== =============================
+
+The mask comparison of B0's and B1's GDS: M2 to M7 and V1 to V6 changed, every base layer (well to V0) and M1 the same (``make b1-masks``).
+
+
+Not checked
+~~~~~~~~~~~
+
+- What holds for B0 holds for B1, and B1's timing off the changed nets is B0's.
+- Sign-off's DRC checks a fifth of the windows; the draws over every window that a changed net crosses
+  are not all drawn: 55 windows of 10 um are crossed by B1's changed nets; only sign-off's own draw of 144 of the 720 windows ran in this session, and which of the 55 it checked was not worked out
+- B1's testbench patch is not locked. It was written from the interface's revision note apart from the
+  RTL patch, and its coverage and mutants run on the copy.
+- The scan shift on B1's netlist first stopped on fill cells that the patch stage wrote into the
+  netlist, and has not been run again since that was fixed. The four-state reset run on the copy and
+  the cell check passed; the clock skew budget fails with A0's tree.

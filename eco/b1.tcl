@@ -362,4 +362,11 @@ foreach name $used_spares {
 close $out
 puts "b1: [llength $used_spares] spares used, [llength $names] nets changed"
 write_def $::env(B1_PATCHED_DEF)
-write_verilog $::env(B1_PATCHED_NETLIST)
+# The netlist leaves out fill and taps, as the flow's final netlist does.
+set fillers {}
+foreach vt {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${size}_ASAP7_75t_$vt
+  }
+}
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $::env(B1_PATCHED_NETLIST)

@@ -125,3 +125,91 @@ Sign-off's DRC checks 144 of the die's 720 windows of 10 um, and does not list w
 script works each one out from the window cuts that sign-off leaves; 430 of 432 cuts of three draws
 placed uniquely, and two at the notch's edge tie and are not counted. A draw took 35 minutes at three
 cores.
+
+B1 on the final B0
+------------------
+
+On the B0 of commit c5df5ae the patch used 26 spares and changed 51 nets, and the held route's check
+passed (every other net identical to B0's). ``make b1-nets`` gives each changed net's largest
+transition at SS and the worst setup (SS) and hold (FF) slack through its driver, on sign-off's
+extraction of B1 (``inf``: no timed path; the two tie nets kept only their driver):
+
+::
+
+    net                                   pins    slew_ps   setup_ps    hold_ps
+    _000121_                                 5       90.5      574.5       33.0
+    _016825_                                 3       30.9      143.0       51.7
+    _016879_                                 5       51.4      234.9        inf
+    _016882_                                 5       87.7      290.9        inf
+    _016884_                                 7       37.8      157.9      109.6
+    _016892_                                 4       59.7      139.2      123.3
+    _016902_                                 8      108.8      195.6        inf
+    _016921_                                 1          -          -          -
+    _016924_                                 1          -          -          -
+    _024987_                                 2       87.8      139.2       84.8
+    b1_access_tap                            2       18.5      517.0      120.8
+    b1_aligned_tap                           2       27.4      592.4        inf
+    b1_chal_unexpected_next                  2       31.8      305.6      116.6
+    b1_command_n                             2       30.7      432.2        inf
+    b1_error_read_n                          2       37.4      439.2      120.8
+    b1_error_write_n                         2       29.1      374.7      173.6
+    b1_reset_n_tap                           2       25.8      606.7      100.5
+    b1_reset_n_tap1                          2       54.7      606.7      100.5
+    b1_response_rdata4_next                  2       46.5      139.2       84.8
+    b1_revision_0                            2        0.6        inf        inf
+    b1_revision_1                            2        0.5        inf        inf
+    b1_rounds_tap                            2       53.7      305.6      197.8
+    b1_rounds_tap1                           2       58.0      305.6      197.8
+    b1_rounds_tap2                           2       29.1      305.6      197.8
+    b1_rounds_tap3                           2       48.1      305.6      197.8
+    b1_start_allowed_tap                     2       51.7      294.7      156.0
+    b1_start_rejected_clear                  2       27.7      374.7      173.6
+    b1_start_rejected_kept                   2       30.0      374.7      102.3
+    b1_start_rejected_n_tap                  3       58.3      557.4       90.7
+    b1_start_rejected_next                   2       42.3      294.7      100.5
+    b1_start_rejected_next_or                2       46.3      294.7      102.3
+    b1_start_rejected_read                   2       61.5      439.2       90.7
+    b1_start_rejected_set                    2       23.3      294.7      156.0
+    b1_wdata4_n_tap                          2       18.6      574.5        inf
+    b1_word_command_tap                      2       60.0      432.2        inf
+    b1_word_error_tap                        3       58.3      394.1        inf
+    b1_write_strobe_tap                      2       52.0      374.7      173.6
+    net29528                                 2       45.2      357.3      116.6
+    net31536                                 3       62.2      305.6      165.1
+    net9899                                 22       64.2      157.9       49.0
+    spare_i06_low                           23        7.0        inf        inf
+    spare_i17_low                           23        8.9        inf        inf
+    spare_i24_low                           24        4.8        inf        inf
+    spare_i25_low                           24        4.7        inf        inf
+    spare_i34_low                           24        4.8        inf        inf
+    spare_i44_low                           24        8.4        inf        inf
+    spare_n07_clk_flop_0_qn                  4       61.8      557.4       41.4
+    spare_n07_low                           33       16.1        inf        inf
+    spare_n08_low                           38       19.0        inf        inf
+    spare_n15_low                           51       15.9        inf        inf
+    spare_n16_low                           51       10.9        inf        inf
+
+The largest transition is 108.8 ps, on B0's ERROR word decode, which the patch taps. The changed nets
+cross 55 of the die's 720 windows of 10 um (``scripts/drc_windows.py``). The mask comparison: M2 to M7 and V1 to V6 changed, every base layer (well to V0) and M1 the same (``make b1-masks``).
+
+New scripts seen to fail
+------------------------
+
+==================================== ==========================================================================
+script                               bad input and what it printed
+==================================== ==========================================================================
+scripts/check_spares.py              island i30 removed (``distance`` FAIL, 26.35 um), a partner tie moved 10 um
+                                     (``revision`` FAIL), a spare NAND2 resized (``islands`` FAIL), no file
+scripts/remove_spares.py             a spare flop's scan hop rewired to a D pin: ``spare_i05_clk_flop_0/QN
+                                     reaches ...wdata[505]$_DFF_P_/D, so the spare is in use``; a netlist
+                                     without spares: ``no spare cell``
+scripts/b1_signals.py                the ERROR decode of the wrong address: agrees on 100 of 200 states
+eco/b1.tcl                           the first B0 of this work: ``no cell _063570_`` (a synthesized inverter
+                                     that repair had removed), ``no free spare for clk_flop``
+scripts/held_route.py                B0's wired DEF as the patched one; an unknown net to splice; a dumped
+                                     coordinate moved by 1 dbu
+scripts/check_held_route.py          a held net moved by 1 dbu; the patched DEF as the final; A0 against B0
+scripts/compare_masks.py             an A0 GDS with a NAND2 moved 0.054 um and an M3 box added
+scripts/drc_windows.py               a run folder without drc; a wrong die size; unwired changed nets
+scripts/b1_picture.py                a used spare that the DEF names otherwise (the renamed flop)
+==================================== ==========================================================================

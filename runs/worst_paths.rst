@@ -8,6 +8,105 @@ the check. Sign-off's reports list output pins only, so each wire counts with th
 except the wire into the end pin. Latencies are in ps from the clock edge; skew is the capture latency
 less the launch latency.
 
+Layouts with spare islands (A0 and B0 of commit c5df5ae, grade of commit ff6edca)
+-------------------------------------------------------------------------------------
+
+From the sign-off runs with ``--record`` on these layouts (A0 SIGNOFF PASS with 28 checks, B0 with 29,
+the grade with 28).
+
+A0, setup at SS
+~~~~~~~~~~~~~~~
+
+::
+
+    start   u_round_acc.fold_value[64]$_DFF_P_
+    end     u_round_acc.g_lane[1].sum[81]$_DFF_P_
+    group   clk (max), slack 59.5 ps
+    launch clock latency 334.6, data path 779.9 (end wire 0.0), capture clock latency 274.9 after the edge at 937.0, skew -59.7, uncertainty -30.0, common path 26.2, library -34.2 (ps)
+        0.0208    0.0016    0.3346 ^ u_round_acc.fold_value[64]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+        1    1.2007    0.0251    0.0523    0.3869 ^ u_round_acc.fold_value[64]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+        7    7.5078    0.0352    0.0197    0.4065 v rebuffer37391/Y (INVx2_ASAP7_75t_SL)
+        3    1.9451    0.0150    0.0307    0.4373 v _062785_/Y (AND2x2_ASAP7_75t_SL)
+        1    1.7913    0.0226    0.0146    0.4519 ^ _062786_/Y (INVx1_ASAP7_75t_SL)
+        3    1.6186    0.0947    0.0854    0.5373 ^ _071372_/SN (FAx1_ASAP7_75t_R)
+        3    1.6679    0.0219    0.0501    0.5874 ^ _078729_/Y (AND2x2_ASAP7_75t_R)
+        4    2.3606    0.0222    0.0300    0.6174 ^ _078732_/Y (AND2x2_ASAP7_75t_L)
+        ... 19 more lines
+
+The round accumulator's lane-1 sum, as in release 1.2's A0, now with 59.5 ps to spare.
+
+B0, hold at FF
+~~~~~~~~~~~~~~
+
+::
+
+    start   apb_paddr[10]
+    end     u_apb_bridge.hold_addr[10]$_DFFE_PP_
+    group   pclk (min), slack 1.8 ps
+    launch clock latency 71.0, data path 25.9 (end wire 0.1), capture clock latency 80.4 after the edge at 0.0, skew +9.4, uncertainty 10.0, common path 0.0, library 4.7 (ps)
+        0.0100    0.0007    0.0710 ^ u_apb_bridge.apb_prdata[29]$_DFFE_PP_/CLK (SDFHx4_ASAP7_75t_R)
+        0.0000    0.0710 v input external delay
+        1    0.5545    0.0065    0.0005    0.0715 v apb_paddr[10] (in)
+        1    0.8739    0.0055    0.0123    0.0838 v input35167/Y (BUFx2_ASAP7_75t_R)
+        1    0.8633    0.0075    0.0130    0.0969 v _071996_/Y (AO32x1_ASAP7_75t_R)
+        0.0075    0.0001    0.0970 v u_apb_bridge.hold_addr[10]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+
+An APB address input into the bridge's held address on pclk: with 0 ps of input delay and B0's 10 ps
+of uncertainty it keeps 1.8 ps. The ECO's extraction read it over its 5 ps margin, so it took no
+delay cell.
+
+Grade, hold at FF
+~~~~~~~~~~~~~~~~~
+
+::
+
+    start   spare_i46_clk_flop_0
+    end     u_mul_array.sum_b[0][1]$_DFF_P_
+    group   clk (min), slack 4.7 ps
+    launch clock latency 272.3, data path 35.0 (end wire 0.1), capture clock latency 307.1 after the edge at 0.0, skew +34.8, uncertainty 10.0, common path -22.0, library 7.5 (ps)
+        0.0159    0.0024    0.2723 ^ spare_i46_clk_flop_0/CLK (SDFHx1_ASAP7_75t_R)
+        1    0.7895    0.0132    0.0349    0.3073 v spare_i46_clk_flop_0/QN (SDFHx1_ASAP7_75t_R)
+        0.0132    0.0001    0.3073 v u_mul_array.sum_b[0][1]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+
+A scan hop from a spare flop of island i46 into the array's next register of its chain.
+
+B1 (mapped onto the B0 above)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at SS:
+
+::
+
+    start   u_round_acc.fold_value[64]$_DFF_P_
+    end     u_round_acc.g_lane[1].sum[81]$_DFF_P_
+    group   clk (max), slack 59.5 ps
+    launch clock latency 334.6, data path 779.9 (end wire 0.0), capture clock latency 275.0 after the edge at 937.0, skew -59.6, uncertainty -30.0, common path 26.2, library -34.2 (ps)
+        0.0208    0.0016    0.3346 ^ u_round_acc.fold_value[64]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+        1    1.2007    0.0251    0.0523    0.3869 ^ u_round_acc.fold_value[64]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+        7    7.5078    0.0352    0.0197    0.4066 v rebuffer37391/Y (INVx2_ASAP7_75t_SL)
+        3    1.9451    0.0150    0.0307    0.4373 v _062785_/Y (AND2x2_ASAP7_75t_SL)
+        1    1.7913    0.0226    0.0146    0.4519 ^ _062786_/Y (INVx1_ASAP7_75t_SL)
+        3    1.6186    0.0947    0.0854    0.5373 ^ _071372_/SN (FAx1_ASAP7_75t_R)
+        3    1.6679    0.0219    0.0501    0.5874 ^ _078729_/Y (AND2x2_ASAP7_75t_R)
+        4    2.3606    0.0222    0.0300    0.6174 ^ _078732_/Y (AND2x2_ASAP7_75t_L)
+        ... 19 more lines
+
+Hold at FF:
+
+::
+
+    start   apb_paddr[10]
+    end     u_apb_bridge.hold_addr[10]$_DFFE_PP_
+    group   pclk (min), slack 1.8 ps
+    launch clock latency 71.1, data path 25.9 (end wire 0.1), capture clock latency 80.5 after the edge at 0.0, skew +9.4, uncertainty 10.0, common path 0.0, library 4.7 (ps)
+        0.0100    0.0007    0.0711 ^ u_apb_bridge.apb_prdata[29]$_DFFE_PP_/CLK (SDFHx4_ASAP7_75t_R)
+        0.0000    0.0711 v input external delay
+        1    0.5545    0.0065    0.0005    0.0716 v apb_paddr[10] (in)
+        1    0.8739    0.0055    0.0123    0.0839 v input35167/Y (BUFx2_ASAP7_75t_R)
+        1    0.8633    0.0075    0.0130    0.0970 v _071996_/Y (AO32x1_ASAP7_75t_R)
+        0.0075    0.0001    0.0971 v u_apb_bridge.hold_addr[10]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+
+
 Speed grade 9600 (layout of commit e2fd8f9)
 -------------------------------------------
 

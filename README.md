@@ -7,6 +7,9 @@ cross-slice reduction tree. All arithmetic is over the quartic extension of the 
 The block is flat in ASAP7 at 1.067 GHz, with 16 single-port 256x128 macros on an L-shaped outline whose
 northeast corner is left to the shared transcript-hash block. A speed grade, `sce_slice_9600`, is the
 same RTL and slot at 1.2 GHz for memory parts at 9,600 MT/s, closed at the B0 stepping's limits.
+Every layout carries spare cells in its base layers, and revision B1 is B0 changed in metal alone:
+its ID byte reads 0x02, `ERROR.CHAL_UNEXPECTED` is set only in the round phase, and `ERROR[4]`
+`START_REJECTED` reports a refused START.
 
 ![routed sce_slice](doc/images/sce_slice_routed.png)
 
@@ -15,6 +18,13 @@ suffix store row on the south edge, the band between them, and the multiplier la
 output under the notch. doc/images/sce_slice_placed.png shows the placed cells alone, and
 doc/images/sce_slice_congestion.png the gcell edges that the first global route left over the
 adjusted capacity (`make congestion_picture`).
+
+![spare islands of A0](doc/images/sce_slice_spares.png)
+
+A0's 67 spare islands (`make spares_picture`): yellow, an island of one of each gate, two clk scan
+flops, a BUFx4, two delay cells and a tie of each polarity; orange, the islands by the APB registers,
+bridge and sequencer, with two of each gate, NAND3, NOR3 and pclk flops too; cyan, the revision ties and
+their partners. No standard cell lies more than 18.1 um from an island.
 
 ## Releases
 
@@ -50,73 +60,89 @@ REVISION=sce_slice_9600`. Release 1.3 is commit e2fd8f9. From a clean clone of i
 project's checks passing on each, A0's and B0's final DEFs the same files as in release 1.2, and
 `make views` built the views of all three (72 checks passed; runs/release_1_3.rst).
 
+Release 1.4 is not made yet. It is to add spare islands to the base layers of A0, B0 and the grade
+and revision B1 as a fourth layout; the state of that work is below.
+
 The views are built outside the checkout and are not committed. doc/integration.rst has what an
 integrator needs, and doc/closure.rst the closure of each revision.
 
 ## Targets and results
 
-Figures come from `make signoff` on the layout of commit 88226c1, which release 1.2 (0df0ddf) rebuilt
-file for file: A0's sign-off run gave
-SIGNOFF PASS (28 checks, both modes at SS, TT and FF, recorded in runs/signoff.csv), and B0's SIGNOFF
-PASS (29 checks, with its own configuration signoff/sce_slice_b0.toml). Placement figures are from the
-same run's placement stage. Release 1.1's figures are in brackets where they moved.
+### A0, B0 and B1 with spare islands
 
-| target | specification | A0 | B0 | run |
-|---|---|---|---|---|
-| clock | 0.937 ns (1.067 GHz) at SS 0.63 V 100 C, 30 ps setup uncertainty | setup +58.8 ps (+27.9) | setup +58.8 ps (+20.6) | sign-off slack |
-| hold | A0 5 ps, B0 10 ps uncertainty, SS and FF | +6.4 ps at FF, +16.2 ps at SS (+2.2, +7.7) | +4.7 ps at FF, +16.8 ps at SS (+1.8, +7.1) | sign-off slack |
-| clock skew | the plan's budget: local 30 ps (SS) and 20 ps (FF), a gated branch 10 ps from the free tree, spread 40 ps | local 15.2 / 12.9 ps, branches -4.7 to +8.0 ps, spread 21.7 ps (release 1.1: FF local 20.3 ps, branches to -15.0 ps) | same tree | `make clock-skew` on sign-off's extraction |
-| data transition | A0 160 ps, B0 120 ps | no violation | no violation (worst 101.8 ps) | sign-off electrical |
-| placed timing | WNS before setup repair no worse than -47 ps | -30.1 ps (-40.3) | | placement stage |
-| global route | no overflow at the stock reserve | 181 gcell edges over on the first pass, 135 at the end, all within the reserve (84, 50; open) | | global route stage |
-| throughput | pass_cycles x multipliers / 4 at most 160,000 | 133,448 x 3 / 4 = 100,086 | same RTL | bench `+test=workload` |
-| die area | at most 69,000 um2, 53% utilization of the L | 68,637 um2 (297.32 x 230.85 um), 53.00% | same | sign-off size, `make check_floorplan` |
-| size | measured account (doc/plan.rst Size) | 55,543 synthesized, 80,581 routed (80,430) | +18 instances (+295) | sign-off size, `scripts/cell_account.py` |
-| SLVT share | at most 32% of cells | 10.3% (10.2%) | 10.3% | `make cell-check` |
-| hold-buffer area | under 10% of cell area | 0.54%, 827 cells (0.80%, 1,206) | 0.56%, 844 cells (0.95%, 1,501) | `make cell-check` |
-| static IR drop | 3% per rail at SS, 4 mW per macro | VDD 2.16%, VSS 2.41% | VDD 2.16%, VSS 2.41% | sign-off ir |
-| clock slew | 60 ps at TT | 30.8 ps (38.8) | same tree | sign-off clocks |
-| DRC and LVS | no class of error beyond a stock block's | clean | clean | sign-off drc, lvs |
-| challenge to checkpoints | at most 21 cycles | assertion live in every run, NUM_MUL 3 to 6 | same RTL | RTL assertion |
-| B0 growth and moves | at most 3% more instances (2,417), 2 um | | 18 added, 88 resized, resized cells back in their places (0.594 um at most), new cells within 0.47 um | `make eco-check`, ECO stage |
+A0 figures come from its sign-off run with `--record` on the layout of commit c5df5ae: SIGNOFF PASS (28
+checks, both modes at SS, TT and FF, recorded in runs/signoff.csv). B0's come from `make signoff-b0` on
+the B0 ECO of that A0 (SIGNOFF PASS, 29 checks; the scan shift, cell and ECO checks pass, the clock
+skew budget fails with A0's tree), and B1's from its sign-off run with `--record` on B1 mapped onto that B0 (SIGNOFF PASS, 29 checks).
+Placement and route figures are from the same layout's stages. The layouts of release 1.3, without
+spares, are in runs/signoff.csv's history and runs/release_1_3.rst.
 
-IR drop is judged with each bump fed as five points along 16 um of its M9 strap, the footprint of a
-bump's pad. With one point per bump the release 1.0 A0 rails read 4.10% and 3.43%
-(runs/floorplan_rework.rst); that run was not repeated on this layout.
+| target | specification | A0 | B0 | B1 | run |
+|---|---|---|---|---|---|
+| clock | 0.937 ns at SS, 30 ps setup uncertainty | setup +59.5 ps | setup +59.5 ps | setup +59.5 ps | sign-off slack |
+| hold | A0 5 ps, B0 and B1 10 ps uncertainty | +6.5 ps at FF | +1.8 ps at FF | +1.8 ps at FF | sign-off slack |
+| clock skew | the plan's budget: local 30 / 20 ps, a gated branch 10 ps from the free tree, spread 40 ps | over: local 39.8 / 27.0 ps, branches to +17.4 ps, spread 44.2 ps (open) | same tree | same tree | `make clock-skew` on sign-off's extraction |
+| data transition | A0 160 ps, B0 and B1 120 ps | no violation (worst 118.6 ps) | no violation (worst 112.6 ps) | no violation (worst 112.6 ps) | sign-off electrical |
+| placed timing | WNS before setup repair no worse than -47 ps | -80.9 ps (missed, open) | | | placement stage |
+| global route | no overflow at the stock reserve | 218 gcell edges over on the first pass, 147 at the end, all within the reserve | | | global route stage |
+| throughput | pass_cycles x multipliers / 4 at most 160,000 | 133,448 x 3 / 4 = 100,086 | same RTL | same except the three register changes | bench `+test=workload` |
+| die | release 1.2's box 297.32 x 230.85 um, at most 69,000 um2 | 68,637 um2, 52.95% utilization of the L | same | same (B1's die goals) | sign-off size and goals, `make check_floorplan` |
+| size | the plan's Size account | 55,388 synthesized, 80,510 routed and 1,085 spares | +26 instances, 5 resized | 27 spares used, 0 cells added | sign-off size, `make cell-check`, B1 patch |
+| spares | about 60 islands, every cell within about 20 um, about 1% | 67 islands (6 under the notch), worst 18.13 um, 1.35% of instances and 1.28% of cell area | as A0 | 27 used | `make spare-check` |
+| SLVT share | at most 32% of cells | 12.0% | 12.0% | | `make cell-check` |
+| hold-buffer area | under 10% of cell area | 0.51%, 772 cells | +1.8 ps at FFAREA | | `make cell-check` |
+| SRAM-input hold | no hold cell on an SRAM input | 0 at the clock tree stage and on the final layout | none among the ECO's cells | | `make sram-hold` (A0), B0 ECO summary |
+| static IR drop | 3% per rail at SS, 4 mW per macro | VDD 2.32%, VSS 2.43% | VDD 2.32%, VSS 2.43% | VDD 2.32%, VSS 2.43% | sign-off ir |
+| clock slew | 60 ps at TT | 40.0 ps | | | sign-off clocks |
+| DRC and LVS | no class of error beyond a stock block's | clean | clean | clean on its draw | sign-off drc, lvs |
+| B0 growth and moves | at most 3% more instances (2,448), 2 um | | 26 added of 2,448, largest move 0.540 um, 0 of 13,555 frozen cells changed | | `make eco-check`, ECO stage |
+| B1 metal only | base layers, pins, outline and clock tree of B0; equivalent to the patched copy | | | frozen and equivalence pass; M2 to M7 and V1 to V6 changed, every base layer (well to V0) and M1 the same (`make b1-masks`) | sign-off frozen, equiv; `make b1-masks` |
+
+A0's inner clock tree buffers were upsized after the tree was built, so that B0 keeps the tree under
+its 120 ps, and that moved the gated branches away from the free tree: sign-off passes, but the
+project's clock skew budget does not (Status, Open).
+
+![B1's changed nets](doc/images/sce_slice_b1_nets.png)
+
+B1's changed nets on B0's layout (`make b1-picture`, red) and the spares that they join (green), in the
+southeast of the die: the ERROR register's patch by the APB registers, and the round phase carried
+through repeaters to the prefix unit's flag register.
 
 ### Speed grade 9600
 
-Figures come from the grade's sign-off run with `--record` on the layout of commit e2fd8f9: SIGNOFF
+Figures come from the grade's sign-off run with `--record` on the layout of commit ff6edca: SIGNOFF
 PASS (28 checks, both modes at SS, TT and FF, recorded in runs/signoff.csv). Flow figures come from the
-same layout's stages; the project's own checks ran on it too.
+same layout's stages; the project's checks ran on it too, the floorplan check again after A0's box was
+fixed (commit 76ebd69).
 
 ![routed sce_slice_9600](doc/images/sce_slice_9600_routed.png)
 
 | target | specification | sce_slice_9600 | run |
 |---|---|---|---|
-| clock | 0.833 ns (1.2 GHz) at SS, 30 ps setup uncertainty | setup +50.5 ps (an ingest input; register to register +82.6 ps) | sign-off slack |
-| hold | 10 ps uncertainty at SS and FF | +4.95 ps at FF, +19.6 ps at SS | sign-off slack |
-| clock skew | the plan's budget: local 30 / 20 ps, a gated branch 10 ps from the free tree, spread 40 ps | local 17.0 / 11.9 ps, branches -7.7 to +4.2 ps, spread 18.9 ps | `make clock-skew` on sign-off's extraction |
-| clock insertion | the plan's target: 320 ps mean at SS | 327.9 ps, OCV 29.7 ps on the worst setup pair (missed, open) | `make clock-skew` |
-| data transition | 120 ps, repaired 11% under | no violation, worst 99.5 ps; sign-off at most 1.019 times the flow on nets over 80 ps | sign-off electrical, `make slew-correlation` |
-| placed timing | WNS before setup repair no worse than -42 ps | -43.65 ps on one end, 14 ends under zero (missed by 1.65 ps, open) | placement stage |
-| global route | no overflow at the stock reserve | 111 gcell edges over on the first pass, 80 at the end, all within the reserve | global route stage |
+| clock | 0.833 ns (1.2 GHz) at SS, 30 ps setup uncertainty | setup +36.8 ps | sign-off slack |
+| hold | 10 ps uncertainty at SS and FF | +4.7 ps at FF | sign-off slack |
+| clock skew | the plan's budget: local 30 / 20 ps, a gated branch 10 ps from the free tree, spread 40 ps | local 19.6 / 17.1 ps at SS, branches -8.8 to -0.4 ps, spread 24.8 ps | `make clock-skew` on sign-off's extraction |
+| clock insertion | the plan's target: 320 ps mean at SS | 432.1 ps, OCV 37.3 ps on the worst setup pair (missed, open) | `make clock-skew` |
+| data transition | 120 ps, repaired 11% under | no violation, worst 88.4 ps | sign-off electrical |
+| placed timing | WNS before setup repair no worse than -42 ps | -3.6 ps | placement stage |
+| global route | no overflow at the stock reserve | 152 gcell edges over on the first pass, 101 at the end, all within the reserve | global route stage |
 | throughput | at most 160,000 cycles and 84,400 ns at four multipliers | 133,953 x 3 / 4 = 100,465 cycles, 83,687 ns | bench `+test=workload` |
-| challenge to checkpoints | at most 21 cycles | 19 worst at NUM_MUL 3 with contention (16, 16, 14 at 4, 5, 6) | `make unit`, RTL assertion |
-| die | release 1.2's box 297.32 x 230.85 um, at most 68,640 um2, A0's pins | 68,637 um2, box, notch, rows and 755 pins equal to A0's; 60.6% of the L-shaped core routed | sign-off goals, `make check_floorplan` |
-| size | planned 100,000 cells; the plan's estimate 90,000 | 60,932 synthesized, 96,019 routed, 13,630 registers | sign-off size, `scripts/cell_account.py` |
-| SLVT share | at most 32% of cells | 15.6% | `make cell-check` |
-| hold-buffer area | under 10% of cell area | 0.51%, 857 cells, none on SRAM inputs | `make cell-check`, `make sram-hold` |
-| static IR drop | 3% per rail at SS, 4.5 mW per macro | VDD 2.40%, VSS 2.47% | sign-off ir |
-| clock slew | 60 ps at TT | 36.0 ps | sign-off clocks |
-| DRC and LVS | no class of error beyond a stock block's | clean | sign-off drc, lvs |
-| power | | 156.7 mW at the workload, 8.1 mW of it in the clock | sign-off power |
+| challenge to checkpoints | at most 21 cycles | 19 worst at NUM_MUL 3 with contention | `make unit`, RTL assertion |
+| die | release 1.2's box, A0's pins | 68,637 um2, box, notch, rows and 755 pins equal to A0's | sign-off goals, `make check_floorplan` |
+| size | planned 100,000 cells | 60,973 synthesized, 96,578 routed | sign-off size, `make cell-check` |
+| spares | as A0 | 67 islands (5 under the notch), worst 18.14 um | `make spare-check` |
+| SLVT share | at most 32% of cells | 13.5% | `make cell-check` |
+| hold-buffer area | under 10% of cell area | 0.64%, 1,022 cells | `make cell-check` |
+| SRAM-input hold | no hold cell on an SRAM input | 0 at the clock tree stage and on the final layout | `make sram-hold` |
+| static IR drop | 3% per rail at SS, 4.5 mW per macro | VDD 2.36%, VSS 2.50% | sign-off ir |
+| clock slew | 60 ps at TT | 34.4 ps | sign-off clocks |
+| power | | 155.9 mW at the workload, 12.4 mW of it in the clock | sign-off power, `make clock-skew` |
 
 ## Status
 
 Closed:
 - Specification (doc/plan.rst, doc/algorithm.rst, doc/interface.rst) and review table
-  (doc/design_review.rst, with the F, D, G, H and I rows).
+  (doc/design_review.rst, with the F, D, G, H, I, J and T rows).
 - Reference model with self-checks and an independent direct evaluation (`make model-check`).
 - Full RTL at every lane count from 3 to 6 with the early selects, and the self-checking testbench:
   twelve runs pass at NUM_MUL 3 to 6, with coverage and mutant bars met (`make function-ci`,
@@ -161,45 +187,80 @@ Closed:
 - The transition gap between the flow and sign-off traced to the extraction's layers of surroundings
   (one layer missed the M9 straps over M7 and the M2 along the south edge), with `make
   slew-correlation` comparing every data net above 80 ps: the grade extracts at two layers and repairs
-  11% under 120 ps, and sign-off read its nets at most 1.019 times the flow's. A0 and B0 keep one layer
-  so that they build as released; sign-off read B0 at 101.85 ps at most, so B0 is not at risk
-  (runs/slew_correlation.rst).
+  11% under 120 ps, and sign-off read its nets at most 1.019 times the flow's. A0 and the B0 ECO now
+  extract at two layers too, and the ECO repairs 11% under 120 ps (runs/slew_correlation.rst).
 - SRAM clock lead in the grade: each macro tuned against its own channel flops, 41.9 ps or more routed
-  at FF, no hold cell on an SRAM input (runs/grade_flow_macro_lead.rst, `make sram-hold`).
+  at FF (runs/grade_flow_macro_lead.rst). No hold cell sits on an SRAM input in the layouts of this
+  README: 0 in A0 (c5df5ae) and the grade (ff6edca) at the clock tree stage and on the final layout
+  (`make sram-hold`), and none among B0's ECO cells (its summary's SRAM class). Release 1.3's A0 held 78
+  at its final stage.
 - A unit test of the challenge-to-checkpoint bound under random lower-priority contention at NUM_MUL 3
   to 6 for both levels, which the locked bench never produces (`make unit`).
 
+- Spare islands in the base layers of every layout (flow/spares.tcl, plan section Spare cells and
+  revision B1): 67 islands placed after the first global placement, every standard cell within 18.1 um
+  of one, the notch islands with two of each gate, NAND3, NOR3 and pclk flops, the spare flops in the
+  scan chains of their clock, and the ID's revision byte from kept tie cells with a partner of the
+  other polarity beside each (`make spare-check`, runs/spares_b1.rst). Equivalence after placement
+  takes the unused spares off the netlist copy.
+- The grade's early select of finding J2: the round accumulator's lane-1 fold end is gone, and the
+  grade places at -3.6 ps before setup repair.
+- Revision B1's function: the interface's revision note, the RTL patch and a testbench patch written
+  from that note apart from the RTL patch (eco/), applied by make to a copy in build/b1/source. The lock
+  does not cover the testbench patch. B1's bench, coverage (99.9% lines) and mutants (100%, control
+  85%) pass on the copy (`make b1-function`), and CI runs its lock, design and bench in a lane of its
+  own.
+- B1's layout as a metal-only stage on B0 (`make b1`): the copy's reference synthesis, the patch that
+  maps the difference onto 27 spares through nets of B0 checked by their function
+  (scripts/b1_signals.py), and the route of the changed nets alone with every other wire held
+  (scripts/held_route.py, checked by scripts/check_held_route.py).
+
 Open:
-- The grade's placement before setup repair reads -43.65 ps against the -42 ps bar, on one end (the
-  round accumulator's lane-1 fold into a suffix store chip enable, 13 cells deep); the same RTL placed
-  at -22.8 ps before the builder's last change (runs/grade_rtl.rst). The fix is one more early select.
-- The grade's free-tree insertion is 327.9 ps at SS against the plan's target of 320 ps; its OCV on the
-  worst setup pair is 29.7 ps.
-- The grade routes at 96,019 cells, above the plan's estimate of 90,000 and its 95,000 mark for a look
-  at the account: registers rose by 1,322 and timing repair by about 10,000 cells over A0
-  (`scripts/cell_account.py`); sign-off's planned size of 100,000 holds.
-- The B0 ECO keeps its 17% transition margin on one layer of surroundings; at that depth the margin
-  that covers every B0 net above 80 ps would be 23.3%, set by five south-edge M2 nets that the flow
-  reads at 65 to 73 ps (runs/slew_correlation.rst).
-- Global routing at the stock reserve leaves 181 gcell edges over the adjusted capacity on the first
-  pass and 135 at the end in A0 (84 and 50 in release 1.1), and 111 and 80 in the grade, each within
-  the reserve and at the mouths of suffix pairs 1 and 2 (doc/images/sce_slice_9600_congestion.png). Detailed routing ends
-  clean. Eleven floorplan trials on release 1.0 did not clear it (runs/floorplan_rework.rst).
-- At SS the flow reads up to 6.2 ps more hold slack than sign-off on 18 cycle store ends that have 16 ps
-  or more at sign-off, 3.8 ps of it in the timer rather than the extraction; not traced.
-- In A0, 78 hold cells sit on the inputs of two suffix store macros whose clock leads their flops by
-  34 ps at FF against the planned 40; the grade's per-macro tuning removes them, and A0 keeps its
-  release tree.
-- The balanced tree costs 1.1 mW more clock power at sign-off's workload (6.1 against 5.0 mW, 0.8% of
-  the block), and on-chip variation on the part of the tree that two registers do not share still
-  takes about 28 ps from the worst setup path.
-- Three control mutants survive in A0's unchanged code. Each leaves every port unchanged. On the grade's
-  RTL, 29 of 30 mutants and 17 of 20 control mutants are caught, over the bars.
+- B1's own checks: the four-state reset run on the copy and the cell check passed, and the clock skew
+  budget fails with A0's tree. Its scan shift stopped on fill and decap cells that the patch stage wrote
+  into B1's netlist; the patch stage now leaves them out as the flow does, and the shift has not yet
+  been run again on the new netlist. The DRC draws over B1's windows are below.
+- Release 1.4 is not made. A0, the grade and B0 are to be signed off with their spares, B1 after them,
+  then `make signoff SIGNOFF_FLAGS=--release` from a clean clone and `make views` for all four.
+- A0's own clock skew check fails on the layout of c5df5ae, while sign-off passes: gated branches up to
+  +17.4 ps from the free tree (budget 10), local skew 39.8 ps at SS and 27.0 ps at FF (budgets 30 and
+  20), spread 44.2 ps (40). The cause is the upsizing of A0's 91 inner tree buffers to BUFx12f after the
+  tree was balanced, which was made so that B0, which keeps A0's tree, reads no clock pin over 120 ps
+  (one BUFx4f for 16 leaf buffers read 126.6 ps). The fix is to give the tree builder the larger
+  buffers, so that it balances with them.
+- A0 places at -80.9 ps before setup repair against its -47 ps bar, on the builder's pending queue
+  into the lane sums and its issue slot into the suffix store address. The same RTL placed at -25.1 ps
+  with the box one row lower and at -45.0 ps without spares: the figure moves by tens of ps with small
+  changes (runs/spares_b1.rst). Setup repair closes it (+59.5 ps at sign-off).
+- The grade's free-tree insertion is 432.1 ps at SS against the plan's 320 ps, and the OCV on its worst
+  setup pair is 37.3 ps. The cause is the 60 um bound between tree cells that cleared one gated
+  branch's 129.6 ps net; a trial with 80 um cleared it too at a lower latency (443 against 515 ps at
+  most on global routes) and is the next step. The target is not restated.
+- B1's DRC: sign-off checks a fifth of the 10 um windows and does not list which. The window script
+  works them out from sign-off's window cuts; a draw takes about 35 minutes, and the draws that cover
+  every window that B1's changed nets cross have not all been run (clean on its draw_STATE).
+- CI took 28.7 minutes on a clean clone of c5df5ae beside two sign-off runs, against the 20 to 25
+  aimed at; it was not timed alone (finding J4).
+- The islands by the APB registers are short of buffers for B1: its taps used their AND2 and OR2 gates
+  as buffers, so two of B1's gates came from islands 27 and 33 um away. The next build of the base
+  layers gives those islands two BUFx4, as it gives them two of each gate.
+- Global routing at the stock reserve leaves 218 gcell edges over the adjusted capacity on the first
+  pass and 147 at the end in A0, and 152 and 101 in the grade, each within the reserve. Detailed routing
+  ends clean. Eleven floorplan trials on release 1.0 did not clear it (runs/floorplan_rework.rst).
+- At SS the flow read up to 6.2 ps more hold slack than sign-off on 18 cycle store ends of release
+  1.2's A0, 3.8 ps of it in the timer rather than the extraction; not traced, and not measured again on
+  the layouts with spares.
+- The balanced tree costs clock power (A0 9.5 mW, the grade 12.4 mW at SS with inputs toggling once in
+  ten clocks), and on-chip variation on the part of the tree that two registers do not share takes
+  about 20 to 37 ps from the worst setup paths.
+- Three control mutants survive in A0's unchanged code, and three in B1's copy (17 of 20 caught); each
+  leaves every port unchanged. On the grade's RTL, 29 of 30 mutants and 17 of 20 control mutants are
+  caught, over the bars.
 - Equivalence in CI compares the placed netlist with the word-level copy of the RTL that synthesis
   writes, since the direct comparison gave no answer in 13 minutes (runs/equiv_first_rtl.rst).
 - Macro timing, power and IR rest on typical-only SRAM views, so figures through the macros are
   estimates. DRC runs on a sample of windows, LVS traces metal without an LVS deck, and the kit has no
-  antenna rules.
+  antenna rules. `make spare-check` is not run on B1, whose spares are in use by design.
 
 ## Use
 
@@ -208,11 +269,11 @@ lists for synthesis, layout, simulation and equivalence. tools/ holds every comm
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check and unit tests, then for A0 and the grade side by side `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, the bench at 4, 5 and 6 lanes, the flow through placement with equivalence, floorplan check and early sign-off, then the cell, reset X and scan shift checks |
+| `make ci` | the test command: model check and unit tests, then for A0 and the grade side by side `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, the bench at 4, 5 and 6 lanes, the flow through placement with equivalence, floorplan check and early sign-off, then the cell, reset X and scan shift checks; B1's lock, design and patched bench in a third lane (`make b1-bench`). A clean clone of c5df5ae with an empty HOME passed it in 28.7 minutes, while A0's and B0's sign-off runs shared the machine; it was not timed alone. |
 | `make ... LEVEL=sce_slice_9600` | any flow, check or sign-off target for the speed grade, in build/flow_9600 with its own design file, constraints and settings (flow/levels) |
 | `make bench` | `signoff run signoff/sce_slice.toml --only lock,design,bench` |
 | `make detail_place` | synthesis, floorplan, power grid, scan and placement into build/flow |
-| `make signoff` | A0 to GDS and its whole sign-off with the project's checks, the grade's layout beside it, then the grade's sign-off and checks with the B0 ECO beside them, then B0's sign-off and checks; `SIGNOFF_FLAGS` (default `--record`) goes to all three sign-off runs |
+| `make signoff` | A0 to GDS and its whole sign-off with the project's checks, the grade's layout beside it, then the grade's sign-off and checks with the B0 ECO and B1's coverage and mutants beside them, then B0's sign-off and checks with B1's layout beside them, then B1's sign-off and checks; `SIGNOFF_FLAGS` (default `--record`) goes to all four sign-off runs |
 | `make unit` | the unit testbenches (field, reset synchronizer, multiplier array, challenge bound under contention) for both levels |
 | `make slew-correlation` | after a sign-off run: the flow's transition against sign-off's on every data net above 80 ps, with the margin that covers them |
 | `make hold-correlation` | after a sign-off run: the flow's hold slack on global routes and on its extraction against sign-off's, end by end |
@@ -220,7 +281,10 @@ lists for synthesis, layout, simulation and equivalence. tools/ holds every comm
 | `make clock-skew` | each clock branch's arrivals, the local skew of timed register pairs and the scan hops of the final layout, against the plan's budget |
 | `make extract`, `make parasitics-compare` | the flow's extraction of a final layout, and its parasitics net by net against sign-off's |
 | `make b0` | the B0 ECO on a copy of A0's final database, to GDS and picture in build/b0 |
-| `make views` | hand-off views of A0, B0 and the grade outside the checkout |
+| `make b1` | B1: the patched copy (`make b1-source`) and its synthesis, the patch onto B0's spares, the held route of the changed nets, GDS and netlist in build/b1 |
+| `make signoff-b1`, `make b1-function` | B1's sign-off with its checks (masks against B0, DRC draws over the changed nets' windows), and its coverage and mutants on the copy |
+| `make spare-check`, `make spares_picture` | the spare islands, revision ties and partners of a layout against the placement's island list, and A0's picture of them |
+| `make views` | hand-off views of A0, B0, the grade and B1 outside the checkout (`REVISION=` one of them) |
 | `make cases` | regenerates tests/cases from the model |
 
 Make `build/` a link to a folder outside the checkout to keep results between checkouts.
