@@ -87,10 +87,10 @@ spares, are in runs/signoff.csv's history and runs/release_1_3.rst.
 | global route | no overflow at the stock reserve | 218 gcell edges over on the first pass, 147 at the end, all within the reserve | | | global route stage |
 | throughput | pass_cycles x multipliers / 4 at most 160,000 | 133,448 x 3 / 4 = 100,086 | same RTL | same except the three register changes | bench `+test=workload` |
 | die | release 1.2's box 297.32 x 230.85 um, at most 69,000 um2 | 68,637 um2, 52.95% utilization of the L | same | same (B1's die goals) | sign-off size and goals, `make check_floorplan` |
-| size | the plan's Size account | 55,388 synthesized, 80,510 routed and 1,085 spares | +26 instances, 5 resized | 27 spares used, 0 cells added | sign-off size, `make cell-check`, B1 patch |
-| spares | about 60 islands, every cell within about 20 um, about 1% | 67 islands (6 under the notch), worst 18.13 um, 1.35% of instances and 1.28% of cell area | as A0 | 27 used | `make spare-check` |
+| size | the plan's Size account | 55,388 synthesized, 80,510 routed and 1,085 spares | +26 instances, 5 resized | 26 spares used, 0 cells added | sign-off size, `make cell-check`, B1 patch |
+| spares | about 60 islands, every cell within about 20 um, about 1% | 67 islands (6 under the notch), worst 18.13 um, 1.35% of instances and 1.28% of cell area | as A0 | 26 used | `make spare-check` |
 | SLVT share | at most 32% of cells | 12.0% | 12.0% | | `make cell-check` |
-| hold-buffer area | under 10% of cell area | 0.51%, 772 cells | +1.8 ps at FFAREA | | `make cell-check` |
+| hold-buffer area | under 10% of cell area | 0.51%, 772 cells | 0.52%, 795 cells | | `make cell-check` |
 | SRAM-input hold | no hold cell on an SRAM input | 0 at the clock tree stage and on the final layout | none among the ECO's cells | | `make sram-hold` (A0), B0 ECO summary |
 | static IR drop | 3% per rail at SS, 4 mW per macro | VDD 2.32%, VSS 2.43% | VDD 2.32%, VSS 2.43% | VDD 2.32%, VSS 2.43% | sign-off ir |
 | clock slew | 60 ps at TT | 40.0 ps | | | sign-off clocks |
@@ -211,7 +211,7 @@ Closed:
   85%) pass on the copy (`make b1-function`), and CI runs its lock, design and bench in a lane of its
   own.
 - B1's layout as a metal-only stage on B0 (`make b1`): the copy's reference synthesis, the patch that
-  maps the difference onto 27 spares through nets of B0 checked by their function
+  maps the difference onto 26 spares through nets of B0 checked by their function
   (scripts/b1_signals.py), and the route of the changed nets alone with every other wire held
   (scripts/held_route.py, checked by scripts/check_held_route.py).
 
@@ -238,7 +238,7 @@ Open:
   most on global routes) and is the next step. The target is not restated.
 - B1's DRC: sign-off checks a fifth of the 10 um windows and does not list which. The window script
   works them out from sign-off's window cuts; a draw takes about 35 minutes, and the draws that cover
-  every window that B1's changed nets cross have not all been run (clean on its draw_STATE).
+  every window that B1's changed nets cross have not all been run (55 windows crossed; only sign-off's own draw of 144 of 720 ran).
 - CI took 28.7 minutes on a clean clone of c5df5ae beside two sign-off runs, against the 20 to 25
   aimed at; it was not timed alone (finding J4).
 - The islands by the APB registers are short of buffers for B1: its taps used their AND2 and OR2 gates
