@@ -216,10 +216,10 @@ Closed:
   (scripts/held_route.py, checked by scripts/check_held_route.py).
 
 Open:
-- B1's own checks: the four-state reset run on the copy and the cell check passed, and the clock skew
-  budget fails with A0's tree. Its scan shift stopped on fill and decap cells that the patch stage wrote
-  into B1's netlist; the patch stage now leaves them out as the flow does, and the shift has not yet
-  been run again on the new netlist. The DRC draws over B1's windows are below.
+- B1's own checks: the four-state reset run on the copy, the cell check and, after the patch stage
+  was made to leave fill and taps out of B1's netlist as the flow does, the scan shift through all
+  eight chains passed; the clock skew budget fails with A0's tree. The DRC draws over B1's windows are
+  below.
 - Release 1.4 is not made. A0, the grade and B0 are to be signed off with their spares, B1 after them,
   then `make signoff SIGNOFF_FLAGS=--release` from a clean clone and `make views` for all four.
 - A0's own clock skew check fails on the layout of c5df5ae, while sign-off passes: gated branches up to
