@@ -36,8 +36,12 @@ foreach inst [$block getInsts] {
 }
 
 # REGISTER TREE
-# Clock buffers are SLVT to keep the insertion delay, and with it the derated skew, short.
-set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Clock buffers are SLVT to keep the insertion delay, and with it the derated skew, short. A level may
+# name its own list (tree_buffers) in place of the full one.
+if {![info exists tree_buffers]} {
+  set tree_buffers {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+}
+set tree_buffers [lmap buffer $tree_buffers {string cat $buffer _ASAP7_75t_SL}]
 set tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
   set tree_options $::env(CTS_ARGS)
@@ -53,7 +57,10 @@ if {[info exists tree_buffer_distance]} {
 # delays the gated ones more: they came out 4.6 ps later on the mean and up to 10.7 ps (suffix builder
 # gates, whose registers span up to 160 um). The free tree's registers therefore ask for 3 ps of
 # latency, which the builder makes as skew and then removes. Aims of 3.5 to 5 ps put some gated
-# branches up to 10 ps early (clock tree run record).
+# branches up to 10 ps early (clock tree run record). A level may set its own aim (free_tree_aim, ps).
+if {![info exists free_tree_aim]} {
+  set free_tree_aim 3
+}
 set free_pins {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -64,7 +71,7 @@ foreach inst [$block getInsts] {
     lappend free_pins [$inst getName]/CLK
   }
 }
-set_clock_latency 3 [get_pins $free_pins]
+set_clock_latency $free_tree_aim [get_pins $free_pins]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
 
@@ -91,33 +98,6 @@ if {$trunk_buffer ne ""} {
     }
     set net [[$inst findITerm Y] getNet]
   }
-}
-
-# INNER BUFFERS
-# A tree buffer that drives other tree buffers takes at least inner_buffer where a level names one. The
-# builder sized one BUFx4f in A0 for 16 leaf buffers on placement estimates (76 ps), and sign-off's
-# extraction read 126.6 ps there, over the 120 ps of B0, which keeps A0's tree.
-if {[info exists inner_buffer]} {
-  set inner_master [[ord::get_db] findMaster $inner_buffer]
-  set inner_width [$inner_master getWidth]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match clkbuf* [$inst getName]] || ![string match BUF* [$master getName]]
-        || [$master getWidth] >= $inner_width} {
-      continue
-    }
-    set inner 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
-        set inner 1
-      }
-    }
-    if {$inner} {
-      puts "inner: [$inst getName] [$master getName] becomes $inner_buffer"
-      $inst swapMaster $inner_master
-    }
-  }
-  detailed_placement
 }
 
 set ::clock_tree_built 1

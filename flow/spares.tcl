@@ -15,7 +15,8 @@ set island_width 72                           ;# sites in one row of an island
 # gate is x1 or stronger. BUFx4 is the smallest buffer that drives 50 um of M2 into five gate inputs
 # under the grade's repair target of 107 ps at SS (87 ps, against 99 ps for BUFx3 and 130 ps for BUFx2).
 # The kit's only delay cells are the HB*xp67 cells, so the islands take HB1xp67 and HB3xp67 (26 and 48 ps
-# at FF).
+# at FF). A notch island holds two of each gate and two buffers: B1's taps across the APB block, mapped
+# onto islands with one buffer, used the AND2 and OR2 of the notch islands as buffers (revision B1 run record).
 set flop_masters [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -27,7 +28,7 @@ regexp {_ASAP7_75t_(\w+)$} $flop_master -> vt
 
 set gates {nand2 NAND2x1 nor2 NOR2x1 and2 AND2x2 or2 OR2x2 inv INVx1 aoi22 AOI22x1 oai22 OAI22x1 xor2 XOR2x1}
 set island_cells [concat {tielo TIELOx1 tiehi TIEHIx1} $gates {buf BUFx4 delay HB1xp67 delay HB3xp67}]
-set notch_cells [concat $island_cells $gates {nand3 NAND3x1 nor3 NOR3x1}]
+set notch_cells [concat $island_cells $gates {buf BUFx4 nand3 NAND3x1 nor3 NOR3x1}]
 set island_flops {clk 2}
 set notch_flops {clk 2 pclk 2}
 

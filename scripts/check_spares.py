@@ -14,7 +14,7 @@ from collections import Counter, defaultdict
 ISLAND = Counter({"TIELOx1": 1, "TIEHIx1": 1, "NAND2x1": 1, "NOR2x1": 1, "AND2x2": 1, "OR2x2": 1, "INVx1": 1,
                   "AOI22x1": 1, "OAI22x1": 1, "XOR2x1": 1, "BUFx4": 1, "HB1xp67": 1, "HB3xp67": 1})
 NOTCH = ISLAND + Counter({"NAND2x1": 1, "NOR2x1": 1, "AND2x2": 1, "OR2x2": 1, "INVx1": 1, "AOI22x1": 1,
-                          "OAI22x1": 1, "XOR2x1": 1, "NAND3x1": 1, "NOR3x1": 1})
+                          "OAI22x1": 1, "XOR2x1": 1, "BUFx4": 1, "NAND3x1": 1, "NOR3x1": 1})
 FLOPS = {"i": Counter({"clk": 2}), "n": Counter({"clk": 2, "pclk": 2})}
 
 SPARE = re.compile(r"^spare_(i\d+|n\d+|rev\d+)_\w+$")
