@@ -1,6 +1,6 @@
 # SIGNALS OF B0 THAT B1 READS
 # name          B0 pin          function of register states q() and ports port()
-rounds          _063554_/Y      q("u_sequencer.round_valid$_DFFE_PP_")
+rounds          rebuffer5486/Y     q("u_sequencer.round_valid$_DFFE_PP_")
 access          _063622_/Y      q("u_apb_bridge.armed$_DFFE_PP_") and q("u_apb_bridge.u_request_sync.q$_DFF_P_") and not q("u_apb_bridge.acknowledge$_DFFE_PP_")
 aligned         _063623_/Y      not q("u_apb_bridge.hold_addr[0]$_DFFE_PP_") and not q("u_apb_bridge.hold_addr[1]$_DFFE_PP_")
 word_error      _063646_/Y      q("u_apb_bridge.hold_addr[4]$_DFFE_PP_") and not any(q("u_apb_bridge.hold_addr[%d]$_DFFE_PP_" % b) for b in (2, 3, 5, 6, 7, 8, 9, 10, 11))

@@ -97,7 +97,7 @@ gds = "build/b1/final/sce_slice_b1.gds"
 [frozen]
 start = "build/b0/final/sce_slice_b0.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
-except = ["spare_n07_clk_flop_0", "u_apb_regs.start_rejected$_DFF_P_"]
+except = ["spare_n07_clk_flop_1", "u_apb_regs.start_rejected$_DFF_P_"]
 reason = "B1 changes function in the metal layers alone, by wiring spare cells of B0's base layers. The spare clk flop that the patch picks on this B0 (build/b1/renamed.txt) to hold START_REJECTED keeps its place, master and clock and takes the register's name, so that the equivalence check pairs it; the clock tree sees that as a sink removed and one added."
 
 [[macro]]
