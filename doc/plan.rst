@@ -214,6 +214,10 @@ pclk             pclk    10 ns        APB side of the bridge, asynchronous to cl
   registers than on the gated ones, because routing delays the gated branches, whose registers span up
   to 160 um, by about 5 ps more than the builder's estimates. Every level of the tree above the
   registers gets the double-width rule, the gated branches' own levels included.
+- Since release 1.4, A0's tree takes only BUFx12f, BUFx16f and BUFx24, so that B0, which keeps the
+  tree, stays under its 120 ps without any tree buffer resized after the builder has balanced the
+  branches; with these buffers A0's free tree asks for 2 ps (clock tree with spare islands run record).
+  The grade keeps the full buffer list.
 - The scan chains follow the clock branches, so a shift hop crosses branches only where one branch
   ends and the next begins (36 hops of 12,300).
 - The macros' clock pins hang on their own branch of the tree, about 40 ps ahead of their channel
@@ -661,16 +665,16 @@ islands sit at the centres of tiles about 28 um a side over the standard-cell ro
 standard cell within about 20 um of one. A plain grid of 28 um left cells in the SRAM pin channels up to
 38 um from an island, so the rows are grouped into zones of equal free stretches (the two macro rows
 with their channels, the band between them, the arm under the notch) and each zone is cut into tiles.
-A0 holds 67 islands, 1,085 spare cells, 1.35% of its instances and 1.28% of its cell area, and no cell
-lies more than 18.1 um from an island (``make spare-check``).
+A0 holds 67 islands, 1,091 spare cells, 1.36% of its instances and 1.27% of its cell area, and no cell
+lies more than 18.1 um from an island (``make spare-check`` on the layout of release 1.4).
 
 ====================== ==============================================================================
 island                 cells
 ====================== ==============================================================================
 every island           two scan flops on the free branch of ``clk``, NAND2x1, NOR2x1, AND2x2, OR2x2,
                        INVx1, AOI22x1, OAI22x1, XOR2x1, BUFx4, HB1xp67, HB3xp67, TIEHIx1, TIELOx1
-under the notch        two of each gate, NAND3x1 and NOR3x1, two scan flops on ``clk`` and two on
-                       ``pclk``, the buffer, the delay cells and the ties
+under the notch        two of each gate, NAND3x1 and NOR3x1, two BUFx4, two scan flops on ``clk`` and
+                       two on ``pclk``, the delay cells and the ties
 ====================== ==============================================================================
 
 - Every gate is x1 or stronger, so that a spare can drive the 20 to 50 um that a patch may need. BUFx4
@@ -683,6 +687,8 @@ under the notch        two of each gate, NAND3x1 and NOR3x1, two scan flops on `
   clock branch.
 - The islands under the notch serve the APB registers, the bridge and the sequencer, where a change of
   register function lands. The review's estimate for B1 was about eight gates and a clk flop there.
+  B1's first mapping also needed taps with repeaters from there, and used the notch islands' AND2 and
+  OR2 gates as buffers, so these islands hold a second BUFx4 since release 1.4.
 
 Revision ties
 ~~~~~~~~~~~~~

@@ -11,12 +11,13 @@ set die_box {297.324 230.85}
 set trunk_buffer ""
 # B0 keeps this tree under its 120 ps, so the builder takes no buffer smaller than BUFx12f: given BUFx4f,
 # it sized one for 16 leaf buffers on placement estimates (76 ps), which sign-off's extraction read at
-# 126.6 ps. Upsizing such buffers after the tree was built broke its balance (skew run record).
+# 126.6 ps. Upsizing such buffers after the tree was built broke its balance (clock tree with spare
+# islands run record).
 set tree_buffers {BUFx12f BUFx16f BUFx24}
 # With these buffers the builder's balance moved with the free tree's aim (flow/cts.tcl) by more than
 # the aim itself. On the flow's extraction, aimed 3 ps late one gated branch came 11.3 ps early at FF,
 # aimed 0 ps two came up to 11.3 ps late at SS, and aimed 1.5 ps one came 13.3 ps early at FF; aimed
-# 2 ps every branch lay within 8.8 ps of the free tree (clock tree run record).
+# 2 ps every branch lay within 8.8 ps of the free tree (clock tree with spare islands run record).
 set free_tree_aim 2
 set macro_lead 40.0
 set macro_tuning row_mean

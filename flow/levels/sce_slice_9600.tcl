@@ -11,7 +11,7 @@ set trunk_buffer BUFx24_ASAP7_75t_SL
 # With the spare islands in, one gated branch's first net ran from its BUFx24 to loads 95 um away and
 # read 129.6 ps on global routes. A bound between tree cells buffers such runs: at 60 um the free tree's
 # mean insertion at SS was 430.0 ps, at 80 um 370.5 ps, both within the skew budget and under 120 ps on
-# the flow's extraction (clock tree run record).
+# the flow's extraction (clock tree with spare islands run record).
 set tree_buffer_distance 80
 set macro_lead 40.0
 set macro_tuning each_macro
