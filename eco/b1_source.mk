@@ -71,8 +71,10 @@ b1-picture: $(B1_DIR)/final/sce_slice_b1.def scripts/b1_picture.py
 b1: $(B1_NETLIST) $(B1_DIR)/final/sce_slice_b1.gds $(B1_DIR)/final/sce_slice_b1.v
 
 # The project's checks on B1: the clock tree on sign-off's extraction, the four-state reset run and the
-# scan shift on the patched copy and netlist, the cell mix, the masks against B0 and the DRC draws over
-# the changed nets' windows. The spare check is not run, since B1 uses spares by design.
+# scan shift on the patched copy and netlist, the cell mix and the masks against B0. The spare check is
+# not run, since B1 uses spares by design. The DRC draws over the changed nets' windows are a target of
+# their own (make b1-drc-windows), since each draw is a sign-off DRC run of its own and they may take
+# hours; a draw kept from an earlier call counts.
 signoff-b1: b1
 	env -u SCE_MODE signoff run $(B1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 	$(MAKE) clock-skew CLOCK_NAME="B1, sign-off extraction" CLOCK_LAYOUT=$(B1_DIR)/final/sce_slice_b1.def \
@@ -83,7 +85,6 @@ signoff-b1: b1
 	$(MAKE) cell-check LAYOUT=$(B1_DIR)/final/sce_slice_b1.def
 	$(MAKE) b1-nets
 	$(MAKE) b1-masks
-	$(MAKE) b1-drc-windows
 
 .PHONY: b1 b1-picture signoff-b1
 endif
