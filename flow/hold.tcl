@@ -13,6 +13,26 @@ set dbu [$block getDbUnitsPerMicron]
 foreach corner {SS FF} {
   read_spef -corner $corner $results_dir/8_route.spef
 }
+
+# CLOCK GATE FLAVOURS
+# A level may give named clock gates another master of the same size and pins (gate_masters, gate and
+# master in pairs), such as a slower Vt for a branch that the tree builder leaves early. The routes stay
+# as they are, and hold is repaired below with the new delays.
+if {[info exists gate_masters]} {
+  foreach {gate master} $gate_masters {
+    set inst [$block findInst $gate]
+    set new [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL"} {
+      error "gate_masters: no instance $gate or master $master"
+    }
+    set old [$inst getMaster]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      error "gate_masters: $master is not the size of [$old getName]"
+    }
+    puts "gate_masters: $gate [$old getName] becomes $master"
+    $inst swapMaster $new
+  }
+}
 set hold_options {}
 if {[info exists ::env(HOLD_STAGE_ARGS)]} {
   set hold_options $::env(HOLD_STAGE_ARGS)

@@ -19,6 +19,12 @@ set tree_buffers {BUFx12f BUFx16f BUFx24}
 # aimed 0 ps two came up to 11.3 ps late at SS, and aimed 1.5 ps one came 13.3 ps early at FF; aimed
 # 2 ps every branch lay within 8.8 ps of the free tree (clock tree with spare islands run record).
 set free_tree_aim 2
+# The prefix unit's value gate arrives earlier against the free tree at FF than at SS in every tree of
+# this kind (by 4.0 to 7.2 ps): sign-off's extraction read it 10.4 ps early at FF, over the 10 ps budget,
+# and 3.6 ps early at SS. On the same routes and extraction, the LVT ICGx2 moves its branch 12.2 ps
+# later at SS and 4.0 ps at FF; a BUFx4f ahead of the gate moved it 18.5 and 12.1 ps (clock tree with
+# spare islands run record). The post-route hold stage makes the swap (flow/hold.tcl).
+set gate_masters {u_prefix.u_value_gate.u_icg ICGx2_ASAP7_75t_L}
 set macro_lead 40.0
 set macro_tuning row_mean
 
