@@ -55,3 +55,13 @@ b1_trial_2,final,,,,,,,"B1 on the first B0, the spare flop renamed as the regist
 b1_trial_3,final,,,,,,,"B1 on the first B0, signals checked by function: frozen and equivalence pass"
 b1_trial_4,final,50.72,,4.49,,,,"B1 on the first B0 with taps: 22 spares, 43 nets; 2 pins over 120 ps (199.7 ps over 70 um)"
 b1_trial_5,final,50.21,,4.49,,,,"B1 on the first B0 with repeaters every 40 um: 27 spares, 52 nets; electrical, slack, frozen and equivalence pass"
+a0_tree_big_aim3,final,53.16,,5.19,,,,"A0 with notch BUFx4 pairs, tree buffers BUFx12f and up, free tree aimed 3 ps: placed -31.68 before repair; one branch -11.3 ps at FF (flow extraction)"
+a0_tree_big_aim0,final,48.26,,6.06,,,,"the same, aimed 0 ps: two branches up to +11.3 ps at SS"
+a0_tree_big_aim1_5,final,50.60,,5.26,,,,"the same, aimed 1.5 ps: one branch -13.3 ps at FF, local skew 25.0 ps at FF"
+a0_tree_big_aim2,final,50.62,,5.31,,,,"the same, aimed 2 ps: within budget on the flow's extraction; sign-off PASS 28, value gate -10.4 ps at FF on sign-off's extraction"
+a0_value_gate_buffer,final,51.59,,6.37,,,,"a BUFx4f ahead of the value gate after the tree: branch +17.1 ps at SS (flow extraction)"
+a0_value_gate_lvt,final,50.62,,5.31,,,,"the value gate as LVT ICGx2 after routing: branch +7.8 ps at SS, -6.6 ps at FF on sign-off's extraction; commit da40c33"
+grade_bound_80,final,37.79,,5.15,,,,"grade with notch BUFx4 pairs, 80 um tree bound: insertion 370.5 ps at SS, placed -47.60 before repair; commit 328efe9"
+grade_bound_80_big,final,19.33,,5.13,,,,"the same with tree buffers BUFx12f and up: insertion 367.7 ps, clock power 16.7 mW"
+b0_da40c33,final,50.62,,5.36,,,,"B0 ECO on A0 of da40c33: 8 delay cells, 29 resized, worst transition 103.3 ps (flow extraction)"
+b1_da40c33,final,,,,,,,"B1 on B0 of da40c33: 27 spares, 51 nets, held route check pass, worst changed-net transition 95.8 ps (sign-off extraction)"

@@ -1,67 +1,67 @@
 name,figure,value
 sce_slice,bench_multipliers,3
 sce_slice,bench_pass_cycles,133448
-sce_slice,cell_area_um2,11163.8
+sce_slice,cell_area_um2,11258.5
 sce_slice,core_area_um2,67501.1
 sce_slice,die_area_um2,68637.2
 sce_slice,excepted_endpoints,3584
 sce_slice,exceptions,12
-sce_slice,hold_slack_ns,0.006505
+sce_slice,hold_slack_ns,0.005244
 sce_slice,max_delays_ns,15.937
 sce_slice,pass_cycles_at_4_multipliers,100086
 sce_slice,period_ns,0.937
-sce_slice,power_mw,136.887
-sce_slice,setup_slack_ns,0.059454
+sce_slice,power_mw,139.424
+sce_slice,setup_slack_ns,0.05616
 sce_slice,synth_cells,55388
 sce_slice,timed_endpoints,54575
-sce_slice,wire_length_um,975220
+sce_slice,wire_length_um,962956
 sce_slice_9600,bench_multipliers,3
 sce_slice_9600,bench_pass_cycles,133953
-sce_slice_9600,cell_area_um2,12678.3
+sce_slice_9600,cell_area_um2,12707
 sce_slice_9600,core_area_um2,67501.1
 sce_slice_9600,die_area_um2,68637.2
 sce_slice_9600,excepted_endpoints,2956
 sce_slice_9600,exceptions,12
-sce_slice_9600,hold_slack_ns,0.004743
+sce_slice_9600,hold_slack_ns,0.003589
 sce_slice_9600,max_delays_ns,15.833
 sce_slice_9600,pass_cycles_at_4_multipliers,100465
 sce_slice_9600,pass_ns_at_4_multipliers,83687.1
 sce_slice_9600,period_ns,0.833
-sce_slice_9600,power_mw,155.883
-sce_slice_9600,setup_slack_ns,0.036834
+sce_slice_9600,power_mw,156.31
+sce_slice_9600,setup_slack_ns,0.038794
 sce_slice_9600,synth_cells,60973
 sce_slice_9600,timed_endpoints,59847
-sce_slice_9600,wire_length_um,953650
+sce_slice_9600,wire_length_um,955201
 sce_slice_b0,b0_added_pct,0.0318647
 sce_slice_b0,bench_multipliers,3
 sce_slice_b0,bench_pass_cycles,133448
-sce_slice_b0,cell_area_um2,11165.4
+sce_slice_b0,cell_area_um2,11259.2
 sce_slice_b0,core_area_um2,67501.1
 sce_slice_b0,die_area_um2,68637.2
 sce_slice_b0,excepted_endpoints,3584
 sce_slice_b0,exceptions,12
-sce_slice_b0,hold_slack_ns,0.001829
+sce_slice_b0,hold_slack_ns,0.004722
 sce_slice_b0,max_delays_ns,15.937
 sce_slice_b0,pass_cycles_at_4_multipliers,100086
 sce_slice_b0,period_ns,0.937
-sce_slice_b0,power_mw,136.889
-sce_slice_b0,setup_slack_ns,0.059454
+sce_slice_b0,power_mw,139.424
+sce_slice_b0,setup_slack_ns,0.05616
 sce_slice_b0,synth_cells,55388
 sce_slice_b0,timed_endpoints,54575
-sce_slice_b0,wire_length_um,975231
+sce_slice_b0,wire_length_um,962961
 sce_slice_b1,bench_multipliers,3
 sce_slice_b1,bench_pass_cycles,133448
-sce_slice_b1,cell_area_um2,11165.4
+sce_slice_b1,cell_area_um2,11259.2
 sce_slice_b1,core_area_um2,67501.1
 sce_slice_b1,die_area_um2,68637.2
 sce_slice_b1,excepted_endpoints,3590
 sce_slice_b1,exceptions,12
-sce_slice_b1,hold_slack_ns,0.001833
+sce_slice_b1,hold_slack_ns,0.004722
 sce_slice_b1,max_delays_ns,15.937
 sce_slice_b1,pass_cycles_at_4_multipliers,100086
 sce_slice_b1,period_ns,0.937
-sce_slice_b1,power_mw,136.891
-sce_slice_b1,setup_slack_ns,0.059454
+sce_slice_b1,power_mw,139.425
+sce_slice_b1,setup_slack_ns,0.056009
 sce_slice_b1,synth_cells,55457
 sce_slice_b1,timed_endpoints,54577
-sce_slice_b1,wire_length_um,975975
+sce_slice_b1,wire_length_um,963538

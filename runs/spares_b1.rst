@@ -17,15 +17,15 @@ their channels, the band between them and the arm under the notch) and cuts each
 about 28 um, with an island at each tile's centre. A channel gets a column of three. An island under
 the notch is one with at least four APB, bridge or sequencer registers within 20 um.
 
-================================== ============== ==============
-figure (``make spare-check``)      A0, final      grade, final
-================================== ============== ==============
-islands (under the notch)          67 (4)         67 (5)
-worst cell to island               18.14 um       18.14 um
+================================== ================== ==============
+figure (``make spare-check``)      A0, final          grade, final
+================================== ================== ==============
+islands (under the notch)          67 (4)             67 (5)
+worst cell to island               18.14 um           18.14 um
 cells by distance, p50 / p99       9.1 / 16.4 um
-spare cells, share of instances    1,061, 1.31%   1.11% placed
+spare cells, share of instances    1,061, 1.31%       1.11% placed
 spare area, share of cell area     136.9 um2, 1.25%
-================================== ============== ==============
+================================== ================== ==============
 
 - BUFx4 is the smallest buffer that drives 50 um into five NAND2 inputs within 107 ps at SS: on M2 it
   read 87.0 ps, against 98.8 ps for BUFx3 and 129.7 ps for BUFx2 (laypnr, the platform's layer RC). On
@@ -43,20 +43,24 @@ Placement before setup repair
 
 The island window width and the die box move this figure as much as any small change does:
 
-=============================================== ============ ============
-run                                             A0           grade
-=============================================== ============ ============
-no spares, same RTL                             -44.95 ps    -47.30 ps
+=============================================== ======================= ============
+run                                             A0                      grade
+=============================================== ======================= ============
+no spares, same RTL                             -44.95 ps               -47.30 ps
 spares, A0 box one row low (230.58 um)          -25.11 ps
 spares, island windows of 56, 64, 80 sites      -52.7, -67.3, -64.7 ps
-spares, release 1.2's box, final                -80.89 ps    -3.58 ps
-=============================================== ============ ============
+spares, release 1.2's box, commit c5df5ae       -80.89 ps               -3.58 ps
+two BUFx4 in the notch islands, commit da40c33  -31.68 ps               -47.60 ps
+=============================================== ======================= ============
 
-The grade meets its -42 ps bar; its lane-1 fold end is gone with the early select of finding J2. A0
-misses its -47 ps bar at its final box on builder paths (the pending queue's ``u[96]`` into the lane
+On commit c5df5ae the grade met its -42 ps bar (its lane-1 fold end is gone with the early select of
+finding J2), and A0 missed its -47 ps bar on builder paths (the pending queue's ``u[96]`` into the lane
 sums, and the issue slot into the suffix store address). Setup repair closes them: the finish stage
-reads +55.2 ps. An early select in A0's builder would take them out of placement's reach; it is not
-made here, and the miss is listed as open.
+reads +55.2 ps. With two buffers in each notch island (commit da40c33) A0 placed at -31.68 ps, within
+its bar, and the grade at -47.60 ps, over its bar, on the core reset synchronizer's output into the
+builder's result count, which placement's repair had buffered across the die with RVT and LVT buffers;
+setup repair closes it (+38.8 ps at sign-off). The figure moves by tens of ps with small changes of the
+placement, and the grade's miss is listed as open.
 
 Closing the three layouts
 -------------------------
@@ -126,8 +130,8 @@ script works each one out from the window cuts that sign-off leaves; 430 of 432 
 placed uniquely, and two at the notch's edge tie and are not counted. A draw took 35 minutes at three
 cores.
 
-B1 on the final B0
-------------------
+B1 on the B0 of commit c5df5ae
+------------------------------
 
 On the B0 of commit c5df5ae the patch used 26 spares and changed 51 nets, and the held route's check
 passed (every other net identical to B0's). ``make b1-nets`` gives each changed net's largest
@@ -191,6 +195,85 @@ extraction of B1 (``inf``: no timed path; the two tie nets kept only their drive
 
 The largest transition is 108.8 ps, on B0's ERROR word decode, which the patch taps. The changed nets
 cross 55 of the die's 720 windows of 10 um (``scripts/drc_windows.py``). The mask comparison: M2 to M7 and V1 to V6 changed, every base layer (well to V0) and M1 the same (``make b1-masks``).
+
+Base layers of release 1.4
+--------------------------
+
+B1's taps on the B0 of commit c5df5ae took the AND2 and OR2 gates of the notch islands as buffers, so
+two of its gates came from islands 27 and 33 um away. The notch islands now hold a second BUFx4, which
+put six more spare cells in A0 (1,091) and five in the grade (1,078). A0's clock tree changed too
+(clock tree with spare islands run record), so B0 and B1 were made again on the new A0.
+
+- ``eco/b1_signals.txt`` names B0 pins, and one of them went with the new layout: repair had put the
+  round phase (``round_valid``) behind another inverter, and ``scripts/b1_signals.py`` stopped with
+  ``rounds: no pin _063554_/Y``. The file now names that inverter's output, and every signal passed
+  its 2,000 states.
+- The patch took 27 spares (26 before) and changed 51 nets. It used both BUFx4 of islands n07 and n08
+  and the second of n16. The spare flop that holds START_REJECTED is now ``spare_n07_clk_flop_1``,
+  which B1's frozen exception names. The held route's check passed: 87,153 held nets identical to B0's.
+- Sign-off's frozen and equivalence checks passed on this B1 (``--only frozen,equiv``).
+
+``make b1-nets`` on sign-off's extraction of this B1 (the run with ``--record``):
+
+::
+
+    net                                   pins    slew_ps   setup_ps    hold_ps
+    _000121_                                 5       34.8      633.5       25.4
+    _016825_                                 8       53.1      161.8       39.5
+    _016878_                                 4       42.4      190.6       72.9
+    _016879_                                 5       41.3      278.8        inf
+    _016882_                                 4       80.3      306.8        inf
+    _016884_                                 7       37.7      190.6      107.6
+    _016892_                                 3       62.8      221.9      115.1
+    _016902_                                 8       95.8      249.2        inf
+    _016921_                                 1          -          -          -
+    _016924_                                 1          -          -          -
+    _024987_                                 2       32.5      221.9       65.2
+    b1_access_tap                            2       16.6      586.0       91.9
+    b1_aligned_tap                           2       17.6      664.7        inf
+    b1_chal_unexpected_next                  2       29.8      241.3      118.6
+    b1_command_n                             2       21.2      473.1        inf
+    b1_error_read_n                          2       37.1      521.1       91.9
+    b1_error_write_n                         2       27.2      400.3      160.2
+    b1_reset_n_tap                           2       29.3      615.1       97.1
+    b1_reset_n_tap1                          2       15.0      615.1       97.1
+    b1_response_rdata4_next                  2       21.8      221.9       65.2
+    b1_revision_0                            2        0.5        inf        inf
+    b1_revision_1                            2        0.5        inf        inf
+    b1_rounds_tap                            2       56.9      319.5      188.9
+    b1_rounds_tap1                           2       48.2      319.5      188.9
+    b1_rounds_tap2                           2       47.4      319.5      188.9
+    b1_rounds_tap3                           2       49.0      319.5      188.9
+    b1_rounds_tap4                           2       16.1      319.5      188.9
+    b1_start_allowed_tap                     2       16.7      336.3      144.3
+    b1_start_rejected_clear                  2       26.1      400.3      160.2
+    b1_start_rejected_kept                   2       28.6      400.3      113.8
+    b1_start_rejected_n_tap                  3       62.2      555.7       79.0
+    b1_start_rejected_next                   2       47.1      336.3       97.1
+    b1_start_rejected_next_or                2       36.0      336.3      113.8
+    b1_start_rejected_read                   2       24.8      521.1       79.0
+    b1_start_rejected_set                    2       16.1      336.3      144.3
+    b1_wdata4_n_tap                          2       16.3      633.5        inf
+    b1_word_command_tap                      2       17.1      473.1        inf
+    b1_word_error_tap                        3       55.1      436.0        inf
+    b1_write_strobe_tap                      2       41.2      400.3      160.2
+    net29458                                 2       49.8      241.3      118.6
+    net5486                                  5       70.5      319.5       66.5
+    spare_i06_low                           22        7.0        inf        inf
+    spare_i14_low                           24        6.9        inf        inf
+    spare_i22_low                           24        4.8        inf        inf
+    spare_i25_low                           24        4.7        inf        inf
+    spare_i32_low                           24        4.8        inf        inf
+    spare_i42_low                           24        4.7        inf        inf
+    spare_n07_clk_flop_1_qn                  4       81.8      555.7       33.5
+    spare_n07_low                           35       16.3        inf        inf
+    spare_n08_low                           40       15.7        inf        inf
+    spare_n16_low                           50       20.4        inf        inf
+
+The largest transition is 95.8 ps, again on B0's ERROR word decode that the patch taps (108.8 ps on the
+B0 of commit c5df5ae). The mask comparison: M2 to M7 and V1 to V6 changed, every base layer and M1 the
+same (``make b1-masks``). B1's clock skew budget, scan shift, four-state reset run and cell check
+passed.
 
 New scripts seen to fail
 ------------------------
