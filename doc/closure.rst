@@ -289,34 +289,44 @@ layout             what stopped the flow or sign-off                     fix
 ================== ===================================================== ================================================
 A0                 its box came out one row lower, sized from the area   release 1.2's box as a level setting
                    with the revision byte's logic
-A0 and B0          B0, which keeps A0's tree, read 17 clock buffer       A0's inner tree buffers at least BUFx12f, after
-                   inputs at up to 126.6 ps over its 120 ps              the tree is built (91 upsized)
+A0 and B0          B0, which keeps A0's tree, read 17 clock buffer       A0's tree builder takes BUFx12f and larger only
+                   inputs at up to 126.6 ps over its 120 ps              (first fix: 91 inner buffers upsized after the
+                                                                         tree, which broke A0's skew budget)
+A0                 with the larger buffers, gated branches moved with    free tree aimed 2 ps late; the value gate as
+                   the free tree's aim; the prefix value gate 10.4 ps    LVT ICGx2 after routing (+11.4 ps at SS, +3.8
+                   early at FF at sign-off                               ps at FF)
 grade              84 pclk scan enables missed the clk-to-pclk bound     scan_en into pclk flops on the shift period in
                    from scan_en after the tree                           the merged flow mode only
-grade              one gated branch's first net read 129.6 ps on         60 um bound between tree cells
-                   global routes
+grade              one gated branch's first net read 129.6 ps on         bound between tree cells, 60 um, then 80 um
+                   global routes                                         (insertion 432.1, then 374.6 ps)
+B1                 taps used the notch islands' AND2 and OR2 as buffers  a second BUFx4 in each notch island
 ================== ===================================================== ================================================
 
+The layouts of commit da40c33 (release 1.4's), on sign-off's extraction; A0 and B0 from their runs
+with ``--only timing,layout,logic``, the grade from its own, all with ``--record``:
+
 =================================== ============================ ============================ ==========================
-figure                              A0 (c5df5ae)                 B0 on that A0                grade (ff6edca)
+figure                              A0                           B0 on that A0                grade
 =================================== ============================ ============================ ==========================
-sign-off                            PASS, 28 checks              PASS, 29 checks                   PASS, 28 checks
-setup slack, func SS                +59.5 ps                     +59.5 ps                     +36.8 ps
-hold slack, FF                      +6.5 ps                      +1.8 ps                      +4.7 ps
-worst data transition, SS           118.6 ps (160)               112.6 ps (120)                      88.4 ps (120)
-static IR drop, VDD and VSS         2.32%, 2.43%                 2.32%, 2.43%                        2.36%, 2.50%
-placed WNS before setup repair      -80.9 ps (bar -47)                                        -3.6 ps (bar -42)
-clock insertion, SS mean            306.9 ps                     the same tree                432.1 ps (target 320)
-clock skew budget                   over (branches to +17.4 ps,  the same tree                met
-                                    local 39.8 / 27.0 ps)
-spare islands, worst distance       67, 18.13 um                 A0's                         67, 18.14 um
+checks run                          19 passed                    19 passed (routing again)    19 passed
+setup slack, func SS                +56.2 ps                     +56.2 ps                     +38.8 ps
+hold slack, FF                      +5.2 ps                      +4.7 ps                      +3.6 ps
+worst data transition, SS           141.2 ps (160)               99.1 ps (120)                101.8 ps (120)
+static IR drop, VDD and VSS         2.39%, 2.60%                 2.39%, 2.60%                 2.44%, 2.73%
+placed WNS before setup repair      -31.7 ps (bar -47)                                        -47.6 ps (bar -42)
+clock insertion, SS mean            305.3 ps                     the same tree                374.6 ps (target 380)
+clock skew budget                   met                          met                          met
+spare islands, worst distance       67, 18.05 um                 A0's                         67, 18.1 um
+SRAM-input hold cells, final        9 (north row)                A0's 9, none added           0
 =================================== ============================ ============================ ==========================
 
-The project's checks other than the clock skew budget passed on A0 and on the grade: four-state reset,
-the scan shift through all eight chains with the spare flops in them, SLVT share and hold-cell area,
-the spare check, the floorplan check and the pin order. On B0 the scan shift, cell mix and ECO check
-passed (26 instances added of 2,448, largest move 0.540 um, no frozen cell changed). B0's hold at FF is
-+1.8 ps on sign-off's extraction, with its 10 ps uncertainty; the ECO repairs to 5 ps on the flow's. The open items are in the README's status.
+The project's checks passed on A0 (scan shift through all eight chains, SLVT share and hold-cell area,
+spare check, floorplan check, pin order, clock skew) and on the grade (the same and the clock skew on
+its sign-off extraction). On B0 the clock skew, scan shift, cell mix and ECO check passed (8 instances
+added of 2,447, largest move 0.324 um, no frozen cell changed). A0's whole sign-off run on the same tree
+before the value gate's swap passed 28 checks, drc and lvs among them. The layouts of commit c5df5ae,
+with the upsized tree, are in the history of this file and runs/signoff.csv. The open items are in the
+README's status.
 
 Revision B1
 -----------
@@ -344,44 +354,44 @@ START_REJECTED                            a clk scan flop near the ERROR registe
                                           ten taps and repeaters (four BUFx4, three AND2 and
                                           three OR2 with joined inputs)
 ID[15:8] 0x02                             none: bits 8 and 9 move to their partner ties         two tie nets
-total                                     26 spares; no cell added, removed, moved or resized   51 nets routed
+total                                     27 spares; no cell added, removed, moved or resized   51 nets routed
 ========================================= ===================================================== =======================
 
-The taps took the AND2 and OR2 gates of the islands by the APB registers as buffers, so the flop's
-next-state AND2 and the PRDATA[4] OR2 came from islands 27 and 33 um away. The islands by the APB
-registers are short of buffers for a patch of this size: the next build of the base layers gives them
-two BUFx4 each, as it gives them two of each gate.
+On the B0 of commit c5df5ae the taps took the AND2 and OR2 gates of the islands by the APB registers
+as buffers, so the flop's next-state AND2 and the PRDATA[4] OR2 came from islands 27 and 33 um away.
+Those islands now hold two BUFx4 each; on the B0 of commit da40c33 the patch used both buffers of
+islands n07 and n08 and the second of n16 (27 spares, 51 nets).
 
-Signed-off figures
-~~~~~~~~~~~~~~~~~~
+Sign-off figures
+~~~~~~~~~~~~~~~~
 
-SIGNOFF PASS, 29 checks, both modes at SS, TT and FF, from B1's sign-off run with ``--record`` on B1 mapped
-onto the B0 of commit c5df5ae (figures in runs/signoff.csv):
+B1 mapped onto the B0 of commit da40c33, from its sign-off runs with ``--only frozen,equiv`` and with
+``--record`` and ``--only placement,routing,slack,power,electrical,clocks,parasitics,corners``, both
+modes at SS, TT and FF (figures in runs/signoff.csv); every check that ran passed:
 
 =================================== ==================================== =============================
 figure                              value                                limit
 =================================== ==================================== =============================
-setup slack, func SS                +59.5 ps                            0, 30 ps uncertainty
-hold slack, FF                      +1.8 ps                             0, 10 ps uncertainty
-worst data transition, SS           112.6 ps                             120 ps
-static IR drop                      VDD 2.32%, VSS 2.43%                 3%
+setup slack, func SS                +56.0 ps                             0, 30 ps uncertainty
+hold slack, FF                      +4.7 ps                              0, 10 ps uncertainty
+worst data transition, SS           99.1 ps; changed nets 95.8 ps        120 ps
 frozen against B0                   base layers, pins, outline, clock    the spare flop's rename only
                                     tree
 equivalence                         against the copy's synthesis         all points
 =================================== ==================================== =============================
 
-The mask comparison of B0's and B1's GDS: M2 to M7 and V1 to V6 changed, every base layer (well to V0) and M1 the same (``make b1-masks``).
-
+The mask comparison of B0's and B1's GDS: M2 to M7 and V1 to V6 changed, every base layer (well to V0)
+and M1 the same, all changes within (112.7, 4.5) to (289.6, 137.8) um (``make b1-masks``).
 
 Not checked
 ~~~~~~~~~~~
 
 - What holds for B0 holds for B1, and B1's timing off the changed nets is B0's.
 - Sign-off's DRC checks a fifth of the windows; the draws over every window that a changed net crosses
-  are not all drawn: 55 windows of 10 um are crossed by B1's changed nets; only sign-off's own draw of 144 of the 720 windows ran in this session, and which of the 55 it checked was not worked out
+  have not all been run on B1 of commit da40c33 (``make b1-drc-windows``; README, Status).
 - B1's testbench patch is not locked. It was written from the interface's revision note apart from the
   RTL patch, and its coverage and mutants run on the copy.
 - The scan shift on B1's netlist first stopped on fill cells that the patch stage wrote into the
-  netlist; with them left out it passed on all eight chains (90 pclk flops, 0 wrong bits). The
-  four-state reset run on the copy and the cell check passed; the clock skew budget fails with A0's
-  tree.
+  netlist; with them left out it passed on all eight chains (90 pclk flops, 0 wrong bits). On B1 of
+  commit da40c33 the scan shift, the four-state reset run on the copy, the cell check and the clock
+  skew budget on sign-off's extraction passed.

@@ -195,8 +195,8 @@ T1      START_REJECTED defined by PSLVERR misses refusals during and serious  th
         the core, so software waits for a pass that was never                 and software confirms a commit after a reset through STATUS
         committed
 T2      one gate of each kind per island spreads B1's patch over     serious  islands under the notch hold two of each gate, NAND3 and     B1 trial on A0's spares (B1 run record);
-        three or four islands about 25 um apart, and the islands by           NOR3, and flops on both clocks; B1 mapped onto A0's spares   ``make b1``
-        the APB bridge held pclk flops while B1's register is on clk          as a trial before A0 is released
+        three or four islands about 25 um apart, and the islands by           NOR3, two BUFx4, and flops on both clocks; B1 mapped onto    ``make b1``
+        the APB bridge held pclk flops while B1's register is on clk          A0's spares as a trial before A0 is released
 T3      B1 cannot resize, and a buffer sized to drive 20 um at       serious  every island gate x1 or stronger, a buffer that drives 50 um ``make spare-check`` (drive strengths);
         exactly 120 ps, or an xp33 gate on a 25 to 50 um net, fails           within 107 ps at SS, and B1 extracted at two layers of       B1's sign-off electrical check and the
         120 ps at sign-off                                                    surroundings                                                 transition of every changed net in its

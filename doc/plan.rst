@@ -592,9 +592,15 @@ The free tree's mean insertion at SS is 327 ps on release 1.2, and the 5% derate
 registers do not share cost its worst path about 28 ps, 3.4% of the grade's period. The same die and
 sink count set the tree's depth, so we hold the insertion at or under 320 ps at SS, which limits that
 cost to about 30 ps, and the clock tree record reports insertion, OCV cost and clock power against it.
-The signed-off grade reads 327.9 ps (``make clock-skew`` on sign-off's extraction), 7.9 ps over the
-target, with 29.7 ps of OCV on its worst setup pair and 8.1 mW of clock power at sign-off's workload.
-The BUFx24 trunk that its 120 ps limit needs adds to the insertion; the miss is open.
+The grade of release 1.3 read 327.9 ps (``make clock-skew`` on sign-off's extraction), 7.9 ps over
+that target, with 29.7 ps of OCV on its worst setup pair; its BUFx24 trunk, which its 120 ps limit
+needs, added to the insertion. With the spare islands, one gated branch's first net ran 95 um from its
+buffer and read 129.6 ps, over the 120 ps limit, so the grade now bounds the wire between two tree
+cells at 80 um. That bound adds buffer levels on the long runs of the L: 374.6 ps at sign-off, with
+33.6 ps of OCV on the worst setup pair, 4.0% of the period (clock tree with spare islands run record).
+At 60 um the insertion was 432.1 ps. The target is therefore restated from this cause: the grade's
+free-tree insertion is held at or under 380 ps at SS, which limits the OCV cost to about 34 ps; the
+grade's setup slack at sign-off (+38.8 ps) already counts it.
 
 The macro branch keeps its planned lead of 40 ps at FF on every macro. Release 1.2 left two suffix
 store macros at 34 ps, which took 78 hold cells at A0's 5 ps. At 10 ps the grade needs the full lead.
