@@ -114,3 +114,10 @@ result                                 within budget                  within bud
 On sign-off's extraction the value gate's branch moved by +11.4 ps at SS and +3.8 ps at FF, as on the
 flow's (the timing with the master swapped had given +12.2 and +4.0 ps). B0's check on its
 own sign-off extraction is within budget as well.
+
+Seen to fail
+------------
+
+The post-route hold stage's swap (``gate_masters``) stops on a master of another size: given the LVT
+ICGx3 for the value gate on A0's routed database, it stopped with ``gate_masters: ICGx3_ASAP7_75t_L is
+not the size of ICGx2_ASAP7_75t_SL``.

@@ -239,10 +239,12 @@ Open:
   every window that B1's changed nets cross have not all been run on B1 of commit da40c33
   (`make b1-drc-windows`, which `make signoff-b1` no longer runs).
 - SRAM-input hold in A0 of commit da40c33: 0 cells at the clock tree stage, 9 on the final layout
-  (weight macros 1 and 3 and index macro 3 of the north row), where the post-route hold stage repaired
-  ends of 6.0 to 9.2 ps; the north row's routed lead is 11.7 to 15.0 ps in the hold check's sense,
-  against 17.3 to 20.8 ps in the south row. A0's macro branch is tuned on the row's mean lead; the
-  grade's per-macro tuning, which left it no such cell, is the next step. B0 and B1 keep these cells.
+  (weight macros 1 and 3 and index macro 3 of the north row), whose worst inputs read 6.0 to 9.2 ps of
+  raw hold slack (`make sram-hold`'s figure without those cells, flow extraction). The row's mean
+  launch-to-macro lead is larger than on the A0 of commit c5df5ae (11.7 to 15.0 ps against 4.0 to
+  10.5 ps), so single launch registers cause them; not traced further. A0's macro branch is tuned on
+  the row's mean; the grade's per-macro tuning, which left it no such cell, is the next step. B0 and
+  B1 keep these cells.
 - The grade places at -47.6 ps before setup repair against its -42 ps bar, on the core reset
   synchronizer's output through the builder's result count (placement repair buffered it across the
   die with RVT and LVT buffers). The second notch buffer moved it from -3.6 ps; setup repair closes it
