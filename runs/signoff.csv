@@ -32,7 +32,7 @@ sce_slice_9600,setup_slack_ns,0.038794
 sce_slice_9600,synth_cells,60973
 sce_slice_9600,timed_endpoints,59847
 sce_slice_9600,wire_length_um,955201
-sce_slice_b0,b0_added_pct,0.0318647
+sce_slice_b0,b0_added_pct,0.00980608
 sce_slice_b0,bench_multipliers,3
 sce_slice_b0,bench_pass_cycles,133448
 sce_slice_b0,cell_area_um2,11259.2
