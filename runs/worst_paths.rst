@@ -8,6 +8,159 @@ the check. Sign-off's reports list output pins only, so each wire counts with th
 except the wire into the end pin. Latencies are in ps from the clock edge; skew is the capture latency
 less the launch latency.
 
+Release 1.4's layouts (commit da40c33)
+--------------------------------------
+
+From the first release run of commit 650c87f (A0 and the grade SIGNOFF PASS with 29 checks each; B0
+passed 29 checks and failed only its record, runs/release_1_4.rst). B1's are from its own run with the
+release bars on the working tree's B1, whose DEF is the release run's.
+
+A0, setup at SS
+~~~~~~~~~~~~~~~
+
+::
+
+    start   u_prefix.limb_select[2][3]$_DFF_P_
+    end     u_prefix.ck_bl[79]$_DFF_P_
+    group   clk (max), slack 56.2 ps
+    launch clock latency 332.2, data path 792.0 (end wire 0.0), capture clock latency 281.3 after the edge at 937.0, skew -50.9, uncertainty -30.0, common path 14.2, library -22.0 (ps)
+        0.0228    0.0015    0.3322 ^ u_prefix.limb_select[2][3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+        1    1.2049    0.0252    0.0527    0.3849 ^ u_prefix.limb_select[2][3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+        2    2.4602    0.0160    0.0107    0.3956 v rebuffer35206/Y (INVx2_ASAP7_75t_SL)
+        32   24.3564    0.0378    0.0315    0.4270 v rebuffer34743/Y (BUFx6f_ASAP7_75t_SL)
+        18   12.6636    0.0420    0.0290    0.4560 ^ rebuffer36610/Y (INVx4_ASAP7_75t_SL)
+        1    0.6014    0.0139    0.0283    0.4843 ^ _071228_/Y (AO21x1_ASAP7_75t_L)
+        ... 18 more lines
+
+A0, hold at FF
+~~~~~~~~~~~~~~
+
+::
+
+    start   u_suffix_builder.g_lane[1].take_older[3]$_DFF_P_
+    end     u_suffix_builder.g_lane[1].take_last[2]$_DFF_P_
+    group   clk (min), slack 5.2 ps
+    launch clock latency 196.8, data path 31.5 (end wire 2.7), capture clock latency 229.8 after the edge at 0.0, skew +33.0, uncertainty 5.0, common path -18.3, library 6.6 (ps)
+        0.0139    0.0019    0.1968 ^ u_suffix_builder.g_lane[1].take_older[3]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+        2   11.7513    0.0218    0.0288    0.2256 v u_suffix_builder.g_lane[1].take_older[3]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+        0.0231    0.0027    0.2284 v u_suffix_builder.g_lane[1].take_last[2]$_DFF_P_/SI (SDFHx1_ASAP7_75t_SL)
+
+A0, hold at SS
+~~~~~~~~~~~~~~
+
+::
+
+    start   u_suffix_builder.g_lane[1].take_older[3]$_DFF_P_
+    end     u_suffix_builder.g_lane[1].take_last[2]$_DFF_P_
+    group   clk (min), slack 15.8 ps
+    launch clock latency 281.3, data path 54.7 (end wire 2.7), capture clock latency 334.4 after the edge at 0.0, skew +53.1, uncertainty 5.0, common path -28.3, library 9.1 (ps)
+        0.0204    0.0017    0.2813 ^ u_suffix_builder.g_lane[1].take_older[3]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+        2   11.1700    0.0383    0.0520    0.3333 v u_suffix_builder.g_lane[1].take_older[3]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+        0.0390    0.0027    0.3360 v u_suffix_builder.g_lane[1].take_last[2]$_DFF_P_/SI (SDFHx1_ASAP7_75t_SL)
+
+A0's worst setup path runs from the prefix unit's limb select into a challenge product bit, through a
+select buffered to 32 loads. Its worst hold at FF, as at SS, is a scan hop inside the builder's lane 1
+(QN to SI), where the capture branch is 33.0 ps later than the launch.
+
+B0, setup at SS
+~~~~~~~~~~~~~~~
+
+::
+
+    start   u_prefix.limb_select[2][3]$_DFF_P_
+    end     u_prefix.ck_bl[79]$_DFF_P_
+    group   clk (max), slack 56.2 ps
+    launch clock latency 332.2, data path 792.0 (end wire 0.0), capture clock latency 281.3 after the edge at 937.0, skew -50.9, uncertainty -30.0, common path 14.2, library -22.0 (ps)
+        0.0228    0.0015    0.3322 ^ u_prefix.limb_select[2][3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+        1    1.2049    0.0252    0.0527    0.3849 ^ u_prefix.limb_select[2][3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+        2    2.4602    0.0160    0.0107    0.3956 v rebuffer35206/Y (INVx2_ASAP7_75t_SL)
+        32   24.3564    0.0378    0.0315    0.4270 v rebuffer34743/Y (BUFx6f_ASAP7_75t_SL)
+        18   12.6636    0.0420    0.0290    0.4560 ^ rebuffer36610/Y (INVx4_ASAP7_75t_SL)
+        1    0.6014    0.0139    0.0283    0.4843 ^ _071228_/Y (AO21x1_ASAP7_75t_L)
+        ... 18 more lines
+
+B0, hold at FF
+~~~~~~~~~~~~~~
+
+::
+
+    start   u_prefix.transport_data[72]$_DFF_P_
+    end     u_prefix.capture_data[77]$_DFF_P_
+    group   clk (min), slack 4.7 ps
+    launch clock latency 197.8, data path 31.6 (end wire 0.1), capture clock latency 226.9 after the edge at 0.0, skew +29.1, uncertainty 10.0, common path -17.5, library 5.3 (ps)
+        0.0115    0.0008    0.1978 ^ u_prefix.transport_data[72]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        3    2.0847    0.0185    0.0315    0.2293 v u_prefix.transport_data[72]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        0.0185    0.0001    0.2294 v u_prefix.capture_data[77]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+
+B0, hold at SS
+~~~~~~~~~~~~~~
+
+::
+
+    start   u_round_acc.round[0]$_DFFE_PP_
+    end     u_prefix.accepted_y$_DFF_P_
+    group   clk (min), slack 11.4 ps
+    launch clock latency 281.7, data path 61.4 (end wire 1.6), capture clock latency 335.4 after the edge at 0.0, skew +53.7, uncertainty 10.0, common path -14.2, library 0.5 (ps)
+        0.0177    0.0012    0.2817 ^ u_round_acc.round[0]$_DFFE_PP_/CLK (SDFHx4_ASAP7_75t_SL)
+        5    3.8198    0.0229    0.0439    0.3257 ^ u_round_acc.round[0]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_SL)
+        10    8.7175    0.0281    0.0159    0.3416 v _061960_/Y (INVx3_ASAP7_75t_SL)
+        0.0285    0.0016    0.3432 v u_prefix.accepted_y$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+B0 keeps A0's setup path (+56.2 ps): the ECO touched none of its cells. Its worst hold at FF is a prefix
+capture register with B0's 10 ps of uncertainty.
+
+Grade, setup at SS
+~~~~~~~~~~~~~~~~~~
+
+::
+
+    start   rec_data[255]
+    end     u_ingest.staged_noncanonical[3]$_DFF_P_
+    group   clk (max), slack 38.8 ps
+    the start is a port: its external delay of 418.0 ps counts from the launch clock's latency at the SDC's reference register
+    launch clock latency 400.6, data path 272.1 (end wire 0.0), capture clock latency 345.4 after the edge at 833.0, skew -55.2, uncertainty -30.0, common path 0.0, library -18.8 (ps)
+        0.0396    0.0042    0.4006 ^ u_suffix_builder.g_pending[0].u[45]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+        0.4180    0.8186 v input external delay
+        1    0.5414    0.0148    0.0011    0.8198 v rec_data[255] (in)
+        1    1.3436    0.0329    0.0615    0.8812 v input48252/Y (HB2xp67_ASAP7_75t_R)
+        1    0.3248    0.0173    0.0569    0.9382 v hold51088/Y (HB2xp67_ASAP7_75t_R)
+        3    1.6052    0.0315    0.0421    0.9803 v hold51089/Y (HB1xp67_ASAP7_75t_R)
+        ... 3 more lines
+
+Grade, hold at FF
+~~~~~~~~~~~~~~~~~
+
+::
+
+    start   chal_data[105]
+    end     u_prefix.capture_data[105]$_DFF_P_
+    group   clk (min), slack 3.6 ps
+    launch clock latency 234.7, data path 50.2 (end wire 0.6), capture clock latency 269.2 after the edge at 0.0, skew +34.5, uncertainty 10.0, common path 0.0, library 2.1 (ps)
+        0.0135    0.0003    0.2347 ^ u_ingest.staged_data[76]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+        0.0000    0.2347 v input external delay
+        1    0.7120    0.0067    0.0006    0.2353 v chal_data[105] (in)
+        1    8.1926    0.0196    0.0152    0.2505 v input47957/Y (BUFx3_ASAP7_75t_R)
+        1    2.2682    0.0209    0.0216    0.2721 ^ rebuffer44615/Y (INVx1_ASAP7_75t_R)
+        1    2.1763    0.0163    0.0122    0.2843 v rebuffer44616/Y (INVx1_ASAP7_75t_R)
+        ... 1 more lines
+
+Grade, hold at SS
+~~~~~~~~~~~~~~~~~
+
+::
+
+    start   u_mul_array.stage3_count[0]$_DFF_P_
+    end     u_mul_array.operand_ext$_DFF_P_
+    group   clk (min), slack 21.3 ps
+    launch clock latency 348.8, data path 40.0 (end wire 0.1), capture clock latency 401.2 after the edge at 0.0, skew +52.4, uncertainty 10.0, common path -52.1, library 8.4 (ps)
+        0.0175    0.0009    0.3488 ^ u_mul_array.stage3_count[0]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+        4    2.1782    0.0194    0.0399    0.3888 v u_mul_array.stage3_count[0]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+        0.0194    0.0001    0.3888 v u_mul_array.operand_ext$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+
+The grade's worst setup end is an ingest input again (``rec_data[255]``, 418 ps of external delay
+from the launch clock's latency at its reference register, then 272.1 ps inside the block). Its worst hold at FF is a challenge data input into its capture register.
+
+%%B1%%
 Layouts with spare islands (A0 and B0 of commit c5df5ae, grade of commit ff6edca)
 -------------------------------------------------------------------------------------
 

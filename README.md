@@ -61,9 +61,12 @@ project's checks passing on each, A0's and B0's final DEFs the same files as in 
 `make views` built the views of all three (72 checks passed; runs/release_1_3.rst).
 
 Release 1.4 adds spare islands to the base layers of A0, B0 and the grade, and revision B1, B0
-changed in metal alone, as a fourth layout (`make b1`, views by `make views REVISION=b1`). Its layouts
-are those of commit da40c33, signed off as below; its release run from a clean clone is not recorded
-yet (Status, Open).
+changed in metal alone, as a fourth layout (`make b1`, views by `make views REVISION=b1`). It is not
+made yet. Its layouts are those of commit da40c33. The first release run, from a clean clone of commit
+650c87f, signed off A0 and the grade with the release bars (SIGNOFF PASS, 29 checks each, the project's
+checks passing) and built the views of all four (96 checks passed), then stopped on B0's record check:
+one recorded figure, the ECO's growth, had not been renewed (runs/release_1_4.rst). Commit 490e865
+renews it; the release run is to be made again from a commit at or after it.
 
 The views are built outside the checkout and are not committed. doc/integration.rst has what an
 integrator needs, and doc/closure.rst the closure of each revision.
@@ -77,8 +80,9 @@ documents only). A0's and B0's figures come from their sign-off runs with `--rec
 timing,layout,logic` on those layouts (the groups whose figures the layouts move), after A0's whole
 sign-off run on the same tree before its value gate's swap (SIGNOFF PASS, 28 checks). B1's come from
 its run with `--record` and `--only placement,routing,slack,power,electrical,clocks,parasitics,corners`,
-after `--only frozen,equiv`. Every check that ran passed. The whole runs of release 1.4 are still to
-come (Status, Open). Placement and route figures are from the same layouts' stages.
+after `--only frozen,equiv`. Every check that ran passed. In the first release run (commit 650c87f),
+on the same layouts, A0 passed all 29 checks with the release bars and B0 all but its record (Status,
+Open). Placement and route figures are from the same layouts' stages.
 
 | target | specification | A0 | B0 | B1 | run |
 |---|---|---|---|---|---|
@@ -98,7 +102,7 @@ come (Status, Open). Placement and route figures are from the same layouts' stag
 | static IR drop | 3% per rail at SS, 4 mW per macro | VDD 2.39%, VSS 2.60% | VDD 2.39%, VSS 2.60% | | sign-off ir |
 | clock slew | 60 ps at TT | 25.4 ps | | 25.4 ps | sign-off clocks |
 | power | | 139.4 mW at the workload, 8.3 mW of it in the clock | 139.4 mW, 8.3 mW of it in the clock | 139.4 mW, 8.3 mW of it in the clock | sign-off power |
-| DRC and LVS | no class of error beyond a stock block's | clean on A0's whole run before the swap | to be run in the release | to be run in the release; draws over B1's windows below | sign-off drc, lvs |
+| DRC and LVS | no class of error beyond a stock block's | clean (first release run) | clean (first release run) | to be run with the release bars; draws over B1's windows below | sign-off drc, lvs |
 | B0 growth and moves | at most 3% more instances (2,447), 2 um | | 8 added of 2,447, largest move 0.324 um, 0 of 13,518 frozen cells changed | | `make eco-check`, ECO stage |
 | B1 metal only | base layers, pins, outline and clock tree of B0; equivalent to the patched copy | | | frozen and equivalence pass; M2 to M7 and V1 to V6 changed, every base layer and M1 the same (`make b1-masks`) | sign-off frozen, equiv; `make b1-masks` |
 
@@ -118,7 +122,8 @@ through repeaters to the prefix unit's flag register.
 
 Figures come from the grade's sign-off run with `--record` and `--only timing,layout,logic` on the
 layout of commit da40c33 (built with the 80 um tree bound of commit 328efe9); every check that ran
-passed. Flow figures come from the same layout's stages, and the project's checks ran on it.
+passed, and in the first release run (commit 650c87f) the same layout passed all 29 checks with the
+release bars. Flow figures come from the same layout's stages, and the project's checks ran on it.
 
 ![routed sce_slice_9600](doc/images/sce_slice_9600_routed.png)
 
@@ -231,9 +236,10 @@ Closed:
   within the 25 minutes of finding J4.
 
 Open:
-- Release 1.4's release run: `make signoff SIGNOFF_FLAGS=--release` from a clean clone and `make views`
-  for all four layouts. A0, the grade, B0 and B1 of commit da40c33 have passed every check that ran
-  (above); drc, lvs, the function group and the lock run there for the first time on these layouts.
+- Release 1.4's release run: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of a commit at
+  or after 490e865, with `make views` for all four layouts, about 130 minutes. The first run (commit
+  650c87f) signed off A0 and the grade with the release bars and stopped on B0's record of the ECO's
+  growth, since renewed; B1's own sign-off step did not run there (runs/release_1_4.rst).
 - B1's DRC: sign-off checks a fifth of the 10 um windows and does not list which. The window script
   works them out from sign-off's window cuts; a draw takes about 35 minutes, and the draws that cover
   every window that B1's changed nets cross have not all been run on B1 of commit da40c33
