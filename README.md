@@ -241,16 +241,20 @@ Open:
   650c87f) signed off A0 and the grade with the release bars and stopped on B0's record of the ECO's
   growth, since renewed; B1's own sign-off step did not run there (runs/release_1_4.rst).
 - B1's DRC: sign-off checks a fifth of the 10 um windows and does not list which. The window script
-  works them out from sign-off's window cuts; a draw takes about 35 minutes, and the draws that cover
-  every window that B1's changed nets cross have not all been run on B1 of commit da40c33
-  (`make b1-drc-windows`, which `make signoff-b1` no longer runs).
+  works them out from sign-off's window cuts. On B1 of commit da40c33, draws of seeds 1, 2 and 11 (0
+  violations each) covered 40 of the 54 windows that the changed nets cross; 14 stay unchecked. Seed
+  3 passed too, but the script could not place two of its cuts (it stops on that), so it is not
+  counted (`make b1-drc-windows`, which `make signoff-b1` no longer runs; runs/spares_b1.rst). A draw
+  took 30 to 60 minutes at three cores beside the release run.
 - SRAM-input hold in A0 of commit da40c33: 0 cells at the clock tree stage, 9 on the final layout
   (weight macros 1 and 3 and index macro 3 of the north row), whose worst inputs read 6.0 to 9.2 ps of
   raw hold slack (`make sram-hold`'s figure without those cells, flow extraction). The row's mean
   launch-to-macro lead is larger than on the A0 of commit c5df5ae (11.7 to 15.0 ps against 4.0 to
   10.5 ps), so single launch registers cause them; not traced further. A0's macro branch is tuned on
-  the row's mean; the grade's per-macro tuning, which left it no such cell, is the next step. B0 and
-  B1 keep these cells.
+  the row's mean. A trial from the same placement with the grade's per-macro tuning left no such cell
+  at either stage, with the clock skew budget met and setup +44.0 ps on the flow's extraction
+  (runs/runs.csv, a0_macro_each); it changes A0's tree, so it is not in release 1.4. B0 and B1 keep
+  these cells.
 - The grade places at -47.6 ps before setup repair against its -42 ps bar, on the core reset
   synchronizer's output through the builder's result count (placement repair buffered it across the
   die with RVT and LVT buffers). The second notch buffer moved it from -3.6 ps; setup repair closes it
