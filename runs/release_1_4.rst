@@ -3,7 +3,8 @@ Release 1.4
 
 Release 1.4 is to hand over A0, B0 and the grade with spare islands in their base layers, and B1, B0
 changed in metal alone. It is not made yet: the first release run stopped on B0's record check, and
-the run again from the fixed commit did not fit in the time left. This record gives the first run.
+the run again from the fixed commit did not fit in the time left. This record gives the first run and
+what ran after it.
 
 First release run, commit 650c87f
 ---------------------------------
@@ -65,8 +66,22 @@ the layout tool, 8 for sign-off). CI and B1's DRC draws ran beside it. It stoppe
 CI (``.ci/run``) on a clean clone of 650c87f with an empty HOME, at a lower priority beside the release
 run and a DRC draw, passed in 1,570 s (26.2 minutes).
 
+After the first run
+-------------------
+
+- Commit 490e865 renews B0's growth figure with sign-off's goals check (``--only frozen,placement,goals
+  --record``).
+- A second release run, from a clean clone of commit 56b4b8b, was stopped after 19 minutes, in A0's
+  sign-off: at the first run's pace it could not have ended within the time left for this work.
+- B0's sign-off with the release bars then ran alone on the working tree's B0, whose DEF is the release
+  run's (2c12c6d904a32245...): SIGNOFF PASS, 30 checks, the record 19 of 19 items.
+- B1's sign-off with the release bars on the working tree's B1 (DEF aeee2978cf29a4ff..., as in the
+  release run) passed 26 checks, lvs among them, before it was stopped to give the second release run
+  the machine; mutants, drc, goals and the record were not reached. B1's coverage and mutants on the
+  patched copy passed in the first release run (``make b1-function``).
+
 Still to run
 ------------
 
-``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of a commit at or after 490e865 (about 130
-minutes for the four steps on this machine), and ``make views`` for all four beside it.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of a commit at or after 490e865 (the first
+run's three steps took 101 minutes; B1's adds about 30), and ``make views`` for all four beside it.

@@ -276,7 +276,7 @@ B0 of commit c5df5ae).
 DRC draws over this B1's changed nets: they cross 54 of the die's 720 windows of 10 um. Sign-off DRC
 runs with ``--only drc --seed N`` on the working tree's B1 GDS (whose records differ from the release
 run's only in their time stamps, runs/release_1_4.rst), each over 144 windows, all with 0 violations;
-``make b1-drc-windows B1_DRC_SEEDS="1 2 11"`` gives what each covered:
+``make b1-drc-windows B1_DRC_SEEDS="1 2 11 5 13"`` gives what each covered:
 
 ::
 
@@ -285,11 +285,16 @@ run's only in their time stamps, runs/release_1_4.rst), each over 144 windows, a
                    25,7 25,8 26,1 26,5 27,0 29,0
     2     144      11,14 13,14 14,10 15,9 15,12 16,7 16,8 21,4 24,1 24,8 26,4 26,7
     11    144      13,13 15,7 23,2 24,5 25,4 26,6 27,1
+    5     144      none (3 cuts not placed)
+    13    144      none (1 cut not placed)
 
     UNCHECKED: 14 of 54 changed-net windows: 14,13 15,8 15,13 17,7 18,4 18,5 18,6 18,7 19,4 25,0
     25,3 26,0 28,1 29,1
 
-Seed 3 also passed with 0 violations, but the window script stopped on it (``two cuts of
+Draws of seeds 5 and 13 passed with 0 violations and covered none of the fourteen (the script left 3
+and 1 of their cuts unplaced); that two draws of 144 windows miss all fourteen is unlikely if draws
+were uniform, and the cause is not traced. Seed 3 also passed with 0 violations, but the window script
+stopped on it (``two cuts of
 build/signoff/b1_drc_seed_3/drc fall on window 25,14``): it places each of sign-off's window cuts by
 its contents, and two cuts of that draw matched one window, so that draw is not counted. Draws of
 seeds 4 and 12 were stopped unfinished to give the release run the machine. Fourteen windows stay

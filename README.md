@@ -66,7 +66,8 @@ made yet. Its layouts are those of commit da40c33. The first release run, from a
 650c87f, signed off A0 and the grade with the release bars (SIGNOFF PASS, 29 checks each, the project's
 checks passing) and built the views of all four (96 checks passed), then stopped on B0's record check:
 one recorded figure, the ECO's growth, had not been renewed (runs/release_1_4.rst). Commit 490e865
-renews it; the release run is to be made again from a commit at or after it.
+renews it, and B0's sign-off with the release bars then passed on the same layout (SIGNOFF PASS, 30
+checks); the release run is to be made again from a commit at or after it.
 
 The views are built outside the checkout and are not committed. doc/integration.rst has what an
 integrator needs, and doc/closure.rst the closure of each revision.
@@ -212,8 +213,8 @@ Closed:
   scan chains of their clock, and the ID's revision byte from kept tie cells with a partner of the
   other polarity beside each (`make spare-check`, runs/spares_b1.rst). Equivalence after placement
   takes the unused spares off the netlist copy.
-- The grade's early select of finding J2: the round accumulator's lane-1 fold end is gone, and the
-  grade places at -3.6 ps before setup repair.
+- The grade's early select of finding J2: the round accumulator's lane-1 fold end is gone; the grade
+  of commit ff6edca placed at -3.6 ps before setup repair (that of da40c33 is under Open).
 - Revision B1's function: the interface's revision note, the RTL patch and a testbench patch written
   from that note apart from the RTL patch (eco/), applied by make to a copy in build/b1/source. The lock
   does not cover the testbench patch. B1's bench, coverage (99.9% lines) and mutants (100%, control
@@ -239,13 +240,16 @@ Open:
 - Release 1.4's release run: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of a commit at
   or after 490e865, with `make views` for all four layouts, about 130 minutes. The first run (commit
   650c87f) signed off A0 and the grade with the release bars and stopped on B0's record of the ECO's
-  growth, since renewed; B1's own sign-off step did not run there (runs/release_1_4.rst).
+  growth, since renewed (B0 then passed with the release bars on the same layout); B1's own sign-off
+  step did not run there, and B1's run with the release bars on the same layout passed 26 checks
+  before it was stopped, with mutants, drc, goals and the record not reached (runs/release_1_4.rst).
 - B1's DRC: sign-off checks a fifth of the 10 um windows and does not list which. The window script
   works them out from sign-off's window cuts. On B1 of commit da40c33, draws of seeds 1, 2 and 11 (0
-  violations each) covered 40 of the 54 windows that the changed nets cross; 14 stay unchecked. Seed
+  violations each) covered 40 of the 54 windows that the changed nets cross; 14 stay unchecked, and
+  seeds 5 and 13 (0 violations) covered none of them, which uniform draws would rarely do. Seed
   3 passed too, but the script could not place two of its cuts (it stops on that), so it is not
   counted (`make b1-drc-windows`, which `make signoff-b1` no longer runs; runs/spares_b1.rst). A draw
-  took 30 to 60 minutes at three cores beside the release run.
+  took 30 to 35 minutes at three cores beside the release run.
 - SRAM-input hold in A0 of commit da40c33: 0 cells at the clock tree stage, 9 on the final layout
   (weight macros 1 and 3 and index macro 3 of the north row), whose worst inputs read 6.0 to 9.2 ps of
   raw hold slack (`make sram-hold`'s figure without those cells, flow extraction). The row's mean
