@@ -276,7 +276,7 @@ B0 of commit c5df5ae).
 DRC draws over this B1's changed nets: they cross 54 of the die's 720 windows of 10 um. Sign-off DRC
 runs with ``--only drc --seed N`` on the working tree's B1 GDS (whose records differ from the release
 run's only in their time stamps, runs/release_1_4.rst), each over 144 windows, all with 0 violations;
-``make b1-drc-windows B1_DRC_SEEDS="1 2 11 5 13"`` gives what each covered:
+``make b1-drc-windows B1_DRC_SEEDS="1 2 11 5 13 6 14"`` gives what each covered:
 
 ::
 
@@ -287,17 +287,18 @@ run's only in their time stamps, runs/release_1_4.rst), each over 144 windows, a
     11    144      13,13 15,7 23,2 24,5 25,4 26,6 27,1
     5     144      none (3 cuts not placed)
     13    144      none (1 cut not placed)
+    6     144      14,13 15,13 25,3 (1 cut not placed)
+    14    144      26,0 28,1
 
-    UNCHECKED: 14 of 54 changed-net windows: 14,13 15,8 15,13 17,7 18,4 18,5 18,6 18,7 19,4 25,0
-    25,3 26,0 28,1 29,1
+    UNCHECKED: 9 of 54 changed-net windows: 15,8 17,7 18,4 18,5 18,6 18,7 19,4 25,0 29,1
 
-Draws of seeds 5 and 13 passed with 0 violations and covered none of the fourteen (the script left 3
-and 1 of their cuts unplaced); that two draws of 144 windows miss all fourteen is unlikely if draws
-were uniform, and the cause is not traced. Seed 3 also passed with 0 violations, but the window script
+Draws of seeds 5 and 13 covered none of the fourteen windows left after seeds 1, 2 and 11 (the script
+left 3 and 1 of their cuts unplaced), and seeds 6 and 14 covered five; four of the nine left (18,4 to
+18,7) lie in one column. The cause of the uneven cover is not traced. Seed 3 also passed with 0 violations, but the window script
 stopped on it (``two cuts of
 build/signoff/b1_drc_seed_3/drc fall on window 25,14``): it places each of sign-off's window cuts by
 its contents, and two cuts of that draw matched one window, so that draw is not counted. Draws of
-seeds 4 and 12 were stopped unfinished to give the release run the machine. Fourteen windows stay
+seeds 4 and 12 were stopped unfinished to give the release run the machine. Nine windows stay
 unchecked. The mask comparison: M2 to M7 and V1 to V6 changed, every base layer and M1 the
 same (``make b1-masks``). B1's clock skew budget, scan shift, four-state reset run and cell check
 passed.

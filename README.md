@@ -244,9 +244,9 @@ Open:
   step did not run there, and B1's run with the release bars on the same layout passed 26 checks
   before it was stopped, with mutants, drc, goals and the record not reached (runs/release_1_4.rst).
 - B1's DRC: sign-off checks a fifth of the 10 um windows and does not list which. The window script
-  works them out from sign-off's window cuts. On B1 of commit da40c33, draws of seeds 1, 2 and 11 (0
-  violations each) covered 40 of the 54 windows that the changed nets cross; 14 stay unchecked, and
-  seeds 5 and 13 (0 violations) covered none of them, which uniform draws would rarely do. Seed
+  works them out from sign-off's window cuts. On B1 of commit da40c33, draws of seeds 1, 2, 11, 5,
+  13, 6 and 14 (0 violations each) covered 45 of the 54 windows that the changed nets cross; 9 stay
+  unchecked, four of them in one column (18,4 to 18,7), and seeds 5 and 13 added none. Seed
   3 passed too, but the script could not place two of its cuts (it stops on that), so it is not
   counted (`make b1-drc-windows`, which `make signoff-b1` no longer runs; runs/spares_b1.rst). A draw
   took 30 to 35 minutes at three cores beside the release run.
