@@ -183,16 +183,22 @@ def checked_windows(grid, folder, cache):
         squares = {tuple(square) for square in cache[str(folder)]["squares"]}
         unresolved = cache[str(folder)]["unresolved"]
     else:
-        squares = set()
+        placed = {}
         unresolved = []
         for path in cuts:
             square, shapes = cut_window(grid, path)
             if isinstance(square, tuple):
-                if square in squares:
-                    raise WindowError("two cuts of %s/drc fall on window %d,%d" % ((folder,) + square))
-                squares.add(square)
+                placed.setdefault(square, []).append(path.name)
             elif square == "tie":
                 unresolved.append(path.name)
+        # Two cuts that fall on one window are alike, as cuts of windows with few shapes of their own (such
+        # as those of the notch) can be: neither is placed, and the window counts as unchecked by this run.
+        squares = set()
+        for square, names in placed.items():
+            if len(names) == 1:
+                squares.add(square)
+            else:
+                unresolved.extend(names)
         cache[str(folder)] = {"stamp": stamp, "squares": sorted(squares), "unresolved": unresolved}
     violations = report.get("figures", {}).get("drc_violations", drc.get("figures", {}).get("drc_violations"))
     result = "%s, %s violations" % (drc["status"], "?" if violations is None else violations)
