@@ -66,3 +66,4 @@ grade_bound_80_big,final,19.33,,5.13,,,,"the same with tree buffers BUFx12f and 
 b0_da40c33,final,50.62,,5.36,,,,"B0 ECO on A0 of da40c33: 8 delay cells, 29 resized, worst transition 103.3 ps (flow extraction)"
 b1_da40c33,final,,,,,,,"B1 on B0 of da40c33: 27 spares, 51 nets, held route check pass, worst changed-net transition 95.8 ps (sign-off extraction)"
 a0_macro_each,final,43.97,,6.97,,,,"A0 of da40c33 from its placement, macro branch tuned macro by macro (as the grade): 0 hold cells on SRAM inputs at the tree stage and on the final layout, clock skew within budget (flow extraction); not taken into release 1.4"
+release_1_4,final,,,,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 31db018 in 122 minutes: SIGNOFF PASS for A0 (29), the grade (29), B0 (30) and B1 (30) with the project's checks; final DEFs those of da40c33; make views 96 checks"

@@ -11,9 +11,9 @@ less the launch latency.
 Release 1.4's layouts (commit da40c33)
 --------------------------------------
 
-From the first release run of commit 650c87f (A0 and the grade SIGNOFF PASS with 29 checks each; B0
-passed 29 checks and failed only its record, runs/release_1_4.rst). B1's are from its own run with the
-release bars on the working tree's B1, whose DEF is the release run's.
+A0's, B0's and the grade's from the first release run of commit 650c87f (A0 and the grade SIGNOFF PASS
+with 29 checks each; B0 passed 29 checks and failed only its record), B1's from the release run of
+commit 31db018 (SIGNOFF PASS), whose A0, B0 and grade DEFs are the same files (runs/release_1_4.rst).
 
 A0, setup at SS
 ~~~~~~~~~~~~~~~
@@ -160,7 +160,54 @@ Grade, hold at SS
 The grade's worst setup end is an ingest input again (``rec_data[255]``, 418 ps of external delay
 from the launch clock's latency at its reference register, then 272.1 ps inside the block). Its worst hold at FF is a challenge data input into its capture register.
 
-%%B1%%
+B1, setup at SS
+~~~~~~~~~~~~~~~
+
+::
+
+    start   u_prefix.limb_select[2][3]$_DFF_P_
+    end     u_prefix.ck_bl[79]$_DFF_P_
+    group   clk (max), slack 56.0 ps
+    launch clock latency 332.4, data path 792.0 (end wire 0.0), capture clock latency 281.3 after the edge at 937.0, skew -51.1, uncertainty -30.0, common path 14.2, library -22.0 (ps)
+        0.0228    0.0015    0.3324 ^ u_prefix.limb_select[2][3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+        1    1.2049    0.0252    0.0527    0.3850 ^ u_prefix.limb_select[2][3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+        2    2.4602    0.0160    0.0107    0.3957 v rebuffer35206/Y (INVx2_ASAP7_75t_SL)
+        32   24.3564    0.0378    0.0315    0.4272 v rebuffer34743/Y (BUFx6f_ASAP7_75t_SL)
+        18   12.6636    0.0420    0.0290    0.4562 ^ rebuffer36610/Y (INVx4_ASAP7_75t_SL)
+        1    0.6014    0.0139    0.0283    0.4845 ^ _071228_/Y (AO21x1_ASAP7_75t_L)
+        ... 18 more lines
+
+B1, hold at FF
+~~~~~~~~~~~~~~
+
+::
+
+    start   u_prefix.transport_data[72]$_DFF_P_
+    end     u_prefix.capture_data[77]$_DFF_P_
+    group   clk (min), slack 4.7 ps
+    launch clock latency 197.8, data path 31.6 (end wire 0.1), capture clock latency 226.9 after the edge at 0.0, skew +29.1, uncertainty 10.0, common path -17.5, library 5.3 (ps)
+        0.0115    0.0008    0.1978 ^ u_prefix.transport_data[72]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        3    2.0847    0.0185    0.0315    0.2293 v u_prefix.transport_data[72]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        0.0185    0.0001    0.2294 v u_prefix.capture_data[77]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+
+B1, hold at SS
+~~~~~~~~~~~~~~
+
+::
+
+    start   u_round_acc.round[0]$_DFFE_PP_
+    end     u_prefix.accepted_y$_DFF_P_
+    group   clk (min), slack 11.4 ps
+    launch clock latency 281.8, data path 61.4 (end wire 1.6), capture clock latency 335.5 after the edge at 0.0, skew +53.7, uncertainty 10.0, common path -14.2, library 0.5 (ps)
+        0.0177    0.0012    0.2818 ^ u_round_acc.round[0]$_DFFE_PP_/CLK (SDFHx4_ASAP7_75t_SL)
+        5    3.8198    0.0229    0.0439    0.3257 ^ u_round_acc.round[0]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_SL)
+        10    8.7437    0.0282    0.0159    0.3416 v _061960_/Y (INVx3_ASAP7_75t_SL)
+        0.0285    0.0016    0.3432 v u_prefix.accepted_y$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+B1's worst ends are B0's: the same setup path at 56.0 ps, 0.2 ps under B0's since its launch clock
+arrives 0.2 ps later, and the same hold paths (4.7 ps at FF, 11.4 ps at SS). No changed net lies on
+them; runs/spares_b1.rst gives the slack and transition of each changed net.
+
 Layouts with spare islands (A0 and B0 of commit c5df5ae, grade of commit ff6edca)
 -------------------------------------------------------------------------------------
 

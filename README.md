@@ -61,13 +61,14 @@ project's checks passing on each, A0's and B0's final DEFs the same files as in 
 `make views` built the views of all three (72 checks passed; runs/release_1_3.rst).
 
 Release 1.4 adds spare islands to the base layers of A0, B0 and the grade, and revision B1, B0
-changed in metal alone, as a fourth layout (`make b1`, views by `make views REVISION=b1`). It is not
-made yet. Its layouts are those of commit da40c33. The first release run, from a clean clone of commit
-650c87f, signed off A0 and the grade with the release bars (SIGNOFF PASS, 29 checks each, the project's
-checks passing) and built the views of all four (96 checks passed), then stopped on B0's record check:
-one recorded figure, the ECO's growth, had not been renewed (runs/release_1_4.rst). Commit 490e865
-renews it, and B0's sign-off with the release bars then passed on the same layout (SIGNOFF PASS, 30
-checks); the release run is to be made again from a commit at or after it.
+changed in metal alone, as a fourth layout (`make b1`, views by `make views REVISION=b1`). Release 1.4
+is commit 31db018; its layouts are those of commit da40c33 (the same final DEFs). From a clean clone of
+it, `make signoff SIGNOFF_FLAGS=--release` built and signed off the four layouts with the release bars
+in 122 minutes: SIGNOFF PASS for A0 (29 checks), the grade (29 checks), B0 (30 checks) and B1
+(30 checks), with the project's checks passing on each, and `make views` built the views of all
+four (96 checks passed; runs/release_1_4.rst). Two earlier release runs stopped: that of commit 650c87f
+on B0's record of the ECO's growth, which commit 490e865 renewed, and that of commit b4d788c in B0's
+DRC when the disk filled.
 
 The views are built outside the checkout and are not committed. doc/integration.rst has what an
 integrator needs, and doc/closure.rst the closure of each revision.
@@ -76,8 +77,8 @@ integrator needs, and doc/closure.rst the closure of each revision.
 
 ### A0, B0 and B1 with spare islands
 
-These are release 1.4's layouts, built from commit da40c33 (later commits change records and
-documents only). A0's and B0's figures come from their sign-off runs with `--record` and `--only
+These are release 1.4's layouts, built from commit da40c33 and signed off with the release bars in
+release 1.4 (later commits change records, documents and the DRC window script only). A0's and B0's figures come from their sign-off runs with `--record` and `--only
 timing,layout,logic` on those layouts (the groups whose figures the layouts move), after A0's whole
 sign-off run on the same tree before its value gate's swap (SIGNOFF PASS, 28 checks). B1's come from
 its run with `--record` and `--only placement,routing,slack,power,electrical,clocks,parasitics,corners`,
@@ -237,12 +238,6 @@ Closed:
   within the 25 minutes of finding J4.
 
 Open:
-- Release 1.4's release run: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of a commit at
-  or after 490e865, with `make views` for all four layouts, about 130 minutes. The first run (commit
-  650c87f) signed off A0 and the grade with the release bars and stopped on B0's record of the ECO's
-  growth, since renewed (B0 then passed with the release bars on the same layout); B1's own sign-off
-  step did not run there, and B1's run with the release bars on the same layout passed 26 checks
-  before it was stopped, with mutants, drc, goals and the record not reached (runs/release_1_4.rst).
 - B1's DRC: sign-off checks a fifth of the 10 um windows and does not list which. The window script
   works them out from sign-off's window cuts. On B1 of commit da40c33, draws of seeds 1, 2, 11, 5,
   13, 6 and 14 (0 violations each) covered 45 of the 54 windows that the changed nets cross; 9 stay
