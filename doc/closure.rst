@@ -324,7 +324,9 @@ The project's checks passed on A0 (scan shift through all eight chains, SLVT sha
 spare check, floorplan check, pin order, clock skew) and on the grade (the same and the clock skew on
 its sign-off extraction). On B0 the clock skew, scan shift, cell mix and ECO check passed (8 instances
 added of 2,447, largest move 0.324 um, no frozen cell changed). A0's whole sign-off run on the same tree
-before the value gate's swap passed 28 checks, drc and lvs among them. The layouts of commit c5df5ae,
+before the value gate's swap passed 28 checks, drc and lvs among them. In release 1.4's run (commit
+31db018, runs/release_1_4.rst), on the same layouts, A0 and the grade passed all 29 checks with the
+release bars and B0 and B1 all 30, each with the project's checks. The layouts of commit c5df5ae,
 with the upsized tree, are in the history of this file and runs/signoff.csv. The open items are in the
 README's status.
 
@@ -387,8 +389,9 @@ Not checked
 ~~~~~~~~~~~
 
 - What holds for B0 holds for B1, and B1's timing off the changed nets is B0's.
-- Sign-off's DRC checks a fifth of the windows; the draws over every window that a changed net crosses
-  have not all been run on B1 of commit da40c33 (``make b1-drc-windows``; README, Status).
+- Sign-off's DRC checks a fifth of the windows. On B1 of commit da40c33 the draws that ran cover 53 of
+  the 54 windows that the changed nets cross; window 18,4, over the south row's last macro, is not
+  checked (``make b1-drc-windows``; runs/spares_b1.rst; README, Status).
 - B1's testbench patch is not locked. It was written from the interface's revision note apart from the
   RTL patch, and its coverage and mutants run on the copy.
 - The scan shift on B1's netlist first stopped on fill cells that the patch stage wrote into the

@@ -275,31 +275,51 @@ B0 of commit c5df5ae).
 
 DRC draws over this B1's changed nets: they cross 54 of the die's 720 windows of 10 um. Sign-off DRC
 runs with ``--only drc --seed N`` on the working tree's B1 GDS (whose records differ from the release
-run's only in their time stamps, runs/release_1_4.rst), each over 144 windows, all with 0 violations;
-``make b1-drc-windows B1_DRC_SEEDS="1 2 11 5 13 6 14"`` gives what each covered:
+run's only in their time stamps, runs/release_1_4.rst), each over 144 windows, all with 0 violations.
+The drc step of B1's sign-off in release 1.4's run is one more draw on the release GDS. The window
+script places each draw's cuts on the window grid; two cuts that fall on one window (cuts of windows
+with few shapes of their own, such as those of the notch) are left unplaced, and that window counts as
+unchecked by the draw. ``scripts/drc_windows.py`` with the release run's sign-off folder and the draws
+of ``make b1-drc-windows`` gives what each covered:
 
 ::
 
-    seed  windows  changed-net windows newly covered
-    1     144      12,13 12,14 14,14 15,10 15,11 15,14 20,4 22,1 22,4 23,1 23,3 23,4 23,5 25,1 25,2
-                   25,7 25,8 26,1 26,5 27,0 29,0
-    2     144      11,14 13,14 14,10 15,9 15,12 16,7 16,8 21,4 24,1 24,8 26,4 26,7
-    11    144      13,13 15,7 23,2 24,5 25,4 26,6 27,1
-    5     144      none (3 cuts not placed)
-    13    144      none (1 cut not placed)
-    6     144      14,13 15,13 25,3 (1 cut not placed)
-    14    144      26,0 28,1
+    seed     windows  changed-net windows newly covered
+    release  144      11,14 12,14 13,13 13,14 14,10 15,11 15,14 20,4 22,1 22,4 23,3 23,5 25,1 25,2
+                      25,3 25,8 26,5 26,6 26,7 (1 cut not placed)
+    1        144      12,13 14,14 15,10 23,1 23,4 25,7 26,1 27,0 29,0
+    2        144      15,9 15,12 16,7 16,8 21,4 24,1 24,8 26,4 (1 cut not placed)
+    11       144      15,7 23,2 24,5 25,4 27,1
+    5        144      none (3 cuts not placed)
+    13       144      none (1 cut not placed)
+    6        144      14,13 15,13 (1 cut not placed)
+    14       144      26,0 28,1
+    3        144      15,8 (4 cuts not placed)
+    20       144      17,7 (1 cut not placed)
+    22       144      18,6
+    48       144      18,5
+    23       144      25,0 (1 cut not placed)
+    55       144      29,1
+    4        144      19,4 (2 cuts not placed)
+    84       144      18,7
 
-    UNCHECKED: 9 of 54 changed-net windows: 15,8 17,7 18,4 18,5 18,6 18,7 19,4 25,0 29,1
+    UNCHECKED: 1 of 54 changed-net windows: 18,4
 
-Draws of seeds 5 and 13 covered none of the fourteen windows left after seeds 1, 2 and 11 (the script
-left 3 and 1 of their cuts unplaced), and seeds 6 and 14 covered five; four of the nine left (18,4 to
-18,7) lie in one column. The cause of the uneven cover is not traced. Seed 3 also passed with 0 violations, but the window script
-stopped on it (``two cuts of
-build/signoff/b1_drc_seed_3/drc fall on window 25,14``): it places each of sign-off's window cuts by
-its contents, and two cuts of that draw matched one window, so that draw is not counted. Draws of
-seeds 4 and 12 were stopped unfinished to give the release run the machine. Nine windows stay
-unchecked. The mask comparison: M2 to M7 and V1 to V6 changed, every base layer and M1 the
+The draws are not even over the die. In the first eight draws, windows over the SRAM macros, which
+hold few shapes, were seldom drawn, while the band and the logic under the notch were drawn in most.
+Of the nine windows left after the first seven draws, five lie over the south row's last macro,
+u_ram_a_3 (17,7 and 18,4 to 18,7), and one beside it (19,4), all crossed by one net of the round
+phase's repeaters (``b1_rounds_tap2``, routed over the macro on upper metal); 15,8 lies over the macro
+west of it, u_ram_b_3 (``b1_rounds_tap1``), 25,0 at the south edge and 29,1 at the east edge.
+So seeds were searched: each was started with ``--only drc --seed N`` into a
+scratch folder, its window cuts (which sign-off writes before the deck runs) were placed on the grid
+by the window script's method, and it was stopped before the deck ran. Only seeds whose cuts fell on
+an unchecked window were run to the end, and only those full runs count above. Seeds 20 to 127 and 201
+to 216 (124 seeds) were searched this way; seeds 20, 22, 48, 23, 55 and 84 were run to the end, with
+seed 4, whose earlier unfinished draw had left its cuts. Window 18,4, over the south row's last macro
+between (178.4, 38.5) and (188.3, 48.1) um, was drawn by none of them and stays unchecked.
+
+The mask comparison: M2 to M7 and V1 to V6 changed, every base layer and M1 the
 same (``make b1-masks``). B1's clock skew budget, scan shift, four-state reset run and cell check
 passed.
 

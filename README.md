@@ -77,14 +77,14 @@ integrator needs, and doc/closure.rst the closure of each revision.
 
 ### A0, B0 and B1 with spare islands
 
-These are release 1.4's layouts, built from commit da40c33 and signed off with the release bars in
-release 1.4 (later commits change records, documents and the DRC window script only). A0's and B0's figures come from their sign-off runs with `--record` and `--only
-timing,layout,logic` on those layouts (the groups whose figures the layouts move), after A0's whole
+These are release 1.4's layouts, built from commit da40c33 (later commits change records, documents
+and the DRC window script only). A0's and B0's figures come from their sign-off runs with `--record`
+and `--only timing,layout,logic` on those layouts (the groups whose figures the layouts move), after A0's whole
 sign-off run on the same tree before its value gate's swap (SIGNOFF PASS, 28 checks). B1's come from
 its run with `--record` and `--only placement,routing,slack,power,electrical,clocks,parasitics,corners`,
-after `--only frozen,equiv`. Every check that ran passed. In the first release run (commit 650c87f),
-on the same layouts, A0 passed all 29 checks with the release bars and B0 all but its record (Status,
-Open). Placement and route figures are from the same layouts' stages.
+after `--only frozen,equiv`. Every check that ran passed. In release 1.4's run (commit 31db018), on
+the same layouts, A0 passed all 29 checks with the release bars, B0 all 30 and B1 all 30. Placement and
+route figures are from the same layouts' stages.
 
 | target | specification | A0 | B0 | B1 | run |
 |---|---|---|---|---|---|
@@ -104,7 +104,7 @@ Open). Placement and route figures are from the same layouts' stages.
 | static IR drop | 3% per rail at SS, 4 mW per macro | VDD 2.39%, VSS 2.60% | VDD 2.39%, VSS 2.60% | | sign-off ir |
 | clock slew | 60 ps at TT | 25.4 ps | | 25.4 ps | sign-off clocks |
 | power | | 139.4 mW at the workload, 8.3 mW of it in the clock | 139.4 mW, 8.3 mW of it in the clock | 139.4 mW, 8.3 mW of it in the clock | sign-off power |
-| DRC and LVS | no class of error beyond a stock block's | clean (first release run) | clean (first release run) | to be run with the release bars; draws over B1's windows below | sign-off drc, lvs |
+| DRC and LVS | no class of error beyond a stock block's | clean (release 1.4's run) | clean (release 1.4's run) | clean (release 1.4's run); draws over B1's windows under Open | sign-off drc, lvs |
 | B0 growth and moves | at most 3% more instances (2,447), 2 um | | 8 added of 2,447, largest move 0.324 um, 0 of 13,518 frozen cells changed | | `make eco-check`, ECO stage |
 | B1 metal only | base layers, pins, outline and clock tree of B0; equivalent to the patched copy | | | frozen and equivalence pass; M2 to M7 and V1 to V6 changed, every base layer and M1 the same (`make b1-masks`) | sign-off frozen, equiv; `make b1-masks` |
 
@@ -124,7 +124,7 @@ through repeaters to the prefix unit's flag register.
 
 Figures come from the grade's sign-off run with `--record` and `--only timing,layout,logic` on the
 layout of commit da40c33 (built with the 80 um tree bound of commit 328efe9); every check that ran
-passed, and in the first release run (commit 650c87f) the same layout passed all 29 checks with the
+passed, and in release 1.4's run (commit 31db018) the same layout passed all 29 checks with the
 release bars. Flow figures come from the same layout's stages, and the project's checks ran on it.
 
 ![routed sce_slice_9600](doc/images/sce_slice_9600_routed.png)
@@ -238,13 +238,14 @@ Closed:
   within the 25 minutes of finding J4.
 
 Open:
-- B1's DRC: sign-off checks a fifth of the 10 um windows and does not list which. The window script
-  works them out from sign-off's window cuts. On B1 of commit da40c33, draws of seeds 1, 2, 11, 5,
-  13, 6 and 14 (0 violations each) covered 45 of the 54 windows that the changed nets cross; 9 stay
-  unchecked, four of them in one column (18,4 to 18,7), and seeds 5 and 13 added none. Seed
-  3 passed too, but the script could not place two of its cuts (it stops on that), so it is not
-  counted (`make b1-drc-windows`, which `make signoff-b1` no longer runs; runs/spares_b1.rst). A draw
-  took 30 to 35 minutes at three cores beside the release run.
+- B1's DRC: sign-off checks a fifth of the 10 um windows, drawn unevenly (windows over the SRAM
+  macros seldom), and does not list which. The window script works them out from sign-off's window
+  cuts. On B1 of commit da40c33, the drc of release 1.4's run and draws of seeds 1, 2, 11, 5, 13, 6,
+  14, 3, 20, 22, 48, 23, 55, 4 and 84 (0 violations each) cover 53 of the 54 windows that the changed
+  nets cross. Window 18,4, over the south row's last macro, crossed by one repeater net of the round
+  phase, stays unchecked: no seed of 124 searched (20 to 127, 201 to 216) drew it. Seeds were chosen
+  by starting a draw, placing the cuts that sign-off writes first and stopping it; only full draws
+  count (`make b1-drc-windows`, which `make signoff-b1` does not run; runs/spares_b1.rst).
 - SRAM-input hold in A0 of commit da40c33: 0 cells at the clock tree stage, 9 on the final layout
   (weight macros 1 and 3 and index macro 3 of the north row), whose worst inputs read 6.0 to 9.2 ps of
   raw hold slack (`make sram-hold`'s figure without those cells, flow extraction). The row's mean
