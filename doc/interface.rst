@@ -57,10 +57,11 @@ configuration into the pass, and the slot is free again.
 - Records of a pass are numbered j = 0 to N-1 in arrival order. After the N-th record ``rec_ready`` falls
   until the next pass may start.
 - The next pass may start its records once the current pass has finished reading the cycle store, which
-  happens after the build of its last phase. Its records and its first build then run while the current
-  pass finishes its last phase, so a committed next pass keeps the array busy.
-- ``rec_ready`` can fall for a few cycles in the middle of a pass. A source that holds ``rec_valid``
-  high sees one record taken per clock on average.
+  happens after the build of its last phase, and has begun its round phase. Its records and its first
+  build then run while the current pass finishes its last phase, so a committed next pass keeps the
+  array busy.
+- Once ``rec_ready`` has risen for a pass, it stays high until the pass's N-th record is taken
+  (``sce_slice_9600`` as in the next bullet).
 - In the speed grade ``sce_slice_9600`` the ingest handshake runs a clock behind the pins. ``rec_ready``
   then also falls for one clock after each clock in which the pass's last record could have been taken
   and was not offered, and ``ERROR.WEIGHT_NONCANONICAL`` is set one clock later than in ``sce_slice``.
@@ -93,8 +94,8 @@ and no challenge is expected for it. The next pass's records and first build go 
 Registers
 ---------
 
-APB4 accesses use word addresses. Every access ends after a few wait states, because each one crosses
-to the clk domain and back. ``apb_pprot`` is not decoded. Reads of unused bits return 0.
+APB4 accesses use word addresses. Every access ends after at most 6 wait states, because each one
+crosses to the clk domain and back. ``apb_pprot`` is not decoded. Reads of unused bits return 0.
 
 ========= ============ ====== =========================================================================
 offset    name         access fields
@@ -115,13 +116,15 @@ offset    name         access fields
 - A write of ``COMMAND`` with ``apb_pstrb[0]`` and ``apb_pwdata[0]`` set commits ``CONFIG``. It ends
   with PSLVERR and has no effect when the slot is full, or when ``CONFIG`` holds a table code above 4 or
   a record count of 0 or above 1,024.
-- ``STATUS.INGEST`` is high while a pass is taking records, ``BUILD`` while a suffix build runs,
-  ``ROUNDS`` while a pass is in its round phase and ``WAIT_CHALLENGE`` while a challenge is expected.
+- ``STATUS.INGEST`` is high from a pass's first record until its N-th, ``BUILD`` while a suffix build
+  runs, ``ROUNDS`` while a pass is in its round phase and ``WAIT_CHALLENGE`` while a challenge is expected.
 - An ``ERROR`` bit is set by its event and cleared by writing 1 to it. A set and a clear in the same
   cycle leave the bit set.
+- ``ERROR``, ``STATUS`` and ``PASS_COUNT`` follow the port event that changes them within 6 clk cycles.
+  A read returns them as they stand at one clk edge between its setup phase and its end.
 - Writes honour ``apb_pstrb`` byte by byte. A write to a read-only register, an access to an unmapped
-  offset or to an address with ``apb_paddr[1:0]`` not zero, or any access while the core is in reset ends
-  with PSLVERR and has no effect. A read that ends with PSLVERR returns 0.
+  offset or to an address with ``apb_paddr[1:0]`` not zero ends with PSLVERR and has no effect. Resets
+  gives the outcome of an access during a core reset. A read that ends with PSLVERR returns 0.
 - A ``COMMAND`` write without ``apb_pstrb[0]`` or without ``apb_pwdata[0]`` ends normally and commits
   nothing.
 - ``CHAL_NONCANONICAL`` is set only by an accepted challenge. A challenge that is ignored sets
@@ -139,8 +142,11 @@ so every flip-flop resets synchronously, and both clocks must run while either r
   the reset has ended. A transfer that completes
   before that edge is complete for both sides, and the pass it belongs to is then discarded with every
   other pass. The registers return to their reset values and the commit slot is emptied. The APB side
-  stays out of reset: accesses that overlap the core reset end with PSLVERR and have no effect, or are
-  served normally if they reached the core before the reset acted.
+  stays out of reset. Accesses that overlap the core reset end normally or with PSLVERR, and nothing
+  that they did survives the reset. An access that begins during the core reset ends with PSLVERR, or
+  is served normally if the reset has ended before the access reaches the core.
+- The logic leaves the core reset after the third clk edge that samples ``rst_n`` high. A challenge
+  sampled at or before that edge is ignored and sets no bit.
 - **APB reset** (``presetn``). ``apb_pready`` falls at the first pclk edge at which the synchronized
   reset is seen, and the APB side of the bridge is reset one edge later. Counting the first pclk edge
   that samples ``presetn`` low as edge 1, ``apb_pready`` is low after edge 3 at the latest. An access that is in flight is
@@ -172,7 +178,7 @@ challenge at the edge its beat is taken                     accepted
 challenge long after its beat                               accepted, the pass waits
 second challenge for one beat                               ignored, ERROR.CHAL_UNEXPECTED set
 rnd_ready held low                                          beat held, next pass's ingest and build go on
-APB access while the core is in reset                       PSLVERR, no effect
+APB access that begins during the core reset                PSLVERR, or served as Resets gives
 =========================================================== ==============================================
 
 Scan

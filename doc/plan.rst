@@ -97,8 +97,9 @@ Schedule and throughput
 
 The figure is ``pass_cycles``, the clk cycles between the claim beats of two back-to-back passes of
 1,024 records and 16 phases, with each challenge returned 16 cycles after its round beat is taken.
-The goal is pass_cycles x NUM_MUL / 4 at most 160,000. The table gives the work of one pass in clocks
-for a bitwise table, as planned before the first measurement.
+The goal is pass_cycles x NUM_MUL / 4 at most 160,000. The figure and its goal hold for every table,
+and the bitwise tables take longest. The table gives the work of one pass in clocks for a bitwise
+table, as planned before the first measurement.
 
 ========================================================= ======== ======== ======== ========
 work                                                      3        4        5        6
