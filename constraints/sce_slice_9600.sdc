@@ -109,13 +109,15 @@ if {$sdc_mode eq "merged"} {
 }
 
 # RESETS
-# rst_n is asynchronous. It feeds the core reset synchronizer and gates the handshake outputs, so its
-# paths are bounded to one core period and have no hold check. In shift mode it drives the core reset
-# directly through the synchronizer bypass and is held during shifting.
+# rst_n is asynchronous. In func it reaches only the first flop of the core reset synchronizer, and in
+# shift the synchronizer bypass takes it to the synchronous reset inputs of the core's flops, where it
+# is held during shifting. No path from it ends at an output port. Its paths are bounded to one core
+# period and have no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# presetn is asynchronous. It feeds the APB reset synchronizer and gates apb_pready, whose 4 ns output
-# budget needs a longer bound than rst_n.
+# presetn is asynchronous. In func it reaches only the first flop of the APB reset synchronizer, and in
+# shift the bypass takes it to the synchronous reset inputs of the pclk flops. No path from it ends at
+# an output port. Its paths are bounded to half a pclk period and have no hold check.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
