@@ -51,8 +51,8 @@ grade-ci:
 # UNIT TESTS
 # Every unit testbench runs on the simulator for A0, and those that read SCE_GRADE_9600 run again
 # with it. A run passes when it exits 0 and its log has the line TEST PASS.
-UNIT_TESTS = field reset_sync mul_array challenge_bound
-UNIT_GRADE_TESTS = mul_array challenge_bound
+UNIT_TESTS = field reset_sync mul_array challenge_bound stray_challenge
+UNIT_GRADE_TESTS = mul_array challenge_bound stray_challenge
 UNIT_RUNS = $(UNIT_TESTS) $(addsuffix _9600,$(UNIT_GRADE_TESTS))
 UNIT_ARGS ?=
 
