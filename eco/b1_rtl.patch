@@ -53,7 +53,7 @@
    input  logic [2:0]              table_code,     // taken at ck_clear
    input  logic                    ck_clear,
    input  logic                    ck_y,
-@@ -124,7 +125,7 @@
+@@ -129,7 +130,7 @@
        expecting <= window && !accept_now;
        chal_accept <= accept_now;
        chal_noncanonical <= accept_now && noncanonical;

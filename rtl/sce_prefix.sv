@@ -70,13 +70,6 @@ module sce_prefix
     transport_data <= capture_data;
   end
 
-`ifdef SCE_GRADE_9600
-  // The array takes no job from another client from the clock after capture, so that a job already
-  // in issue delays the first checkpoint request by one clock at most. A challenge outside the window
-  // holds it for these two clocks as well.
-  assign mul_hold = capture_valid || transport_valid;
-`endif
-
   // ACCEPTANCE
   // A limb v of p or more becomes (v mod 2^31) + (v div 2^31), where 2^31 itself folds to 1.
   logic          expecting;
@@ -88,6 +81,18 @@ module sce_prefix
   assign window = expecting || beat_seen;
   assign accept_now = transport_valid && window;
   assign wait_challenge = window;
+
+`ifdef SCE_GRADE_9600
+  // The array takes no job from another client from the clock after a challenge is captured that the
+  // window will accept, so that a job already in issue delays the first checkpoint request by one
+  // clock at most. A challenge outside the window holds nothing. The capture stage is qualified by the
+  // window that the next clock will have (expecting's and beat_seen's next values), the transport
+  // stage by the window itself.
+  logic          window_next;
+
+  assign window_next = (window && !transport_valid) || beat_taken;
+  assign mul_hold = (capture_valid && window_next) || accept_now;
+`endif
 
   always_comb begin
     noncanonical = 1'b0;
