@@ -34,6 +34,7 @@ CI_LANES ?= 3
 ci-level:
 	$(MAKE) function-ci
 	$(MAKE) bench-num-mul
+	$(MAKE) pass-time
 	$(MAKE) ci-flow
 	$(MAKE) xcheck
 	$(MAKE) scan-check
@@ -74,3 +75,38 @@ unit:
 	[ $$failed -eq 0 ]
 
 .PHONY: unit
+
+# PASS TIME
+# Two back-to-back passes of 1,024 records and 16 phases for every table, on the level's RTL at its
+# clk period. The testbench reads tests/cases/workload below its working folder, so each table runs in
+# a folder of its own and gets every source by its full path. The clock gate needs the kit's cell
+# models, which the design file's bench section leaves out. A simulation that fails leaves its exit
+# status for the report, so the other tables still run.
+PASS_TIME_DIR = build/pass_time/$(LEVEL)
+PASS_TIME_TABLES = AND OR XOR EQ LTU
+PASS_TIME_JOBS ?= 2
+PASS_TIME_PENDING ?= tb/pending
+design_field = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_FILE)")); print($(1))')
+PASS_TIME_PERIOD = $(call design_field,next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"))
+PASS_TIME_BENCH = $(call design_field," ".join(design["bench"]["files"]))
+PASS_TIME_SOURCES = $(abspath $(RTL_FILES)) -f $(abspath tests/unit/asap7_cells.f) $(abspath $(PASS_TIME_BENCH))
+
+pass-time:
+	rm -rf $(PASS_TIME_DIR)
+	$(MAKE) --no-print-directory -j $(PASS_TIME_JOBS) $(foreach table,$(PASS_TIME_TABLES),$(PASS_TIME_DIR)/$(table)/status)
+	python3 scripts/pass_time.py --level $(LEVEL) --period-ns $(PASS_TIME_PERIOD) --runs $(PASS_TIME_DIR) \
+	  --pending $(PASS_TIME_PENDING) $(PASS_TIME_TABLES)
+
+$(PASS_TIME_DIR)/%/status:
+	@mkdir -p $(@D)
+	python3 model/gen_cases.py --throughput $* $(@D)/tests/cases/workload > $(@D)/case.log 2>&1 \
+	  || { cat $(@D)/case.log; exit 1; }
+	@start=$$(date +%s%N); \
+	$(call bench_sim,$(@D),$(call design_field,design["bench"]["timescale"]),$(PASS_TIME_SOURCES) \
+	  +test=workload +period_ns=$(PASS_TIME_PERIOD),$(call design_field,design["bench"]["top"]),$(@D)/sim.log); \
+	status=$$?; \
+	echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $(@D)/wall_ms; \
+	echo $$status > $@; \
+	echo "$* simulated, exit status $$status, $(@D)/sim.log"
+
+.PHONY: pass-time

@@ -6,6 +6,7 @@ import time
 
 import qm31 as F
 from sumcheck import AND, EQ, LTU, OR, XOR, beat_word, encode_pass, run_pass
+from sumcheck import TABLE_NAMES
 
 MASK64 = (1 << 64) - 1
 ODD_LIMBS = (0x7FFFFFFF, 0x80000000, 0xFFFFFFFF)
@@ -69,7 +70,7 @@ def random_pass(rng, table, count, phases, whole_edge=True):
 
 
 def case_workload(rng):
-    return [random_pass(rng, XOR, 1024, 16, False), random_pass(rng, LTU, 1024, 16, False)]
+    return [random_pass(rng, XOR, 1024, 16, False), random_pass(rng, XOR, 1024, 16, False)]
 
 
 def case_tables(rng):
@@ -247,11 +248,51 @@ def generate(name, out_dir):
     return len(beat_words)
 
 
+# THROUGHPUT CASE
+# Two back-to-back passes of one table, drawn as the workload draws that kind of table. These cases are
+# never committed, and their seeds (20 plus the table) stay clear of those of the committed cases.
+
+def case_throughput(rng, table):
+    return [random_pass(rng, table, 1024, 16, False), random_pass(rng, table, 1024, 16, False)]
+
+
+def write_throughput(table, directory):
+    passes = case_throughput(random.Random(20 + table), table)
+
+    pass_words, record_words, challenge_words, beat_words = [], [], [], []
+    for _, weights, indices, phases, challenges in passes:
+        records = [(F.unpack(w)[0], k) for w, k in zip(weights, indices)]
+        beats = run_pass(table, records, phases, challenges)
+        pass_words.append(encode_pass(table, len(records), phases))
+        record_words += [(w << 128) | k for w, k in zip(weights, indices)]
+        challenge_words += [F.pack(r) for r in challenges]
+        beat_words += [beat_word(beat) for beat in beats]
+    pass_words.append(0)
+
+    os.makedirs(directory, exist_ok=True)
+    write_hex(os.path.join(directory, "passes.hex"), pass_words, 8)
+    write_hex(os.path.join(directory, "records.hex"), record_words, 64)
+    write_hex(os.path.join(directory, "challenges.hex"), challenge_words, 32)
+    write_hex(os.path.join(directory, "beats.hex"), beat_words, 64)
+    return len(beat_words)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    parser.add_argument("--throughput", nargs=2, metavar=("TABLE", "FOLDER"),
+                        help="write only a two-pass throughput case of TABLE into FOLDER")
     args = parser.parse_args()
+    if args.throughput:
+        table_name, folder = args.throughput
+        if table_name not in TABLE_NAMES or args.names:
+            print(f"--throughput takes a table of {', '.join(TABLE_NAMES)} and no case names")
+            sys.exit(1)
+        started = time.time()
+        beats = write_throughput(TABLE_NAMES.index(table_name), folder)
+        print(f"throughput {table_name}: {beats} beats, {time.time() - started:.1f} s")
+        return
     for name in args.names or CASES:
         if name not in CASES:
             print(f"unknown case {name}")
