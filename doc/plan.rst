@@ -549,8 +549,8 @@ back on the same path.
 
 - The first checkpoint request is raised from the accepted challenge itself, not a clock later from the
   request counter. The counter then loads the number of products less the one taken in that clock.
-- While the challenge's input flop or transport register holds it, the array accepts no new job of
-  lower priority. A job already in issue then delays the checkpoint job by at most
+- While the challenge's input flop or transport register holds a challenge that the window will
+  accept, the array accepts no new job of lower priority. A job already in issue then delays the checkpoint job by at most
   ceil(12/NUM_MUL) - 3 clocks, one at NUM_MUL 3 and none above.
 - The bound's assertion fires on the clock that loads the checkpoint register, so that it counts the
   result register's clock.
@@ -569,15 +569,39 @@ grade worst case                          19     16     16     14
 ========================================= ====== ====== ====== ======
 
 The pass-time goal binds the grade at NUM_MUL 3, the lane count that it is built with: 84,400 ns at
-0.833 ns allows 135,094 pass cycles, 1,646 more than release 1.2's 133,448. The hold costs a few
-clocks of lower-priority issue per challenge, and the lane stage and the result register a clock per
-dependent product: the bench measures 133,809 pass cycles at NUM_MUL 3 with the array and prefix
-changes (83,597 ns). At NUM_MUL 4 and 6 the fixed in-flight limits of the builder and the round accumulator cost
-more (about 26 clocks a round at 6), which the cycle goal of 160,000 still covers. The assertion in
-``sce_prefix`` holds the 21-cycle bound in every run of both levels, and the lane-count bench runs the
-grade at NUM_MUL 4, 5 and 6. The locked testbench never has a lower-priority job in issue when a
-challenge arrives, so a unit test of the prefix unit and the array under random contention
-(``make unit``) measures both terms at NUM_MUL 3 to 6 for both levels: its worst cases equal the table.
+0.833 ns allows 135,094 pass cycles. The bitwise tables miss it. The build, binds and expanding tables
+of one bitwise pass issue 139,980 clocks of multiplier jobs at NUM_MUL 3 (table above), so no schedule
+of this array meets it, and more lanes do not help because the goal scales by NUM_MUL / 4. Measured
+pass cycles (``make pass-time``):
+
+====== ================ ================ ===========================
+table  A0 (0.937 ns)    grade (0.833 ns) grade at four multipliers
+====== ================ ================ ===========================
+AND    165,213          165,433          103,354 ns
+OR     165,221          165,441          103,359 ns
+XOR    165,221          165,441          103,359 ns
+EQ     110,675          111,155          69,444 ns
+LTU    133,448          133,953          83,687 ns
+====== ================ ================ ===========================
+
+A0 stays within 160,000 cycles at four multipliers on every table (123,916 on XOR), and so does the
+grade. Meeting 84,400 ns would need a cheaper extension product in the array (nine base products, by
+Karatsuba at the CM31 level as well) and extension-by-base jobs packed onto free lane slots; by the
+table's counts the first alone leaves about 137,000 pass cycles. The hold costs a few clocks of
+lower-priority issue per challenge, and the lane stage and the result register a clock per dependent
+product, 220 to 505 cycles a pass against A0 in the table. At NUM_MUL 4 and 6 the fixed in-flight
+limits of the builder and the round accumulator cost more (about 26 clocks a round at 6), which the
+cycle goal of 160,000 still covers. The assertion in ``sce_prefix`` holds the 21-cycle bound in every
+run of both levels, and the lane-count bench runs the grade at NUM_MUL 4, 5 and 6. The locked
+testbench never has a lower-priority job in issue when a challenge arrives, so a unit test of the
+prefix unit and the array under random contention (``make unit``) measures both terms at NUM_MUL 3 to
+6 for both levels: its worst cases equal the table.
+
+The capture stage's hold is qualified by the window of the next clock and the transport stage's by
+the window, so a challenge outside the window, which the top sends in any number for the other
+slices, changes nothing but ``ERROR.CHAL_UNEXPECTED``. A second unit test feeds such challenges in every cycle, every second cycle and at random to one of two
+copies of the prefix unit and the array, and requires both copies to take the same jobs in every
+cycle.
 
 Clocks
 ~~~~~~
