@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Netlist copy without the unused spare cells, for the equivalence check.
 
-A spare flop's QN reaches only scan inputs (SI), directly or through a scan hop's buffers, and scan_en
-held low never reads them, so its net is tied low. Anything else that a spare drives is an error, since the spare is then in use.
+A spare flop's QN reaches only scan inputs (SI), directly or through a scan hop's buffers and inverters
+(setup repair may use a clock inverter such as CKINVDCx20 there), and scan_en held low never reads
+them, so its net is tied low. Anything else that a spare drives is an error, since the spare is then
+in use.
 """
 import re
 import sys
@@ -38,7 +40,7 @@ def main():
             continue
         pins = re.findall(r"\.(\w+)\(\s*([^()\s]*)\s*\)", statement)
         output = next((net for pin, net in pins if pin == "Y"), None)
-        through = re.match(r"(BUF|INV)x", words[0]) is not None
+        through = re.match(r"(CK)?(BUF|INV)", words[0]) is not None
         for pin, net in pins:
             if pin != "Y":
                 readers.setdefault(net, []).append((words[1], pin, output if through else None))
