@@ -589,13 +589,16 @@ grade. Meeting 84,400 ns would need a cheaper extension product in the array (ni
 Karatsuba at the CM31 level as well) and extension-by-base jobs packed onto free lane slots; by the
 table's counts the first alone leaves about 137,000 pass cycles. The hold costs a few clocks of
 lower-priority issue per challenge, and the lane stage and the result register a clock per dependent
-product, 220 to 505 cycles a pass against A0 in the table. At NUM_MUL 4 and 6 the fixed in-flight
-limits of the builder and the round accumulator cost more (about 26 clocks a round at 6), which the
-cycle goal of 160,000 still covers. The assertion in ``sce_prefix`` holds the 21-cycle bound in every
-run of both levels, and the lane-count bench runs the grade at NUM_MUL 4, 5 and 6. The locked
-testbench never has a lower-priority job in issue when a challenge arrives, so a unit test of the
-prefix unit and the array under random contention (``make unit``) measures both terms at NUM_MUL 3 to
-6 for both levels: its worst cases equal the table.
+product, 220 to 505 cycles a pass against A0 in the table. At other lane counts the fixed in-flight
+limits of the builder and the round accumulator cost more (about 26 clocks a round at 6). On the
+workload's two XOR passes the lane-count bench (``make bench-num-mul``, in CI at commit ea5b926) gives
+124,094, 124,094 and 107,304 pass cycles on A0 at NUM_MUL 4, 5 and 6, and 126,617, 126,617 and
+112,091 on the grade, so at NUM_MUL 6 the cycle goal is missed as well (160,956 and 168,137 at four
+multipliers). Both levels are built at NUM_MUL 3. The assertion in ``sce_prefix`` holds the
+21-cycle bound in every run of both levels, and the lane-count bench runs the grade at NUM_MUL 4, 5
+and 6. The locked testbench never has a lower-priority job in issue when a challenge arrives, so a
+unit test of the prefix unit and the array under random contention (``make unit``) measures both
+terms at NUM_MUL 3 to 6 for both levels: its worst cases equal the table.
 
 The capture stage's hold is qualified by the window of the next clock and the transport stage's by
 the window, so a challenge outside the window, which the top sends in any number for the other
