@@ -13,6 +13,11 @@ set trunk_buffer BUFx24_ASAP7_75t_SL
 # mean insertion at SS was 430.0 ps, at 80 um 370.5 ps, both within the skew budget and under 120 ps on
 # the flow's extraction (clock tree with spare islands run record).
 set tree_buffer_distance 80
+# The tree takes no BUFx4f. Given it, the builder drove two subtrees of 13 leaf buffers each from a
+# BUFx4f whose stage read 42 ps at SS, so that their 400 registers came 21 to 25 ps after the free tree's
+# mean and broke the local skew budget. From BUFx6f up every branch and pair was within budget, at 361 ps
+# of insertion (run record of the grade's challenge window).
+set tree_buffers {BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 set macro_lead 40.0
 set macro_tuning each_macro
 
