@@ -67,8 +67,10 @@ through two flip-flops in their own domain, so both clocks must run while either
   changes between clock edges.
 - After the core reset ``rec_ready`` stays low until a pass is committed. An APB access that begins
   within 4 ``pclk`` cycles of the release may still end with PSLVERR.
-- Both resets are asynchronous inputs. Inside the block the paths from ``rst_n`` are bounded to one
-  ``clk`` period and those from ``presetn`` to 5 ns, with no hold check.
+- Both resets are asynchronous inputs. In ``func`` each reaches only the first flip-flop of its
+  synchronizer, and in ``shift`` the bypass takes it to the synchronous reset inputs of its domain's
+  flip-flops. No path from either ends at an output port. Inside the block the paths from ``rst_n``
+  are bounded to one ``clk`` period and those from ``presetn`` to 5 ns, with no hold check.
 
 Modes and scan
 --------------
