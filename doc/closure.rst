@@ -303,7 +303,8 @@ B1                 taps used the notch islands' AND2 and OR2 as buffers  a secon
 ================== ===================================================== ================================================
 
 The layouts of commit da40c33 (release 1.4's), on sign-off's extraction; A0 and B0 from their runs
-with ``--only timing,layout,logic``, the grade from its own, all with ``--record``:
+with ``--only timing,layout,logic``, the grade from its own, all with ``--record``. The grade has
+since been laid out again (next section):
 
 =================================== ============================ ============================ ==========================
 figure                              A0                           B0 on that A0                grade
@@ -329,6 +330,53 @@ before the value gate's swap passed 28 checks, drc and lvs among them. In releas
 release bars and B0 and B1 all 30, each with the project's checks. The layouts of commit c5df5ae,
 with the upsized tree, are in the history of this file and runs/signoff.csv. The open items are in the
 README's status.
+
+Grade with the challenge window hold
+------------------------------------
+
+The grade's prefix unit now holds the multiplier array only for a challenge that the window will
+accept, so the grade was laid out again (commit fafb377; runs/grade_challenge_window.rst). A0, B0 and
+B1 are unchanged.
+
+================== ===================================================== ================================================
+class              cause                                                 fix
+================== ===================================================== ================================================
+clock skew         two subtrees of 13 leaf buffers each hung on a BUFx4f  no BUFx4f in the grade's tree: branches -7.8 to
+                   (42 ps stage at SS), 21 to 25 ps after the free tree   +3.7 ps at SS, local 15.8 / 15.3 ps
+                   at SS: local 30.2 / 28.5 ps, a branch at +12.0 ps
+equivalence copy   setup repair put a CKINVDCx20 on a spare flop's scan   the copy's script passes clock inverters on
+                   hop, which the copy's script took for a use            scan hops too
+================== ===================================================== ================================================
+
+From the grade's whole sign-off run with ``--record`` on that layout (SIGNOFF OPEN, 27 checks passed,
+the goals check open on the listed pass-time miss):
+
+=================================== ==================================== =============================
+figure                              value                                limit
+=================================== ==================================== =============================
+setup slack, func SS                +48.3 ps                             0, 30 ps uncertainty
+hold slack, FF                      +2.8 ps (an ingest input)            0, 10 ps uncertainty
+worst data transition, SS           88.3 ps                              120 ps
+clock skew, ``make clock-skew``     local 15.8 / 15.3 ps, branches -7.8  30 / 20 ps, 10 ps, 40 ps
+                                    to +3.7 ps, spread 20.1 ps
+free-tree insertion at SS, OCV      365.2 ps, 35.8 ps on the worst       380 ps (plan's target)
+                                    setup pair
+placed WNS before setup repair      -87.4 ps                             -42 ps (missed, open)
+global route overflow               183 / 147 / 87 gcell edges, none     no edge beyond the reserve
+                                    beyond the reserve
+cells                               61,318 synthesized, 97,090 placed,   100,000 planned
+                                    1,091 spares
+static IR drop                      VDD 2.42%, VSS 2.62%                 3%, 4.5 mW per macro
+power at the workload               158.3 mW, 9.7 mW in the clock
+pass cycles at NUM_MUL 3, XOR       165,441, 103,359 ns at four          160,000 and 84,400 ns
+                                    multipliers                          (time missed, open)
+challenge to checkpoints            19 cycles worst (unit test)          21
+SLVT share, hold-cell area          14.0%, 0.48%                         32%, 10%
+SRAM-input hold cells, final        0
+=================================== ==================================== =============================
+
+The project's checks passed on it: the clock skew budget on sign-off's extraction, four-state reset,
+scan shift, cell mix, spare check, floorplan check against A0 and pin order.
 
 Revision B1
 -----------

@@ -67,3 +67,5 @@ b0_da40c33,final,50.62,,5.36,,,,"B0 ECO on A0 of da40c33: 8 delay cells, 29 resi
 b1_da40c33,final,,,,,,,"B1 on B0 of da40c33: 27 spares, 51 nets, held route check pass, worst changed-net transition 95.8 ps (sign-off extraction)"
 a0_macro_each,final,43.97,,6.97,,,,"A0 of da40c33 from its placement, macro branch tuned macro by macro (as the grade): 0 hold cells on SRAM inputs at the tree stage and on the final layout, clock skew within budget (flow extraction); not taken into release 1.4"
 release_1_4,final,,,,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 31db018 in 122 minutes: SIGNOFF PASS for A0 (29), the grade (29), B0 (30) and B1 (30) with the project's checks; final DEFs those of da40c33; make views 96 checks"
+grade_window_first,final,30.85,,5.30,133,0,,"grade of commit 21e4a89 (hold only for a challenge that the window will accept), full tree list: placed -87.37 before setup repair, overflow 179/166/133; sign-off setup +36.0, hold +1.2 (FF); clock skew over budget on sign-off's extraction (local 30.2/28.5 ps, branches to +12.0 ps)"
+grade_window_no_bufx4f,final,42.75,,5.39,87,0,12902,"the same placement with no BUFx4f in the tree (commit fafb377): overflow 183/147/87, branches -8.5 to +3.1 ps on the flow's extraction; sign-off setup +48.3, hold +2.8 (FF), clock skew within budget; SIGNOFF OPEN on the listed pass-time goal"

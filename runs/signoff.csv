@@ -16,22 +16,22 @@ sce_slice,synth_cells,55388
 sce_slice,timed_endpoints,54575
 sce_slice,wire_length_um,962956
 sce_slice_9600,bench_multipliers,3
-sce_slice_9600,bench_pass_cycles,133953
-sce_slice_9600,cell_area_um2,12707
+sce_slice_9600,bench_pass_cycles,165441
+sce_slice_9600,cell_area_um2,12902.1
 sce_slice_9600,core_area_um2,67501.1
 sce_slice_9600,die_area_um2,68637.2
 sce_slice_9600,excepted_endpoints,2956
 sce_slice_9600,exceptions,12
-sce_slice_9600,hold_slack_ns,0.003589
+sce_slice_9600,hold_slack_ns,0.00279
 sce_slice_9600,max_delays_ns,15.833
-sce_slice_9600,pass_cycles_at_4_multipliers,100465
-sce_slice_9600,pass_ns_at_4_multipliers,83687.1
+sce_slice_9600,pass_cycles_at_4_multipliers,124081
+sce_slice_9600,pass_ns_at_4_multipliers,103359
 sce_slice_9600,period_ns,0.833
-sce_slice_9600,power_mw,156.31
-sce_slice_9600,setup_slack_ns,0.038794
-sce_slice_9600,synth_cells,60973
-sce_slice_9600,timed_endpoints,59847
-sce_slice_9600,wire_length_um,955201
+sce_slice_9600,power_mw,158.29
+sce_slice_9600,setup_slack_ns,0.048328
+sce_slice_9600,synth_cells,61318
+sce_slice_9600,timed_endpoints,59851
+sce_slice_9600,wire_length_um,987950
 sce_slice_b0,b0_added_pct,0.00980608
 sce_slice_b0,bench_multipliers,3
 sce_slice_b0,bench_pass_cycles,133448

@@ -8,6 +8,63 @@ the check. Sign-off's reports list output pins only, so each wire counts with th
 except the wire into the end pin. Latencies are in ps from the clock edge; skew is the capture latency
 less the launch latency.
 
+The grade of commit fafb377
+---------------------------
+
+From the grade's whole sign-off run with ``--record`` on the layout of commit fafb377 (SIGNOFF OPEN,
+27 checks passed, the goals check open on the listed pass-time miss).
+
+Grade, setup at SS
+~~~~~~~~~~~~~~~~~~
+
+::
+
+    start   u_prefix.limb_select[3][6]$_DFF_P_
+    end     u_prefix.ck_bl[118]$_DFF_P_
+    group   clk (max), slack 48.3 ps
+    launch clock latency 390.1, data path 701.4 (end wire 0.0), capture clock latency 338.8 after the edge at 833.0, skew -51.3, uncertainty -30.0, common path 19.3, library -21.6 (ps)
+        0.0198    0.0014    0.3901 ^ u_prefix.limb_select[3][6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+        1    2.3419    0.0342    0.0564    0.4464 v u_prefix.limb_select[3][6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+        17   11.6636    0.0381    0.0242    0.4706 ^ _067182_/Y (INVx4_ASAP7_75t_SL)
+        8    4.9415    0.0456    0.0297    0.5004 v rebuffer3587/Y (INVx1_ASAP7_75t_SL)
+        1    1.6756    0.0241    0.0493    0.5497 v _079081_/Y (AO32x1_ASAP7_75t_L)
+        2    1.2005    0.0638    0.0559    0.6055 ^ _079082_/SN (FAx1_ASAP7_75t_L)
+        ... 19 more lines
+
+Grade, hold at FF
+~~~~~~~~~~~~~~~~~
+
+::
+
+    start   rec_data[254]
+    end     u_ingest.staged_noncanonical[3]$_DFF_P_
+    group   clk (min), slack 2.8 ps
+    launch clock latency 226.4, data path 49.9 (end wire 1.1), capture clock latency 259.6 after the edge at 0.0, skew +33.2, uncertainty 10.0, common path 0.0, library 4.0 (ps)
+        0.0107    0.0009    0.2264 ^ u_mul_array.res_tag[5]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+        0.0000    0.2264 v input external delay
+        1    0.7173    0.0067    0.0006    0.2270 v rec_data[254] (in)
+        2    1.3844    0.0053    0.0090    0.2360 v input47128/Y (BUFx3_ASAP7_75t_SL)
+        1    1.0003    0.0074    0.0156    0.2516 v _068550_/Y (AND5x1_ASAP7_75t_R)
+        1    0.6940    0.0063    0.0110    0.2627 v _068555_/Y (AO32x1_ASAP7_75t_SL)
+        ... 2 more lines
+
+Grade, hold at SS
+~~~~~~~~~~~~~~~~~
+
+::
+
+    start   u_cycle_store.index_held[1][93]$_DFF_P_
+    end     u_cycle_store.index_held[1][112]$_DFF_P_
+    group   clk (min), slack 21.5 ps
+    launch clock latency 343.7, data path 43.4 (end wire 0.2), capture clock latency 393.7 after the edge at 0.0, skew +50.0, uncertainty 10.0, common path -44.3, library 6.2 (ps)
+        0.0156    0.0008    0.3437 ^ u_cycle_store.index_held[1][93]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+        2    4.7900    0.0254    0.0432    0.3869 v u_cycle_store.index_held[1][93]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+        0.0254    0.0002    0.3871 v u_cycle_store.index_held[1][112]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+
+The grade's worst setup path now runs from the prefix unit's limb select into a checkpoint bit, as A0's
+does, with 701.4 ps of data path. Its worst hold at FF is an ingest input into its staging register,
+and at SS a scan hop inside the cycle store.
+
 Release 1.4's layouts (commit da40c33)
 --------------------------------------
 

@@ -122,33 +122,36 @@ through repeaters to the prefix unit's flag register.
 
 ### Speed grade 9600
 
-Figures come from the grade's sign-off run with `--record` and `--only timing,layout,logic` on the
-layout of commit da40c33 (built with the 80 um tree bound of commit 328efe9); every check that ran
-passed, and in release 1.4's run (commit 31db018) the same layout passed all 29 checks with the
-release bars. Flow figures come from the same layout's stages, and the project's checks ran on it.
+The grade's layout is that of commit fafb377: the RTL whose prefix unit holds the multiplier array
+only for a challenge that the window will accept, and a clock tree without BUFx4f
+(runs/grade_challenge_window.rst). Figures come from the grade's whole sign-off run with `--record`
+on that layout: SIGNOFF OPEN, 27 checks passed and the goals check open on the listed pass-time miss
+below (tb/pending). The project's checks passed on it. Flow figures come from the same layout's
+stages.
 
 ![routed sce_slice_9600](doc/images/sce_slice_9600_routed.png)
 
 | target | specification | sce_slice_9600 | run |
 |---|---|---|---|
-| clock | 0.833 ns (1.2 GHz) at SS, 30 ps setup uncertainty | setup +38.8 ps | sign-off slack |
-| hold | 10 ps uncertainty at SS and FF | +3.6 ps at FF | sign-off slack |
-| clock skew | the plan's budget: local 30 / 20 ps, a gated branch 10 ps from the free tree, spread 40 ps | met: local 13.7 / 14.0 ps, branches -6.6 to +2.1 ps at SS and -5.7 to +1.4 ps at FF, spread 17.5 ps | `make clock-skew` on sign-off's extraction |
-| clock insertion | the plan's target, restated from its cause: 380 ps mean at SS (was 320) | 374.6 ps, OCV 33.6 ps on the worst setup pair | `make clock-skew` |
-| data transition | 120 ps, repaired 11% under | no violation, worst 101.8 ps | sign-off electrical |
-| placed timing | WNS before setup repair no worse than -42 ps | -47.6 ps (missed, open) | placement stage |
-| global route | no overflow at the stock reserve | 96 gcell edges over on the first pass, 50 at the end, all within the reserve | global route stage |
-| throughput | at most 160,000 cycles and 84,400 ns at four multipliers | 133,953 x 3 / 4 = 100,465 cycles, 83,687 ns | bench `+test=workload` |
+| clock | 0.833 ns (1.2 GHz) at SS, 30 ps setup uncertainty | setup +48.3 ps | sign-off slack |
+| hold | 10 ps uncertainty at SS and FF | +2.8 ps at FF | sign-off slack |
+| clock skew | the plan's budget: local 30 / 20 ps, a gated branch 10 ps from the free tree, spread 40 ps | met: local 15.8 / 15.3 ps, branches -7.8 to +3.7 ps at SS and -8.3 to +1.0 ps at FF, spread 20.1 ps | `make clock-skew` on sign-off's extraction |
+| clock insertion | the plan's target, restated from its cause: 380 ps mean at SS (was 320) | 365.2 ps, OCV 35.8 ps on the worst setup pair | `make clock-skew` |
+| data transition | 120 ps, repaired 11% under | no violation, worst 88.3 ps | sign-off electrical |
+| placed timing | WNS before setup repair no worse than -42 ps | -87.4 ps (missed, open) | placement stage |
+| global route | no overflow at the stock reserve | 183 gcell edges over on the first pass, 87 at the end, all within the reserve | global route stage |
+| throughput | at most 160,000 cycles and 84,400 ns at four multipliers, for every table | two XOR passes: 165,441 x 3 / 4 = 124,081 cycles (met), 103,359 ns (missed, open); AND 103,354 ns, OR 103,359 ns, EQ 69,444 ns, LTU 83,687 ns | bench `+test=workload`, `make pass-time` |
 | challenge to checkpoints | at most 21 cycles | 19 worst at NUM_MUL 3 with contention | `make unit`, RTL assertion |
+| challenges outside the window | change nothing but `ERROR.CHAL_UNEXPECTED` | the array takes the same jobs with strays in every cycle, every second cycle and at random, at NUM_MUL 3 to 6 | `make unit` (stray challenges) |
 | die | release 1.2's box, A0's pins | 68,637 um2, box, notch, rows and 755 pins equal to A0's | sign-off goals, `make check_floorplan` |
-| size | planned 100,000 cells | 60,973 synthesized, 95,592 placed and 1,078 spares | sign-off size, `make cell-check` |
-| spares | as A0 | 67 islands (5 under the notch), worst 18.1 um | `make spare-check` |
-| SLVT share | at most 32% of cells | 12.4% | `make cell-check` |
-| hold-buffer area | under 10% of cell area | 0.46%, 808 cells | `make cell-check` |
-| SRAM-input hold | no hold cell on an SRAM input | 0 at the clock tree stage and on the final layout | `make sram-hold` |
-| static IR drop | 3% per rail at SS, 4.5 mW per macro | VDD 2.44%, VSS 2.73% | sign-off ir |
-| clock slew | 60 ps at TT | 40.0 ps | sign-off clocks |
-| power | | 156.3 mW at the workload, 8.2 mW of it in the clock | sign-off power |
+| size | planned 100,000 cells | 61,318 synthesized, 97,090 placed and 1,091 spares | sign-off size, `make cell-check` |
+| spares | as A0 | 67 islands (6 under the notch), worst 18.05 um | `make spare-check` |
+| SLVT share | at most 32% of cells | 14.0% | `make cell-check` |
+| hold-buffer area | under 10% of cell area | 0.48%, 828 cells | `make cell-check` |
+| SRAM-input hold | no hold cell on an SRAM input | 0 on the final layout | `make sram-hold` |
+| static IR drop | 3% per rail at SS, 4.5 mW per macro | VDD 2.42%, VSS 2.62% | sign-off ir |
+| clock slew | 60 ps at TT | 23.0 ps | sign-off clocks |
+| power | | 158.3 mW at the workload, 9.7 mW of it in the clock | sign-off power |
 
 ## Status
 
@@ -191,22 +194,34 @@ Closed:
   layouts.
 - The speed grade `sce_slice_9600`: its plan section, reviewed apart from its writing (rows I5 to
   I13); its RTL configuration under `SCE_GRADE_9600` (four-stage lanes, a checkpoint result
-  register, a hold on lower-priority jobs while a challenge is captured, registered result valids,
+  register, a hold on lower-priority jobs while a challenge that the window will accept travels to the
+  checkpoints, registered result valids,
   addends, requests and selects in the builder and round accumulator, and an ingest handshake a clock
   behind the pins), with A0's synthesized netlist unchanged; its layout in A0's box and pins with its
-  own settings (flow/levels); SIGNOFF PASS, and the project's checks passing on it (runs/grade_rtl.rst,
-  runs/grade_flow_*.rst).
+  own settings (flow/levels); every sign-off check but the listed pass-time goal passes, with the
+  project's checks (runs/grade_rtl.rst, runs/grade_flow_*.rst, runs/grade_challenge_window.rst).
 - The transition gap between the flow and sign-off traced to the extraction's layers of surroundings
   (one layer missed the M9 straps over M7 and the M2 along the south edge), with `make
   slew-correlation` comparing every data net above 80 ps: the grade extracts at two layers and repairs
   11% under 120 ps, and sign-off read its nets at most 1.019 times the flow's. A0 and the B0 ECO now
   extract at two layers too, and the ECO repairs 11% under 120 ps (runs/slew_correlation.rst).
 - SRAM clock lead in the grade: each macro tuned against its own channel flops, 41.9 ps or more routed
-  at FF (runs/grade_flow_macro_lead.rst). The grade of commit da40c33 has no hold cell on an SRAM
-  input at the clock tree stage or on the final layout (`make sram-hold`); A0's is under Open. Release
+  at FF (runs/grade_flow_macro_lead.rst). The grade of commit fafb377 has no hold cell on an SRAM
+  input on its final layout (`make sram-hold`); A0's is under Open. Release
   1.3's A0 held 78 at its final stage.
 - A unit test of the challenge-to-checkpoint bound under random lower-priority contention at NUM_MUL 3
   to 6 for both levels, which the locked bench never produces (`make unit`).
+- Challenges outside the window, which the top broadcasts for the other slices, change nothing but
+  `ERROR.CHAL_UNEXPECTED` in the grade too: its hold had let them stall every lower-priority job. A unit
+  test feeds them in every cycle, every second cycle and at random to one of two copies of the prefix
+  unit and the array, and requires both to take the same jobs in every cycle; it fails on the RTL
+  before the fix (`make unit`, runs/grade_challenge_window.rst).
+- The pass figure on a bitwise pass: the workload case is two XOR passes, so sign-off's figure is the
+  slowest table's, and `make pass-time` (in CI) measures every table at each level against its goals
+  (runs/grade_pass_time.rst).
+- The reset exceptions' written reasons in both levels' constraints and in the integration notes:
+  `rst_n` and `presetn` reach only the first synchronizer stage in `func` and the bypassed reset tree in
+  `shift`, and no output port.
 
 - Spare islands in the base layers of every layout (flow/spares.tcl, plan section Spare cells and
   revision B1): 67 islands placed after the first global placement, every standard cell within 18.1 um
@@ -215,7 +230,7 @@ Closed:
   other polarity beside each (`make spare-check`, runs/spares_b1.rst). Equivalence after placement
   takes the unused spares off the netlist copy.
 - The grade's early select of finding J2: the round accumulator's lane-1 fold end is gone; the grade
-  of commit ff6edca placed at -3.6 ps before setup repair (that of da40c33 is under Open).
+  of commit ff6edca placed at -3.6 ps before setup repair (the present grade's figure is under Open).
 - Revision B1's function: the interface's revision note, the RTL patch and a testbench patch written
   from that note apart from the RTL patch (eco/), applied by make to a copy in build/b1/source. The lock
   does not cover the testbench patch. B1's bench, coverage (99.9% lines) and mutants (100%, control
@@ -230,8 +245,10 @@ Closed:
   the free tree aims 2 ps late, and the prefix unit's value gate, which arrives earlier at FF than at
   SS in every tree of this kind, takes the LVT ICGx2 after routing. A0's, B0's and the grade's clock
   skew budgets are met on sign-off's extraction. A0 places at -31.7 ps before setup repair (bar -47).
-- The grade's tree bound is 80 um: insertion 374.6 ps at SS against 432.1 ps at 60 um, and the plan's
-  target restated to 380 ps from that cause (finding J5; doc/plan.rst, the grade's clock tree).
+- The grade's tree bound is 80 um: insertion 374.6 ps at SS against 432.1 ps at 60 um on the layout of
+  commit da40c33, and the plan's target restated to 380 ps from that cause (finding J5; doc/plan.rst,
+  the grade's clock tree). The present grade's tree takes no BUFx4f, which had left two subtrees 21 to
+  25 ps late, and reads 365.2 ps.
 - The notch islands hold two BUFx4, and B1 on the new B0 used the second buffers of three of them
   (runs/spares_b1.rst).
 - CI time: `.ci/run` on a clean clone of commit 8a6707d with an empty HOME passed in 752 s (12.5
@@ -239,6 +256,16 @@ Closed:
   within the 25 minutes of finding J4.
 
 Open:
+- The grade misses its pass-time goal of 84,400 ns on the bitwise tables: two XOR passes take 165,441
+  cycles at NUM_MUL 3, 103,359 ns at four multipliers (AND 103,354 ns, OR 103,359 ns), while EQ and LTU
+  meet it (69,444 and 83,687 ns). The build, binds and expanding tables of a bitwise pass issue
+  139,980 clocks of multiplier jobs at NUM_MUL 3, more than the 135,094 pass cycles that the goal
+  allows, so no schedule of this array meets it; a cheaper extension product (nine base products) with
+  packed extension-by-base jobs would be needed, by the plan's counts. The miss is listed in
+  tb/pending, so the grade's sign-off reads SIGNOFF OPEN and the grade is not signed off
+  (runs/grade_pass_time.rst). A0, B0 and B1 meet 160,000 cycles on every table (123,916 on XOR).
+- At NUM_MUL 6, which neither level is built with, the two XOR passes miss 160,000 cycles at four
+  multipliers on both levels (A0 160,956, the grade 168,137; lane-count bench in CI of commit ea5b926).
 - B1's DRC: sign-off checks a fifth of the 10 um windows, drawn unevenly (windows over the SRAM
   macros seldom), and does not list which. The window script works them out from sign-off's window
   cuts. On B1 of commit da40c33, the drc of release 1.4's run and draws of seeds 1, 2, 11, 5, 13, 6,
@@ -256,22 +283,27 @@ Open:
   at either stage, with the clock skew budget met and setup +44.0 ps on the flow's extraction
   (runs/runs.csv, a0_macro_each); it changes A0's tree, so it is not in release 1.4. B0 and B1 keep
   these cells.
-- The grade places at -47.6 ps before setup repair against its -42 ps bar, on the core reset
-  synchronizer's output through the builder's result count (placement repair buffered it across the
-  die with RVT and LVT buffers). The second notch buffer moved it from -3.6 ps; setup repair closes it
-  (+38.8 ps at sign-off).
+- The grade places at -87.4 ps before setup repair against its -42 ps bar, from the suffix builder's
+  phase flag (`weighted`, a select of wide muxes) through a chain of repair buffers into
+  `u_suffix_builder.fill_fresh` (report 5_setup_paths_before_repair.rpt of the grade's flow). The
+  grade of commit da40c33 placed at -47.6 ps on another end, and that of ff6edca at -3.6 ps: the
+  figure moves by tens of ps between netlists a few cells apart. Setup repair closes it (+48.3 ps at
+  sign-off). No fix was tried.
 - Global routing at the stock reserve leaves 202 gcell edges over the adjusted capacity on the first
-  pass and 191 at the end in A0, and 96 and 50 in the grade, each within the reserve. Detailed routing
+  pass and 191 at the end in A0, and 183 and 87 in the grade, each within the reserve. Detailed routing
   ends clean. Eleven floorplan trials on release 1.0 did not clear it (runs/floorplan_rework.rst).
 - At SS the flow read up to 6.2 ps more hold slack than sign-off on 18 cycle store ends of release
   1.2's A0, 3.8 ps of it in the timer rather than the extraction; not traced, and not measured again on
   the layouts with spares.
-- The balanced tree costs clock power (A0 13.2 mW, the grade 13.0 mW at SS with inputs toggling once in
-  ten clocks, by `make clock-skew`), and on-chip variation on the part of the tree that two registers
+- The balanced tree costs clock power (A0 13.2 mW, the grade 16.2 mW at SS with inputs toggling once in
+  ten clocks, by `make clock-skew`; the grade's tree without BUFx4f has 1,440 buffers against 1,342),
+  and on-chip variation on the part of the tree that two registers
   do not share takes about 20 to 34 ps from the worst setup paths.
 - Three control mutants survive in A0's unchanged code, and three in B1's copy (17 of 20 caught); each
   leaves every port unchanged. On the grade's RTL, 29 of 30 mutants and 17 of 20 control mutants are
   caught, over the bars.
+- The stray challenge test compares two copies of the prefix unit and the array. No test drives a stream of
+  stray challenges into the whole slice.
 - Equivalence in CI compares the placed netlist with the word-level copy of the RTL that synthesis
   writes, since the direct comparison gave no answer in 13 minutes (runs/equiv_first_rtl.rst).
 - Macro timing, power and IR rest on typical-only SRAM views, so figures through the macros are
@@ -285,12 +317,13 @@ lists for synthesis, layout, simulation and equivalence. tools/ holds every comm
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check and unit tests, then for A0 and the grade side by side `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, the bench at 4, 5 and 6 lanes, the flow through placement with equivalence, floorplan check and early sign-off, then the cell, reset X and scan shift checks; B1's lock, design and patched bench in a third lane (`make b1-bench`). CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,235 s (20.6 minutes) at the stop of commit b4d788c, and in 752 s on a clean clone of commit 8a6707d on an otherwise idle machine. |
+| `make ci` | the test command: model check and unit tests, then for A0 and the grade side by side `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, the bench at 4, 5 and 6 lanes, the pass time of every table, the flow through placement with equivalence, floorplan check and early sign-off, then the cell, reset X and scan shift checks; B1's lock, design and patched bench in a third lane (`make b1-bench`). CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,235 s (20.6 minutes) at the stop of commit b4d788c, and in 752 s on a clean clone of commit 8a6707d on an otherwise idle machine. |
 | `make ... LEVEL=sce_slice_9600` | any flow, check or sign-off target for the speed grade, in build/flow_9600 with its own design file, constraints and settings (flow/levels) |
 | `make bench` | `signoff run signoff/sce_slice.toml --only lock,design,bench` |
 | `make detail_place` | synthesis, floorplan, power grid, scan and placement into build/flow |
 | `make signoff` | A0 to GDS and its whole sign-off with the project's checks, the grade's layout beside it, then the grade's sign-off and checks with the B0 ECO and B1's coverage and mutants beside them, then B0's sign-off and checks with B1's layout beside them, then B1's sign-off and checks; `SIGNOFF_FLAGS` (default `--record`) goes to all four sign-off runs |
-| `make unit` | the unit testbenches (field, reset synchronizer, multiplier array, challenge bound under contention) for both levels |
+| `make unit` | the unit testbenches (field, reset synchronizer, multiplier array, challenge bound under contention, stray challenges) for both levels |
+| `make pass-time` | pass cycles of two passes of 1,024 records and 16 phases of every table at the level's period, against its goals; misses listed in tb/pending print as OPEN |
 | `make slew-correlation` | after a sign-off run: the flow's transition against sign-off's on every data net above 80 ps, with the margin that covers them |
 | `make hold-correlation` | after a sign-off run: the flow's hold slack on global routes and on its extraction against sign-off's, end by end |
 | `make sram-hold` | hold at the SRAM inputs by row and macro, at the clock tree stage and on the final layout |
