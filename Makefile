@@ -47,6 +47,8 @@ SCE_MODE ?= merged
 # PLATFORM
 # Slow corner only, three Vts. The first library sets the time unit, and the SRAM's view comes last.
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
