@@ -606,19 +606,22 @@ hold uncertainty                5 ps (B0 10 ps)                           10 ps 
 data transition                 160 ps (B0 120 ps)                        120 ps
 ingest, round output budgets    470 ps in and out                         418 ps in and out
 challenge budget                330 ps in                                 293 ps in
-clk mean insertion, SS/TT/FF    327.2 / 252.2 / 213.2 ps                  328.0 / 261.0 / 226.3 ps
-pclk mean insertion, SS/TT/FF   74.8 / 58.0 / 49.7 ps                     76.2 / 59.0 / 50.4 ps
-power at sign-off's workload    137.0 mW                                  156.7 mW, 8.1 mW of it in the clock
+clk mean insertion, SS/TT/FF    305.3 / 244.1 / 213.2 ps                  365.3 / 284.5 / 242.3 ps
+pclk mean insertion, SS/TT/FF   132.8 / 101.6 / 85.5 ps                   105.2 / 79.6 / 66.6 ps
+power at sign-off's workload    139.7 mW, 8.3 mW of it in the clock       158.3 mW, 9.7 mW of it in the clock
 SRAM power for IR               4 mW per macro                            4.5 mW per macro
-static IR drop                  VDD 2.16%, VSS 2.41%                      VDD 2.40%, VSS 2.47%
+static IR drop                  VDD 2.38%, VSS 2.59%                      VDD 2.42%, VSS 2.62%
 =============================== ========================================= =========================================
 
 - The APB budgets (4 ns on ``pclk``), the shift mode, the resets' lengths and the scan chains are the
   same. The crossings' bounds inside the block follow the core period (0.833 ns).
 - The ingest handshake runs a clock behind the pins: ``rec_ready`` can also fall for one clock just
   before a pass's last record when no record is offered (Interface, Passes).
-- The Liberty views carry the grade's own arcs and must not be mixed with A0's. The grade's figures
-  come from its sign-off run on the layout of commit e2fd8f9 (Closure, Speed grade 9600).
+- The Liberty views carry the grade's own arcs and must not be mixed with A0's. The figures come from
+  the sign-off runs of ``make signoff`` on a clean clone of commit c1aa263, whose layouts are A0's of
+  release 1.4 and the grade's of commit fafb377 (Closure, Grade with the challenge window hold).
+- The grade is not signed off. It misses its pass-time goal on the bitwise tables (103,359 ns at four
+  multipliers against 84,400 ns), and its sign-off reads OPEN on that one listed item.
 
 Spare cells and revision B1
 ---------------------------

@@ -6,7 +6,9 @@ weight), binds the index in up to 16 phases of 8 bits, and emits each round poly
 cross-slice reduction tree. All arithmetic is over the quartic extension of the 31-bit Mersenne field.
 The block is flat in ASAP7 at 1.067 GHz, with 16 single-port 256x128 macros on an L-shaped outline whose
 northeast corner is left to the shared transcript-hash block. A speed grade, `sce_slice_9600`, is the
-same RTL and slot at 1.2 GHz for memory parts at 9,600 MT/s, closed at the B0 stepping's limits.
+same RTL and slot at 1.2 GHz for memory parts at 9,600 MT/s, closed at the B0 stepping's limits. It
+is not signed off: its sign-off reads OPEN on one listed miss, the pass-time goal of 84,400 ns, which
+the bitwise tables exceed by 22% (Status, Open).
 Every layout carries spare cells in its base layers, and revision B1 is B0 changed in metal alone:
 its ID byte reads 0x02, `ERROR.CHAL_UNEXPECTED` is set only in the round phase, and `ERROR[4]`
 `START_REJECTED` reports a refused START.
@@ -70,6 +72,13 @@ four (96 checks passed; runs/release_1_4.rst). Two earlier release runs stopped:
 on B0's record of the ECO's growth, which commit 490e865 renewed, and that of commit b4d788c in B0's
 DRC when the disk filled.
 
+After release 1.4 the grade's prefix unit holds the multiplier array only for a challenge that the
+window will accept, and the workload case runs two XOR passes, so that sign-off's pass figure is a
+bitwise pass. `make signoff` on a clean clone of commit c1aa263 rebuilt A0, B0 and B1 with release
+1.4's final DEFs and the grade on its new layout (commit fafb377), and signed them off as the targets
+below give; the grade's sign-off reads OPEN on its pass-time goal, so the grade is not signed off and
+there is no release since 1.4.
+
 The views are built outside the checkout and are not committed. doc/integration.rst has what an
 integrator needs, and doc/closure.rst the closure of each revision.
 
@@ -77,14 +86,14 @@ integrator needs, and doc/closure.rst the closure of each revision.
 
 ### A0, B0 and B1 with spare islands
 
-These are release 1.4's layouts, built from commit da40c33 (later commits change records, documents
-and the DRC window script only). A0's and B0's figures come from their sign-off runs with `--record`
-and `--only timing,layout,logic` on those layouts (the groups whose figures the layouts move), after A0's whole
-sign-off run on the same tree before its value gate's swap (SIGNOFF PASS, 28 checks). B1's come from
-its run with `--record` and `--only placement,routing,slack,power,electrical,clocks,parasitics,corners`,
-after `--only frozen,equiv`. Every check that ran passed. In release 1.4's run (commit 31db018), on
-the same layouts, A0 passed all 29 checks with the release bars, B0 all 30 and B1 all 30. Placement and
-route figures are from the same layouts' stages.
+These are release 1.4's layouts (the final DEFs of commit da40c33). Their figures come from
+`make signoff` on a clean clone of commit c1aa263, which built them again to the same files and
+gave SIGNOFF PASS for A0 (28 checks), B0 (29) and B1 (29) with `--record`, the project's checks
+passing on each. That run's B1 mask comparison stopped for want of `PDK_ROOT` in its environment;
+commit 8c8594c sets it, and the comparison then passed in the same clone. The throughput, power and
+IR figures moved with the workload's two XOR passes; the others are release 1.4's. In release 1.4's
+run (commit 31db018), on the same layouts, A0 passed all 29 checks with the release bars, B0 all 30
+and B1 all 30. Placement and route figures are from the same layouts' stages.
 
 | target | specification | A0 | B0 | B1 | run |
 |---|---|---|---|---|---|
@@ -94,17 +103,17 @@ route figures are from the same layouts' stages.
 | data transition | A0 160 ps, B0 and B1 120 ps | no violation (worst 141.2 ps) | no violation (worst 99.1 ps) | no violation (worst 99.1 ps; changed nets 95.8 ps) | sign-off electrical |
 | placed timing | WNS before setup repair no worse than -47 ps | -31.7 ps | | | placement stage |
 | global route | no overflow at the stock reserve | 202 gcell edges over on the first pass, 191 at the end, all within the reserve | | | global route stage |
-| throughput | pass_cycles x multipliers / 4 at most 160,000 | 133,448 x 3 / 4 = 100,086 | same RTL | same except the three register changes | bench `+test=workload` |
+| throughput | pass_cycles x multipliers / 4 at most 160,000, for every table | two XOR passes: 165,221 x 3 / 4 = 123,916; every table within (LTU 100,086, EQ 83,006) | same RTL | same except the three register changes | bench `+test=workload`, `make pass-time` |
 | die | release 1.2's box 297.32 x 230.85 um, at most 69,000 um2 | 68,637 um2, 57.43% of the L after repair (57.18% without spares) | same | same (B1's die goals) | sign-off size and goals, `make check_floorplan` |
 | size | the plan's Size account | 55,388 synthesized, 80,491 placed and 1,091 spares | +8 instances, 29 resized | 27 spares used, 0 cells added | sign-off size, `make cell-check`, B1 patch |
 | spares | about 60 islands, every cell within about 20 um, about 1% | 67 islands (6 under the notch), worst 18.05 um, 1.36% of instances and 1.27% of cell area | as A0 | 27 used | `make spare-check` |
 | SLVT share | at most 32% of cells | 11.5% | 11.5% | 11.5% | `make cell-check` |
 | hold-buffer area | under 10% of cell area | 0.59%, 835 cells | 0.59%, 843 cells | 0.59%, 843 cells | `make cell-check` |
 | SRAM-input hold | no hold cell on an SRAM input | 0 at the clock tree stage; 9 on the final layout, on three north-row macros (missed, open) | none among the ECO's cells | none added | `make sram-hold` (A0), B0 ECO summary |
-| static IR drop | 3% per rail at SS, 4 mW per macro | VDD 2.39%, VSS 2.60% | VDD 2.39%, VSS 2.60% | | sign-off ir |
+| static IR drop | 3% per rail at SS, 4 mW per macro | VDD 2.38%, VSS 2.59% | VDD 2.38%, VSS 2.59% | VDD 2.38%, VSS 2.59% | sign-off ir |
 | clock slew | 60 ps at TT | 25.4 ps | | 25.4 ps | sign-off clocks |
-| power | | 139.4 mW at the workload, 8.3 mW of it in the clock | 139.4 mW, 8.3 mW of it in the clock | 139.4 mW, 8.3 mW of it in the clock | sign-off power |
-| DRC and LVS | no class of error beyond a stock block's | clean (release 1.4's run) | clean (release 1.4's run) | clean (release 1.4's run); draws over B1's windows under Open | sign-off drc, lvs |
+| power | | 139.7 mW at the workload, 8.3 mW of it in the clock | 139.7 mW, 8.3 mW of it in the clock | 139.7 mW, 8.3 mW of it in the clock | sign-off power |
+| DRC and LVS | no class of error beyond a stock block's | clean | clean | clean; draws over B1's windows under Open | sign-off drc, lvs |
 | B0 growth and moves | at most 3% more instances (2,447), 2 um | | 8 added of 2,447, largest move 0.324 um, 0 of 13,518 frozen cells changed | | `make eco-check`, ECO stage |
 | B1 metal only | base layers, pins, outline and clock tree of B0; equivalent to the patched copy | | | frozen and equivalence pass; M2 to M7 and V1 to V6 changed, every base layer and M1 the same (`make b1-masks`) | sign-off frozen, equiv; `make b1-masks` |
 
@@ -125,9 +134,10 @@ through repeaters to the prefix unit's flag register.
 The grade's layout is that of commit fafb377: the RTL whose prefix unit holds the multiplier array
 only for a challenge that the window will accept, and a clock tree without BUFx4f
 (runs/grade_challenge_window.rst). Figures come from the grade's whole sign-off run with `--record`
-on that layout: SIGNOFF OPEN, 27 checks passed and the goals check open on the listed pass-time miss
-below (tb/pending). The project's checks passed on it. Flow figures come from the same layout's
-stages.
+on that layout, in the working tree of commit fafb377 and again, with the same DEF and figures, in
+`make signoff` on a clean clone of commit c1aa263: SIGNOFF OPEN, 27 checks passed and the goals check
+open on the listed pass-time miss below (tb/pending). The project's checks passed on it. Flow figures
+come from the same layout's stages.
 
 ![routed sce_slice_9600](doc/images/sce_slice_9600_routed.png)
 
