@@ -69,3 +69,4 @@ a0_macro_each,final,43.97,,6.97,,,,"A0 of da40c33 from its placement, macro bran
 release_1_4,final,,,,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone of 31db018 in 122 minutes: SIGNOFF PASS for A0 (29), the grade (29), B0 (30) and B1 (30) with the project's checks; final DEFs those of da40c33; make views 96 checks"
 grade_window_first,final,30.85,,5.30,133,0,,"grade of commit 21e4a89 (hold only for a challenge that the window will accept), full tree list: placed -87.37 before setup repair, overflow 179/166/133; sign-off setup +36.0, hold +1.2 (FF); clock skew over budget on sign-off's extraction (local 30.2/28.5 ps, branches to +12.0 ps)"
 grade_window_no_bufx4f,final,42.75,,5.39,87,0,12902,"the same placement with no BUFx4f in the tree (commit fafb377): overflow 183/147/87, branches -8.5 to +3.1 ps on the flow's extraction; sign-off setup +48.3, hold +2.8 (FF), clock skew within budget; SIGNOFF OPEN on the listed pass-time goal"
+signoff_c1aa263,final,,,,,0,,"make signoff from a clean clone of c1aa263 in 127 minutes: SIGNOFF PASS for A0 (28), B0 (29) and B1 (29) with --record on release 1.4's final DEFs, the grade SIGNOFF OPEN (27 passed, goals open on the listed pass-time miss) on DEF 8b4315bc2cf4874d; the project's checks passing; B1's mask comparison stopped without PDK_ROOT and passed in the same clone at 8c8594c"
