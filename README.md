@@ -261,9 +261,10 @@ Closed:
   25 ps late, and reads 365.2 ps.
 - The notch islands hold two BUFx4, and B1 on the new B0 used the second buffers of three of them
   (runs/spares_b1.rst).
-- CI time: `.ci/run` on a clean clone of commit 8a6707d with an empty HOME passed in 752 s (12.5
-  minutes) on an otherwise idle machine; the stop of commit b4d788c measured 1,235 s (20.6 minutes),
-  within the 25 minutes of finding J4.
+- CI time: `.ci/run` on a clean clone of commit ec1a4c8 with an empty HOME passed in 1,386 s (23.1
+  minutes) on an otherwise idle machine, over the 20 minutes aimed at and within the 25 minutes of
+  finding J4. The lane-count bench took 10 minutes of it, since its three builds for a level run one
+  after the other. Commit 8a6707d had passed in 752 s.
 
 Open:
 - The grade misses its pass-time goal of 84,400 ns on the bitwise tables: two XOR passes take 165,441
@@ -327,7 +328,7 @@ lists for synthesis, layout, simulation and equivalence. tools/ holds every comm
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check and unit tests, then for A0 and the grade side by side `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, the bench at 4, 5 and 6 lanes, the pass time of every table, the flow through placement with equivalence, floorplan check and early sign-off, then the cell, reset X and scan shift checks; B1's lock, design and patched bench in a third lane (`make b1-bench`). CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,235 s (20.6 minutes) at the stop of commit b4d788c, and in 752 s on a clean clone of commit 8a6707d on an otherwise idle machine. |
+| `make ci` | the test command: model check and unit tests, then for A0 and the grade side by side `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`, the bench at 4, 5 and 6 lanes, the pass time of every table, the flow through placement with equivalence, floorplan check and early sign-off, then the cell, reset X and scan shift checks; B1's lock, design and patched bench in a third lane (`make b1-bench`). CI (`.ci/run` on a clean clone with an empty HOME) passed in 1,386 s (23.1 minutes) on a clean clone of commit ec1a4c8 on an otherwise idle machine. |
 | `make ... LEVEL=sce_slice_9600` | any flow, check or sign-off target for the speed grade, in build/flow_9600 with its own design file, constraints and settings (flow/levels) |
 | `make bench` | `signoff run signoff/sce_slice.toml --only lock,design,bench` |
 | `make detail_place` | synthesis, floorplan, power grid, scan and placement into build/flow |
